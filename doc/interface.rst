@@ -1,0 +1,448 @@
+====================
+ddma_sep interface
+====================
+
+This is what is seen at the ports and registers of ``ddma_sep``. The data
+formats, the candidate search, the hypothesis model and the output schedule
+are in the specification (*ddma_sep: Doppler-division separator*).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 160 MHz (25 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 80 MHz (25 MHz in scan shift)
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - north
+     - fabric reset, active low, released synchronously to ``hclk``
+   * - ``tck``
+     - in
+     - 1
+     -
+     - north
+     - TAP clock, 20 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - north
+     - TAP reset, active low
+   * - ``din_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a bin is on ``din_data``
+   * - ``din_first``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the bin is bin 0 of a gate
+   * - ``din_data``
+     - in
+     - 256
+     - ``clk``
+     - west
+     - one bin of eight receivers, receiver ``r`` in ``[32r+31:32r]``
+   * - ``dout_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a word is on ``dout_data``
+   * - ``dout_first``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the word is a gate header
+   * - ``dout_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - header or vector word
+   * - ``hsel`` ... ``hresp``
+     - 
+     - 
+     - ``hclk``
+     - north
+     - AHB-Lite slave, 32-bit data, 12-bit address
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - north
+     - TAP inputs
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - north
+     - TAP output, from a rising-edge register of ``tck``
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - 
+     - north
+     - scan control, low in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``hclk``
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``hclk``
+     - north
+     - scan chain outputs, low unless ``scan_mode`` is high
+
+All inputs are sampled and all outputs are driven on the rising edge of their
+clock. There is no backpressure on either data port. ``dout_*`` is low while
+the core is in reset.
+
+``tdo`` is the last stage of the selected shift register itself and changes
+after the rising edge of ``tck``. The chip's TAP network retimes it on the
+falling edge as IEEE 1149.1 requires at the chip's pins.
+
+Scan ports exist in the RTL with ``scan_out`` tied low. The chains are
+stitched in layout. In functional and BIST use ``scan_en`` and ``scan_mode``
+must be held low.
+
+AHB-Lite slave
+==============
+
+Transfers
+---------
+
+The slave takes an address phase when ``hsel``, ``hready`` and
+``htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers get a
+zero-wait OKAY. Every register is 32 bits wide. A transfer with ``hsize``
+other than 2 (word), with ``haddr[1:0]`` not zero, to an unmapped address, or
+in a direction that the register does not allow, ends with a two-cycle ERROR
+response and changes nothing.
+
+A transfer to an ``hclk`` register completes with no wait state, except as
+listed under Waits. A read of a core register (STATUS, the counters,
+SCORE_LO) goes to the core by a request and acknowledge handshake and waits
+with ``hreadyout`` low until the data returns, which takes about six ``hclk``
+cycles.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - R
+     - hclk
+     - 0xDD5A01xx
+     - [31:16] 0xDD5A, [15:8] version 0x01, [7:0] ``LANES``
+   * - 0x004
+     - THRESHOLD
+     - RW
+     - hclk
+     - 0
+     - [20:0] candidate threshold (shadow)
+   * - 0x008
+     - STAGGER
+     - RW
+     - hclk
+     - 0
+     - [11:0] stagger step ``s`` (shadow)
+   * - 0x00C
+     - COMMIT
+     - RW
+     - hclk
+     - 0
+     - write with [0] = 1 starts a commit; read gives [0] commit in flight
+   * - 0x010
+     - FREEZE
+     - RW
+     - hclk
+     - 0
+     - [0] freeze request
+   * - 0x014
+     - SCORE_ADDR
+     - RW
+     - hclk
+     - 0
+     - [7:0] score store address for readback
+   * - 0x018
+     - SCORE_LO
+     - R
+     - core
+     - 
+     - bits [31:0] of the score word at SCORE_ADDR; also loads SCORE_HI
+   * - 0x01C
+     - SCORE_HI
+     - R
+     - hclk
+     - 0
+     - bits [63:32] of the word read by the last SCORE_LO read
+   * - 0x020
+     - STATUS
+     - R
+     - core
+     - 
+     - see below
+   * - 0x024
+     - GATES_TAKEN
+     - R
+     - core
+     - 0
+     - accepted gates, complete or cut short
+   * - 0x028
+     - GATES_DROPPED
+     - R
+     - core
+     - 0
+     - ``din_first`` not accepted
+   * - 0x02C
+     - GATES_SHORT
+     - R
+     - core
+     - 0
+     - accepted gates that were cut short
+   * - 0x100 + 4n
+     - CAL[n]
+     - RW
+     - hclk
+     - 0
+     - [11:0] calibration angle of virtual channel ``n`` = 0..31 (shadow)
+
+Unused bits read as zero and are ignored on write. The counters are 32 bits
+and wrap.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [0]
+     - configured: a commit has completed since the core reset
+   * - [1]
+     - BIST is fencing the datapath or running
+   * - [2]
+     - freeze done
+   * - [3]
+     - frozen half (gate number modulo 2)
+   * - [7:4]
+     - candidate count of the frozen gate
+   * - [8]
+     - index of the current per-gate configuration set
+   * - [9]
+     - a committed set is pending, not yet taken by a gate
+   * - [15:10]
+     - zero
+   * - [31:16]
+     - gate number of the frozen gate
+
+Commit
+------
+
+Writing 1 to COMMIT[0] copies all shadows (THRESHOLD, STAGGER, CAL) into the
+core's pending set. The write completes when the core has taken the copy, so
+any ``din_first`` after that write has completed is accepted with a
+configuration. How the pending set is taken by gates is in the specification
+(Configuration). Writing 0 to COMMIT[0] does nothing.
+
+Freeze and readback
+-------------------
+
+Writing 1 to FREEZE[0] asks for a freeze. The freeze takes effect after the
+last score write of the next complete gate accepted after the request reaches
+the core, or at that gate's edge ``LATENCY`` if it has no candidate. STATUS
+then shows freeze done, the frozen half, that gate's number and its candidate
+count. While a half is frozen, gates of that parity write no scores, and
+gates of the other parity write theirs as usual. Writing 0 releases the
+freeze and clears freeze done. A cut-short gate is not complete and is never
+frozen.
+
+A SCORE_LO read returns bits [31:0] of the word at SCORE_ADDR and loads bits
+[63:32] into SCORE_HI. Any address can be read. Only a frozen half is
+guaranteed to hold one gate's scores.
+
+Waits
+-----
+
+* Writes to THRESHOLD, STAGGER, CAL and COMMIT wait while a commit is in
+  flight, until its acknowledge returns.
+* Reads of core registers wait for the readback handshake.
+* After ``hresetn`` rises, the first transfer waits until the slave has
+  cleared its shadows, which takes at most 8 ``hclk`` cycles (see Resets).
+
+Errors
+------
+
+* A read of a core register, or a write to COMMIT, ends with ERROR when the
+  core is in reset, or when ``rst_n`` is asserted while the transfer waits.
+* A SCORE_LO read ends with ERROR while BIST fences the datapath or runs.
+* The malformed transfers listed under Transfers.
+
+TAP and memory BIST
+===================
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. It
+has no boundary-scan register, because the block has no pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1DD5A001; selected after Test-Logic-Reset
+   * - MBIST_CTRL
+     - 1000
+     - 1 bit: [0] start request
+   * - MBIST_STATUS
+     - 1001
+     - 24 bits, captured in Capture-DR
+   * - BYPASS
+     - 1111
+     - 1 bit; every other code selects it too
+
+Capture-IR loads 0001. Data registers shift in at ``tdi`` towards bit 0 and
+out at ``tdo`` from bit 0.
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - [0]
+     - done: the run has ended and the start request is still high
+   * - [1]
+     - busy: fencing or running
+   * - [2]
+     - refused: the last start came while the core was in reset
+   * - [3]
+     - pass: done and no fail bit set
+   * - [23:4]
+     - fail bit of SRAM 0 to 19
+
+Update-DR of MBIST_CTRL with bit 0 high raises the start request if the core
+is out of reset, and sets refused instead if it is not. Update-DR with bit 0
+low drops the request. MBIST_CTRL captures the current request. A run starts
+when the core sees the request rise. Done stays high while the request stays
+high. The fail bits are kept until the next run starts. A run always goes to
+its end, even if the request drops.
+
+SRAM numbering: 0 to 7 are the ping bank (receiver 0 to 7), 8 to 15 the pong
+bank, 16 and 17 the score pair (low and high half of the word), 18 and 19 the
+output pair.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - score write and score readback on one cycle
+     - the write goes first; the readback waits one cycle
+   * - commit and shadow writes
+     - shadow writes wait until the commit is acknowledged, so the copy
+       never sees a shadow change
+   * - commit and a gate taking the pending set on one edge
+     - the gate takes the old pending set; the new one stays pending
+   * - two commits before a gate takes the pending set
+     - the second replaces the first
+   * - freeze request and score writes of the target gate
+     - all 16 writes of every candidate of the target gate land; the freeze
+       starts after them
+   * - BIST start and traffic
+     - ``din_first`` is dropped and counted from the cycle the core sees the
+       start; gates in flight finish; the SRAMs switch to BIST only when all
+       output has left
+   * - BIST and score readback
+     - SCORE_LO ends with ERROR
+   * - output buffer read and write
+     - never on one cycle; reads follow the fixed schedule and writes take
+       other cycles
+   * - a ``din_first`` inside a gate
+     - the gate is cut short and the ``din_first`` is dropped
+
+Resets
+======
+
+Each reset is asserted asynchronously. The table gives what each one does
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - first cycle after it ends
+   * - ``rst_n``
+     - Datapath, per-gate and pending sets, counters, freeze and gate number
+       cleared; gates in flight lost; ``dout_valid`` low. STATUS.configured
+       becomes 0 and gates are dropped until a commit completes. Core reads
+       and commits that wait when it falls end with ERROR. A BIST run is
+       abandoned, and a start during the reset is refused. ``hclk`` and
+       ``tck`` registers keep their values.
+     - The core is out of reset from the third rising edge of ``clk`` after
+       ``rst_n`` rises. A ``din_first`` on that edge or later is dropped and
+       counted until a commit completes, and is accepted on the first edge
+       after the commit's AHB write has completed.
+   * - ``hresetn``
+     - AHB slave idle, commit request dropped, FREEZE, SCORE_ADDR and
+       SCORE_HI cleared, so the core sees the freeze released. The core keeps
+       its configuration and goes on processing. A commit in flight either
+       completes with the shadows as they were before the reset or not at
+       all. The shadows are cleared once the commit handshake is idle.
+     - The first address phase is taken on the first rising edge of ``hclk``
+       with ``hresetn`` high. Its data phase waits (``hreadyout`` low) until
+       the shadows are cleared, then completes normally.
+   * - ``trst_n``
+     - TAP in Test-Logic-Reset with IDCODE selected; start request and
+       refused cleared. A BIST run in progress goes to its end in the core.
+     - The TAP follows ``tms`` from the first rising edge of ``tck``, so
+       IDCODE can be shifted from the first cycle.
+
+No handshake makes a request when a reset ends. A request that was high
+while the other side was in reset is ignored by that side until it has been
+seen low.
