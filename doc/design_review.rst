@@ -1,0 +1,170 @@
+=====================
+Design review record
+=====================
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. A second round of cases (R2-1 to R2-3)
+came later from a reading of the plan and the requirements. The plan and the
+specification carry every fix below.
+
+Each row names the failing case, its severity, the fix, and the test or run
+that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The output buffer pair is single-port. At 16 lanes a gate needs 128
+       writes and 128 reads in 256 cycles, and a contiguous 137-word stream
+       leaves too few free cycles for the next gate's writes.
+     - serious
+     - Reads follow a fixed schedule of 16 consecutive cycles per slot, and
+       each candidate's 16 writes take free cycles of its own slot. Headers
+       come from registers.
+     - Assertion in ``sram_256x32`` that no cycle reads and writes;
+       ``full_load`` at 16 lanes checked word by word against the model.
+   * - DR-2
+     - Lane clocks enabled only in occupied slots stop before the last
+       candidate drains, so with two candidates the second one's header and
+       vector go out stale.
+     - serious
+     - Each lane's root gate stays open until its score has left the lane.
+     - ``partial_load``, and the drain run (a two-candidate gate followed by
+       an empty gate and by the end of input), checked against the model.
+   * - DR-3
+     - A commit applied at a gate boundary lands inside a lane slot, so one
+       candidate uses two calibration sets. Shadows can also change while
+       they are copied.
+     - serious
+     - Commit handshake into a pending set, two per-gate sets taken at
+       ``din_first`` and carried to the output, shadow writes wait for the
+       acknowledge.
+     - The commit run: new threshold, stagger and calibration committed while
+       gates stream at full rate, every gate checked with the set it took.
+   * - DR-4
+     - Compensation from the sample register half leaves at most 12 cycles
+       from the last broadcast sample to the best hypothesis, against a lane
+       pipeline of about 13.
+     - serious
+     - Raw samples go to the output buffer during the candidate's slot and
+       are compensated on the read side.
+     - ``full_load`` with eight candidates in every gate, every vector word
+       checked against the model.
+   * - DR-5
+     - A reset of one domain alone breaks toggle handshakes: a readback
+       pending when ``rst_n`` falls locks the bus, and ``hresetn`` or
+       ``trst_n`` alone after an odd number of commits or BIST runs makes a
+       false request.
+     - serious
+     - Level handshakes that return to idle on either reset and ignore a
+       request that was high through the other side's reset; AHB transfers
+       that need the core end with ERROR while it is in reset.
+     - The three reset runs, each mid-traffic with an access in the first
+       cycle after the reset ends.
+   * - DR-6
+     - Reset synchronizers on ``hresetn`` and ``trst_n`` drop the first
+       transfer after reset.
+     - serious
+     - ``hresetn`` and ``trst_n`` reach their flops directly and are timed
+       for recovery and removal. The specification names the first cycle
+       that takes ``din_first`` after ``rst_n``.
+     - AHB write and read in the first cycle after ``hresetn``; IDCODE from
+       the first TCK after ``trst_n``; ``din_first`` on the first allowed
+       cycle after ``rst_n``.
+   * - DR-7
+     - BIST start and end are not fenced from traffic: ``A_BIST_EN`` changes
+       while ``A_MEN`` is high, the output stops mid-gate, and a readback
+       reads March data.
+     - serious
+     - A start drains the datapath, functional ``A_MEN`` is held low a cycle
+       either side of each ``A_BIST_EN`` change, readback during BIST ends
+       with ERROR, and the datapath restarts empty.
+     - The BIST run started mid-traffic, with the datasheet rule asserted in
+       ``sram_256x32``; BIST on all 20 SRAMs in simulation of the final
+       netlist.
+   * - DR-8
+     - With ``A_BIST_CLK`` on its own gated branch, the BIST read path is
+       timed from the wrong pin, because the Liberty times ``A_DOUT`` from
+       ``A_CLK`` only.
+     - serious
+     - ``A_CLK`` and ``A_BIST_CLK`` share one net; ``A_DOUT`` is registered
+       at the pins and compared a cycle later.
+     - Sign-off slack in mode ``bist`` at both corners; the floorplan check
+       confirms that both pins of every SRAM are on one net.
+   * - DR-9
+     - SRAM input hold was budgeted for the fast corner only; the slow
+       Liberty asks about 0.9 ns on ``A_DIN`` and ``A_ADDR``.
+     - minor
+     - Planned SRAM clock skew, hold repair at both corners, delay-cell area
+       counted in the outline.
+     - Sign-off hold slack at both corners; the placement run record gives
+       the hold-buffer count and area.
+   * - DR-10
+     - BIST on all 20 SRAMs at once draws more than full load, and the IR
+       check never runs that mode.
+     - minor
+     - BIST in two groups of ten.
+     - The power script runs the BIST activity on the routed netlist and
+       shows it below full load.
+   * - DR-11
+     - The plan counted one buffer read per output word and a fetch deadline
+       of cycle 512 at any lane count.
+     - minor
+     - 16 buffer reads per candidate; the fetch deadline is ``2G``.
+     - Per-SRAM access counters in the bench against the specification, in
+       every run.
+   * - DR-12
+     - A gate arriving early or cut short is undefined; at 8 lanes a gate
+       after 256 cycles writes the bank still being fetched.
+     - minor
+     - An early ``din_first`` is dropped and counted; a short gate goes out
+       as an error header and is counted.
+     - The gate error run, with early and cut-short gates among good ones.
+   * - DR-13
+     - A freeze at a gate boundary mixes two gates in one half, the host gets
+       no done status, and readback against score writes is unstated.
+     - minor
+     - Freeze after the last score write of the next complete gate, with
+       done, gate number and count; score writes win over readback.
+     - The freeze run: freeze and readback during full-rate traffic, checked
+       against the model.
+   * - R2-1
+     - Gate A starts at cycle 0 and the upstream stage restarts with gate B's
+       ``din_first`` at cycle 100. B's ``din_first`` is dropped as early,
+       but A counts on to bin 255 and is sent as a good gate made of A's and
+       B's bins.
+     - serious
+     - A ``din_first`` inside a gate cuts that gate short with the error
+       flag. All bins are ignored until the next accepted ``din_first``, and
+       the minimum spacing counts from the last accepted one.
+     - The gate error run, with a ``din_first`` inside a gate.
+   * - R2-2
+     - ``hresetn`` falls just after the core's synchronizer has captured a
+       commit request. A reset of the shadows lets the core copy cleared or
+       mixed values, and later gates use them although only the fabric was
+       reset.
+     - serious
+     - The shadows have no asynchronous reset. They are cleared on ``hclk``
+       only after the commit handshake has been seen idle, and the first
+       transfer after the reset waits for that. The core gets the complete
+       old set or nothing.
+     - The fabric reset run: ``hresetn`` alone after an odd number of
+       commits while gates stream, every later gate checked with the
+       configuration it should have.
+   * - R2-3
+     - After ``rst_n`` alone the core's sets return to their reset values
+       while the shadows keep the host's values, and gates are processed with
+       default threshold and angles and no flag.
+     - serious
+     - A core reset discards the configuration. Gates are dropped and
+       counted until a commit completes, and STATUS shows the block as not
+       configured.
+     - The core reset run: gates sent before the new commit are dropped and
+       counted, and the first gate after it is accepted and checked.
