@@ -1,0 +1,11 @@
+# SYNTHESIS
+SYNTHESIS := gatesyn tools/synth.tcl
+
+# LAYOUT
+LAYOUT := laypnr -exit
+
+# SIMULATION
+SIMULATE := poppy sim
+
+# EQUIVALENCE
+EQUIVALENCE := eqcheck --config
