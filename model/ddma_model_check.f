@@ -1,0 +1,2 @@
+model/ddma_model_pkg.sv
+model/ddma_model_check.sv
