@@ -13,7 +13,7 @@ module ddma_model_check;
   real         worst_full_scale;
   real         worst_small;
 
-  // HELPERS
+  // UTILITIES
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
