@@ -1,0 +1,260 @@
+source flow/load.tcl
+
+# DESIGN
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog build/synth/ddma_sep.v
+link_design ddma_sep
+read_sdc $sdc
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# AREA ESTIMATE
+# Scan flops are counted at their own size, and the tree, repair and the
+# delay cells on SRAM inputs are added, so the outline holds at the end.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        if {[$master getName] ne $sram_master} { error "unexpected block [$master getName]" }
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $macros] != 20} { error "expected 20 SRAMs, found [llength $macros]" }
+set final_cells [expr {$cell_area * $tree_and_repair + $hold_cell_area}]
+set core_area [expr {($final_cells + $macro_area) / $utilization}]
+
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} { set core_site $found }
+}
+set row_height [um [$core_site getHeight]]
+set site_width [um [$core_site getWidth]]
+set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
+puts [format "outline: cells %.0f um2 (final %.0f), macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $final_cells $macro_area $core_width $core_height]
+
+set x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$x1 + $x0}] [expr {$y1 + $y0}]] \
+    -core_area [list $x0 $y0 $x1 $y1]
+
+# TRACKS
+# The cells' grid is 0.48 um across and 0.42 um up on every signal layer.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# SRAM ROLES
+# The SRAMs share one master, so each is told by what it connects to: a
+# spectrum SRAM is written from din_data, and the score pair is the nearer
+# pair to hrdata. Nothing here depends on instance names.
+proc driver_inputs {net} {
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach input [$inst getITerms] {
+            if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} { lappend inputs $input }
+        }
+    }
+    return $inputs
+}
+
+proc fanin_ports {iterms depth} {
+    set ports {}
+    set seen {}
+    set front $iterms
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach iterm $front {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+            lappend next {*}[driver_inputs $net]
+        }
+        set front $next
+    }
+    return $ports
+}
+
+proc pins_of {inst pattern} {
+    lmap iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+        set iterm
+    }
+}
+
+set spectrum [dict create]
+set others {}
+foreach inst $macros {
+    set receivers {}
+    foreach port [fanin_ports [pins_of $inst A_DIN*] 6] {
+        if {[regexp {^din_data\[(\d+)\]$} $port -> bit]} { lappend receivers [expr {$bit / 32}] }
+    }
+    set receivers [lsort -unique $receivers]
+    if {[llength $receivers] == 1} {
+        dict lappend spectrum [lindex $receivers 0] $inst
+    } elseif {[llength $receivers] == 0} {
+        lappend others $inst
+    } else {
+        error "[$inst getName] is written from receivers $receivers"
+    }
+}
+if {[dict size $spectrum] != 8 || [llength $others] != 4} {
+    error "found [dict size $spectrum] receivers and [llength $others] other SRAMs"
+}
+
+# Names only order the two SRAMs of a pair, with numbers counted as numbers.
+proc by_name {insts} {
+    set named [lmap inst $insts { list [$inst getName] $inst }]
+    lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }
+}
+
+# The score pair is read back over AHB, so a backward walk from hrdata meets it
+# first. The output pair is not reached from there at all.
+set hrdata_nets [lmap bterm [$block getBTerms] {
+    if {![string match hrdata* [$bterm getName]]} continue
+    $bterm getNet
+}]
+set front {}
+foreach net $hrdata_nets { lappend front {*}[driver_inputs $net] }
+set reached {}
+set seen {}
+for {set level 0} {$level < 200 && [llength $reached] < 2 && [llength $front]} {incr level} {
+    set next {}
+    foreach iterm $front {
+        set net [$iterm getNet]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach source [$net getITerms] {
+            if {[$source getIoType] ne "OUTPUT"} continue
+            set inst [$source getInst]
+            if {$inst in $others && $inst ni $reached} { lappend reached $inst }
+        }
+        lappend next {*}[driver_inputs $net]
+    }
+    set front $next
+}
+if {[llength $reached] != 2} { error "could not tell the score pair from the output pair" }
+set score_pair [by_name $reached]
+set output_pair [by_name [lmap inst $others { if {$inst in $reached} continue; set inst }]]
+
+# SRAM PLACEMENT
+# Channel k, counted from the south, serves receivers 2k and 2k+1. Its lower
+# row is flipped (FS) and its upper row upright (N), so all pins face the
+# channel. Back-to-back rows of neighbouring pairs are kept apart by back_gap.
+set sram_width [um [[[lindex $macros 0] getMaster] getWidth]]
+set sram_height [um [[[lindex $macros 0] getMaster] getHeight]]
+set channel [expr {($core_height - 8 * $sram_height - 3 * $back_gap) / 4.0}]
+set channel [expr {floor($channel / $row_height) * $row_height}]
+if {$channel < $channel_least} { error "spectrum channels of $channel um are below $channel_least um" }
+set pair_pitch [expr {2 * $sram_height + $channel + $back_gap}]
+set stack_base [expr {$y0 + ($core_height - 4 * $pair_pitch + $back_gap) / 2.0}]
+
+proc place_sram {inst x y orientation} {
+    # manufacturing grid
+    set x [expr {round($x / 0.005) * 0.005}]
+    set y [expr {round($y / 0.005) * 0.005}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus LOCKED
+}
+
+set channels {}
+for {set k 0} {$k < 4} {incr k} {
+    set lower_y [expr {$stack_base + $k * $pair_pitch}]
+    set upper_y [expr {$lower_y + $sram_height + $channel}]
+    lappend channels [list [expr {$lower_y + $sram_height}] $upper_y]
+    foreach column {0 1} {
+        set receiver [expr {2 * $k + $column}]
+        set pair [by_name [dict get $spectrum $receiver]]
+        if {[llength $pair] != 2} { error "receiver $receiver has [llength $pair] SRAMs" }
+        set x [expr {$x0 + $column * ($sram_width + $column_gap)}]
+        place_sram [lindex $pair 0] $x $upper_y R0
+        place_sram [lindex $pair 1] $x $lower_y MX
+    }
+}
+set spectrum_east [expr {$x0 + 2 * $sram_width + $column_gap}]
+
+# Score pair side by side on the north edge of the east half, with room for
+# the AHB slave, the TAP and BIST between them.
+set score_centre [expr {$x0 + 0.75 * $core_width}]
+set score_y [expr {$y1 - $sram_height}]
+place_sram [lindex $score_pair 0] [expr {$score_centre - $score_gap / 2.0 - $sram_width}] $score_y R0
+place_sram [lindex $score_pair 1] [expr {$score_centre + $score_gap / 2.0}] $score_y R0
+
+# Output pair side by side on the south edge, short of the east edge, with
+# the output builder between them and the east pins.
+set output_x [expr {$x1 - $output_gap - 2 * $sram_width - $column_gap}]
+place_sram [lindex $output_pair 0] $output_x $y0 MX
+place_sram [lindex $output_pair 1] [expr {$output_x + $sram_width + $column_gap}] $y0 MX
+
+# KEEP-OUTS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_least
+
+# The narrow strips between macros that face away from each other can't hold
+# useful logic, so they are closed.
+for {set k 0} {$k < 3} {incr k} {
+    set bottom [expr {[lindex $channels $k 1] + $sram_height}]
+    create_blockage -region [list $x0 $bottom $spectrum_east [expr {$bottom + $back_gap}]]
+}
+set gap_x [expr {$x0 + $sram_width}]
+foreach span $channels {
+    lassign $span bottom top
+    create_blockage -region [list $gap_x [expr {$bottom - $sram_height}] [expr {$gap_x + $column_gap}] $bottom]
+    create_blockage -region [list $gap_x $top [expr {$gap_x + $column_gap}] [expr {$top + $sram_height}]]
+}
+create_blockage -region [list [expr {$output_x + $sram_width}] $y0 \
+    [expr {$output_x + $sram_width + $column_gap}] [expr {$y0 + $sram_height}]]
+
+# PINS
+set_routing_layers -signal $signal_layers
+
+for {set k 0} {$k < 4} {incr k} {
+    lassign [lindex $channels $k] bottom top
+    set bits {}
+    for {set bit [expr {64 * $k}]} {$bit < 64 * ($k + 1)} {incr bit} { lappend bits "din_data\[$bit\]" }
+    if {$k == 1} { lappend bits din_valid din_first }
+    set_io_pin_constraint -pin_names $bits -region left:[expr {$bottom + 5}]-[expr {$top - 5}]
+}
+
+set candidate_pins [lmap bterm [$block getBTerms] {
+    if {![string match dout_* [$bterm getName]]} continue
+    $bterm getName
+}]
+set_io_pin_constraint -pin_names $candidate_pins -region right:[expr {$y0 + 10}]-[expr {$y0 + 2 * $sram_height}]
+
+set north_pins [lmap bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(din_|dout_)} $name] || [$bterm getSigType] in {POWER GROUND}} continue
+    set name
+}]
+set north_half [expr {$score_gap / 2.0 + 0.5 * $sram_width}]
+set_io_pin_constraint -pin_names $north_pins \
+    -region top:[expr {$score_centre - $north_half}]-[expr {$score_centre + $north_half}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 1_floorplan

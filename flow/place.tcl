@@ -1,0 +1,35 @@
+source flow/load.tcl
+load_stage $out/3_pdn.odb
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $seed
+
+# SCAN
+source flow/scan_stitch.tcl
+
+# REPAIR
+# Case analysis holds scan_en and scan_mode constant in func, which would leave
+# their nets unbuffered, so it is lifted while the design is repaired.
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 4_place

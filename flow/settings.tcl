@@ -1,0 +1,62 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_lef $sram_views/lef/$sram_master.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+set site CoreSite
+
+# ALL STAGES
+set sdc constraints/ddma_sep_func.sdc
+set threads 8
+set signal_layers Metal2-Metal5        ;# Metal1 holds the cells' own pins and rails
+set top_signal_layer Metal5
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
+
+# FLOORPLAN
+set utilization 0.63
+set aspect 1.4                         ;# width over height
+set tree_and_repair 1.15               ;# cell area added by the clock tree and repair
+set hold_cell_area 30000               ;# um2 of delay cells on SRAM inputs
+set core_margin 32                     ;# die edge to core, holds the TopMetal2 bars
+set macro_halo 8
+set row_least 15                       ;# shorter row pieces beside macros are dropped
+set channel_least 150                  ;# spectrum channel height
+set column_gap 20                      ;# between the two spectrum columns
+set back_gap 16                        ;# between back-to-back spectrum rows
+set score_gap 320                      ;# between the score SRAMs, for the AHB, TAP and BIST logic
+set output_gap 220                     ;# output SRAMs to the east edge, for the output builder
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# SCAN
+set scan_chains 16
+set hclk_chains {15}
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set first_stage_pattern {*meta_reg*}     ;# first register of every sync_2ff
+
+# POWER GRID
+set rail_width 0.44
+set macro_strap_width 2.0              ;# Metal5 across the SRAM supply pins
+set macro_strap_pitch 20.0
+set top1_width 10.0                    ;# TopMetal1, 10% of the core width per rail
+set top1_pitch 100.0
+set top2_width 10.0
+set top2_pitch 100.0
+set bar_width 10.0                     ;# TopMetal2 bars along the north and south core edges
+set bar_spacing 3.0
+set bar_offset 2.0
+set tap_size 10.0
+set taps_per_edge 3
+
+# PLACEMENT
+set place_density 0.68
+set seed 1
