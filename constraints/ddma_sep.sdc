@@ -112,7 +112,7 @@ proc first_stage_inputs {clock} {
     if {![llength $pins]} { error "no synchronizer first stage on $clock" }
     return $pins
 }
-set sync_first_stage {*meta*}
+set sync_first_stage {*meta_reg*}
 
 set clk_first_stages [first_stage_inputs clk]
 # From hclk, tck and the reset pins into clk synchronizers
