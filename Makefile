@@ -1,0 +1,90 @@
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/ddma_sep.toml
+SDC := constraints/ddma_sep_func.sdc
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
+
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad bench ci FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage runs again only when the hash of its inputs changes. The stamp file
+# is rewritten only then, so touching a file without changing it does nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) $(THREADS))
+
+$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/inputs.sha
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+synth: $(SYNTH_DIR)/ddma_sep.v
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/ddma_sep.v FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl,$(LAYOUT) $(THREADS))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/1_floorplan.log; exit 1; }
+
+$(FLOW_DIR)/scan.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/scan_swap.tcl,$(LAYOUT) $(THREADS))
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.sha
+	$(LAYOUT) flow/scan_swap.tcl > $(FLOW_DIR)/2_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/2_scan.log; exit 1; }
+
+$(FLOW_DIR)/pdn.sha: $(FLOW_DIR)/2_scan.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl,$(LAYOUT) $(THREADS))
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.sha
+	$(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/3_pdn.log; exit 1; }
+
+floorplan: $(FLOW_DIR)/3_pdn.odb
+
+# PLACEMENT
+$(FLOW_DIR)/place.sha: $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT) $(THREADS))
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.sha
+	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/4_place.log 2>&1 || { tail -20 $(FLOW_DIR)/4_place.log; exit 1; }
+
+place: $(FLOW_DIR)/4_place.odb
+
+# CHECKS
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out build/signoff_early
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --settings flow/settings.tcl
+
+# The check must fail on an SRAM turned by 90 degrees and on a missing layout.
+check-floorplan-bad: $(FLOW_DIR)/4_place.odb
+	mkdir -p build/checks
+	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > build/checks/rotated_sram.def
+	! python3 scripts/check_floorplan.py --def build/checks/rotated_sram.def --settings flow/settings.tcl \
+		> build/checks/rotated_sram.txt
+	grep "has orientation E" build/checks/rotated_sram.txt
+	! python3 scripts/check_floorplan.py --def build/checks/missing.def --settings flow/settings.tcl \
+		> build/checks/missing.txt
+	grep "no layout" build/checks/missing.txt
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+ci:
+	.ci/run
