@@ -201,14 +201,13 @@ module candidate (
   end
 
   // An entry keeps its place while every entry up to it is at least as strong.
-  always_comb begin
-    lead[0] = 1'b1;
-    kept[0] = ~stronger[0];
-    for (int j = 1; j < 8; j++) begin
-      lead[j] = kept[j-1];
-      kept[j] = kept[j-1] & ~stronger[j];
-    end
+  assign kept[0] = ~stronger[0];
+
+  for (genvar j = 1; j < 8; j++) begin : keep_chain
+    assign kept[j] = kept[j-1] & ~stronger[j];
   end
+
+  assign lead = {kept[6:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (fold_valid && fold_index >= 8'd192 && above && !kept[7]) begin

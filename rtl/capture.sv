@@ -52,9 +52,7 @@ module capture #(
   end
 
   always_ff @(posedge clk) begin
-    if (din_valid) begin
-      bin_data <= din_data;
-    end
+    bin_data <= din_data;
   end
 
   // ACCEPTANCE

@@ -400,6 +400,8 @@ module ddma_sep #(
     );
   end
 
+  lanes_in_step: assert property (@(posedge clk) disable iff (!core_rst_n) score_valid == '0 || score_valid == '1);
+
   // SCORE PATH
   logic        score_clk;
   logic        score_select_busy;
@@ -413,11 +415,10 @@ module ddma_sep #(
   logic [15:0] score_write_number;
   logic [2:0]  score_write_candidate;
   logic        result_valid;
-  logic [2:0]  result_candidate;
   logic [5:0]  result_bin;
   logic [3:0]  result_hypothesis;
-  logic [31:0] result_best;
-  logic [31:0] result_second;
+  logic [23:0] result_best;
+  logic [23:0] result_second;
   logic        header_sent;
   logic [15:0] header_number;
   logic [3:0]  header_count;
@@ -455,7 +456,6 @@ module ddma_sep #(
     .write_number      (score_write_number),
     .write_candidate   (score_write_candidate),
     .result_valid      (result_valid),
-    .result_candidate  (result_candidate),
     .result_bin        (result_bin),
     .result_hypothesis (result_hypothesis),
     .result_best       (result_best),
@@ -527,15 +527,14 @@ module ddma_sep #(
     .gate_set          (gate_set),
     .list_valid        (list_valid),
     .list_count        (list_count),
-    .list_number       (list_number),
+    .list_parity       (list_number[0]),
     .slot_load         (slot_load),
     .slot_candidate    (slot_candidate),
-    .slot_number       (slot_number),
+    .slot_parity       (slot_number[0]),
     .word_half         (word_half),
     .word_index        (word_index),
     .word_data         (word_data),
     .result_valid      (result_valid),
-    .result_candidate  (result_candidate),
     .result_bin        (result_bin),
     .result_hypothesis (result_hypothesis),
     .result_best       (result_best),

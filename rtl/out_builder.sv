@@ -13,21 +13,20 @@ module out_builder #(
 
   input  logic                   list_valid,
   input  logic [3:0]             list_count,
-  input  logic [15:0]            list_number,
+  input  logic                   list_parity,
 
   input  logic                   slot_load,
   input  logic [2:0]             slot_candidate,
-  input  logic [15:0]            slot_number,
+  input  logic                   slot_parity,
   output logic                   word_half,
   output logic [3:0]             word_index,
   input  logic [63:0]            word_data,
 
   input  logic                   result_valid,
-  input  logic [2:0]             result_candidate,
   input  logic [5:0]             result_bin,
   input  logic [3:0]             result_hypothesis,
-  input  logic [31:0]            result_best,
-  input  logic [31:0]            result_second,
+  input  logic [23:0]            result_best,     // score bits [29:6]
+  input  logic [23:0]            result_second,
 
   input  logic [1:0][11:0]       set_stagger,
   input  logic [1:0][31:0][11:0] set_cal,
@@ -104,7 +103,7 @@ module out_builder #(
         if (gate_short && gate_number[0] == 1'(p)) begin
           gate_shorts[p] <= 1'b1;
         end
-        if (list_valid && list_number[0] == 1'(p)) begin
+        if (list_valid && list_parity == 1'(p)) begin
           gate_counts[p] <= list_count;
         end
       end
@@ -151,8 +150,8 @@ module out_builder #(
   end
 
   // RESULT QUEUE
+  // The queue sits on the gated clock, which every push and take opens.
   typedef struct packed {
-    logic [2:0]  candidate;
     logic [5:0]  bin;
     logic [3:0]  hypothesis;
     logic [23:0] best;
@@ -169,7 +168,7 @@ module out_builder #(
   assign take = (handoff && gate_counts[handoff_parity] != 4'd0 && !gate_shorts[handoff_parity])
              || (streaming && slot_time == SLOT_BITS'(SLOT - 1) && 4'(stream_slot) + 4'd1 < stream_count);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= 1'b0;
       queue_read <= 1'b0;
@@ -185,17 +184,17 @@ module out_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (result_valid) begin
-      queue[queue_write] <= '{candidate: result_candidate, bin: result_bin, hypothesis: result_hypothesis,
-                              best: result_best[29:6], second: result_second[29:6]};
+      queue[queue_write] <= '{bin: result_bin, hypothesis: result_hypothesis, best: result_best,
+                              second: result_second};
     end
     if (take) begin
       current <= queue[queue_read];
     end
   end
 
-  result_in_time: assert property (@(posedge clk) disable iff (!rst_n) take |-> queue_fill != 2'd0);
+  result_in_time: assert property (@(posedge out_clk) disable iff (!rst_n) take |-> queue_fill != 2'd0);
 
   // BUFFER READS
   logic       read_now;
@@ -224,7 +223,7 @@ module out_builder #(
   assign write_go = slot_load | writing;
   assign write_now = write_go & ~read_now;
   assign word_now = slot_load ? 4'd0 : write_word;
-  assign base_now = slot_load ? {slot_number[0], slot_candidate} : write_base;
+  assign base_now = slot_load ? {slot_parity, slot_candidate} : write_base;
   assign word_half = slot_load ? slot_candidate[0] : write_half;
   assign word_index = word_now;
 
@@ -246,7 +245,7 @@ module out_builder #(
   always_ff @(posedge out_clk) begin
     if (slot_load) begin
       write_half <= slot_candidate[0];
-      write_base <= {slot_number[0], slot_candidate};
+      write_base <= {slot_parity, slot_candidate};
     end
   end
 
@@ -340,6 +339,7 @@ module out_builder #(
 
   // COMPENSATION
   logic               rotated_valid;
+  logic               rotated_valid_odd;
   logic signed [17:0] rotated_i_even;
   logic signed [17:0] rotated_q_even;
   logic signed [17:0] rotated_i_odd;
@@ -365,10 +365,12 @@ module out_builder #(
     .in_i      (buffer_dout[1][15:0]),
     .in_q      (buffer_dout[1][31:16]),
     .in_angle  (rotate_angle_odd),
-    .out_valid (),
+    .out_valid (rotated_valid_odd),
     .out_i     (rotated_i_odd),
     .out_q     (rotated_q_odd)
   );
+
+  rotators_in_step: assert property (@(posedge out_clk) disable iff (!rst_n) rotated_valid_odd == rotated_valid);
 
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,7 +382,7 @@ module out_builder #(
 
   function automatic logic [15:0] saturate(input logic signed [17:0] component);
     logic signed [16:0] halved;
-    halved = component[17:1];
+    halved = 17'(component >>> 1);
     if (halved > 17'sd32767) begin
       return 16'h7fff;
     end else if (halved < -17'sd32768) begin
@@ -467,7 +469,7 @@ module out_builder #(
 
   assign pipeline_busy = men | read_valid | angle_in_valid | rotate_valid | (|rotating)
                        | vector_valid | delay_valid | ready_valid;
-  assign clock_enable = read_now | write_go | pipeline_busy;
+  assign clock_enable = result_valid | take | read_now | write_go | pipeline_busy;
   assign busy = (|gate_active) | streaming | (queue_fill != 2'd0) | writing | pipeline_busy;
 
 endmodule

@@ -22,11 +22,10 @@ module score_select #(
   output logic [2:0]            write_candidate,
 
   output logic                  result_valid,
-  output logic [2:0]            result_candidate,
   output logic [5:0]            result_bin,
   output logic [3:0]            result_hypothesis,
-  output logic [31:0]           result_best,
-  output logic [31:0]           result_second,
+  output logic [23:0]           result_best,     // score bits [29:6]
+  output logic [23:0]           result_second,
 
   output logic                  busy
 );
@@ -126,25 +125,31 @@ module score_select #(
   assign write_score = write_data[31:0];
   assign write_hypothesis = write_data[35:32];
 
+  logic [31:0] best;
+  logic [31:0] second;
+
   always_ff @(posedge clk) begin
     if (write_valid) begin
       if (write_hypothesis == 4'd0) begin
-        result_best <= write_score;
+        best <= write_score;
         result_hypothesis <= 4'd0;
-        result_second <= '0;
-      end else if (write_score > result_best) begin
-        result_best <= write_score;
+        second <= '0;
+      end else if (write_score > best) begin
+        best <= write_score;
         result_hypothesis <= write_hypothesis;
-        result_second <= result_best;
-      end else if (write_score > result_second) begin
-        result_second <= write_score;
+        second <= best;
+      end else if (write_score > second) begin
+        second <= write_score;
       end
     end
     if (write_valid && write_hypothesis == 4'd15) begin
-      result_candidate <= write_candidate;
       result_bin <= write_data[41:36];
     end
   end
+
+  // Scores stay below 2^30, so the headers carry bits 29 to 6.
+  assign result_best = best[29:6];
+  assign result_second = second[29:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -40,20 +40,12 @@ module sram_256x32 #(
   );
 
   // READ REGISTER
-  logic read_last;                           // the macro read on the previous edge
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_last <= 1'b0;
-    end else begin
-      read_last <= bist_en ? (bist_men & ~bist_wen) : (men & ~wen);
-    end
-  end
-
+  // The register loads on every edge of the SRAM clock and needs no enable,
+  // so that nothing sits between A_DOUT and its data pin. The clock runs only
+  // on accesses and the edge after them, and the macro holds A_DOUT until
+  // its next read, so the register holds the last word read.
   always_ff @(posedge clk) begin
-    if (read_last) begin
-      dout <= macro_dout;
-    end
+    dout <= macro_dout;
   end
 
   // DATASHEET RULES
