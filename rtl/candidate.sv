@@ -20,8 +20,8 @@ module candidate (
 );
 
   // ABSOLUTE VALUES
-  logic            abs_valid;
-  logic [7:0]      abs_index;
+  logic             abs_valid;
+  logic [7:0]       abs_index;
   logic [7:0][15:0] abs_i;
   logic [7:0][15:0] abs_q;
 
@@ -128,7 +128,6 @@ module candidate (
   logic [20:0]       fold_partial;
   logic [18:0]       fold_power;
   logic              fold_valid;
-  logic [5:0]        fold_bin;
   logic [7:0]        fold_index;
   logic [20:0]       fold_sum;
   logic [20:0]       folded;
@@ -156,7 +155,6 @@ module candidate (
   always_ff @(posedge clk) begin
     if (fold_read_valid) begin
       fold_index <= fold_read_index;
-      fold_bin <= fold_read_index[5:0];
       fold_sum <= folded;
     end
   end
@@ -190,8 +188,11 @@ module candidate (
   logic [3:0]       count_before;
   logic             above;
   logic [7:0]       stronger;
-  logic [7:0]       kept;                  // entry stays ahead of the new one
+  logic [7:0]       kept;                    // entry stays ahead of the new one
   logic [7:0]       lead;                    // entry above stays ahead of the new one
+  logic             insert;
+  logic [7:0][20:0] strength_above;
+  logic [7:0][5:0]  bin_above;
 
   assign count_before = (fold_index == 8'd192) ? 4'd0 : count;
   assign above = fold_sum > set_threshold[list_set];
@@ -208,19 +209,15 @@ module candidate (
   end
 
   assign lead = {kept[6:0], 1'b1};
+  assign insert = fold_valid && fold_index >= 8'd192 && above && !kept[7];
+  assign strength_above = {strength[6:0], 21'd0};
+  assign bin_above = {list_bins[6:0], 6'd0};
 
-  always_ff @(posedge clk) begin
-    if (fold_valid && fold_index >= 8'd192 && above && !kept[7]) begin
-      for (int j = 0; j < 8; j++) begin
-        if (!kept[j]) begin
-          if (lead[j]) begin
-            strength[j] <= fold_sum;
-            list_bins[j] <= fold_bin;
-          end else begin
-            strength[j] <= strength[j-1];
-            list_bins[j] <= list_bins[j-1];
-          end
-        end
+  for (genvar j = 0; j < 8; j++) begin : entry
+    always_ff @(posedge clk) begin
+      if (insert && !kept[j]) begin
+        strength[j] <= lead[j] ? fold_sum : strength_above[j];
+        list_bins[j] <= lead[j] ? fold_index[5:0] : bin_above[j];
       end
     end
   end

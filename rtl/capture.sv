@@ -51,6 +51,8 @@ module capture #(
     end
   end
 
+  // The data register loads on every edge, with no enable, so that it stays
+  // a plain port register at the mean clock arrival.
   always_ff @(posedge clk) begin
     bin_data <= din_data;
   end
@@ -104,17 +106,16 @@ module capture #(
     if (!rst_n) begin
       gate_start <= 1'b0;
       gate_short <= 1'b0;
-      count_taken <= 1'b0;
       count_dropped <= 1'b0;
-      count_short <= 1'b0;
     end else begin
       gate_start <= gate_accept;
       gate_short <= cut;
-      count_taken <= gate_accept;
       count_dropped <= first_seen & ~gate_accept;
-      count_short <= cut;
     end
   end
+
+  assign count_taken = gate_start;
+  assign count_short = gate_short;
 
   // BANK WRITES
   logic bank;
