@@ -419,7 +419,7 @@ module ddma_sep #(
   logic [3:0]  result_hypothesis;
   logic [23:0] result_best;
   logic [23:0] result_second;
-  logic        header_sent;
+  logic        header_due;
   logic [15:0] header_number;
   logic [3:0]  header_count;
   logic        header_error;
@@ -477,7 +477,7 @@ module ddma_sep #(
     .gate_start         (gate_start),
     .gate_short         (gate_short),
     .gate_number        (gate_number),
-    .header_sent        (header_sent),
+    .header_due        (header_due),
     .header_number      (header_number),
     .header_count       (header_count),
     .header_error       (header_error),
@@ -546,7 +546,7 @@ module ddma_sep #(
     .addr              (buffer_addr),
     .din               (buffer_din),
     .buffer_dout       (sram_dout[BUFFER +: 2]),
-    .header_sent       (header_sent),
+    .header_due       (header_due),
     .header_number     (header_number),
     .header_count      (header_count),
     .header_error      (header_error),

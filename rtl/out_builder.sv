@@ -37,7 +37,7 @@ module out_builder #(
   output logic [63:0]            din,
   input  logic [1:0][31:0]       buffer_dout,
 
-  output logic                   header_sent,
+  output logic                   header_due,
   output logic [15:0]            header_number,
   output logic [3:0]             header_count,
   output logic                   header_error,
@@ -441,7 +441,6 @@ module out_builder #(
       dout_valid <= 1'b0;
       dout_first <= 1'b0;
       dout_data <= '0;
-      header_sent <= 1'b0;
     end else begin
       dout_valid <= gate_header | candidate_header | ready_valid;
       dout_first <= gate_header;
@@ -452,17 +451,14 @@ module out_builder #(
       end else if (ready_valid) begin
         dout_data <= ready_word;
       end
-      header_sent <= gate_header;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (gate_header) begin
-      header_number <= stream_number;
-      header_count <= stream_count;
-      header_error <= stream_short;
-    end
-  end
+  // The header event marks the cycle before the gate header edge.
+  assign header_due = gate_header;
+  assign header_number = stream_number;
+  assign header_count = stream_count;
+  assign header_error = stream_short;
 
   // ROOT GATE
   logic pipeline_busy;

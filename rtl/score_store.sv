@@ -15,7 +15,7 @@ module score_store (
   input  logic        gate_start,
   input  logic        gate_short,
   input  logic [15:0] gate_number,
-  input  logic        header_sent,           // gate header left, with the gate's count
+  input  logic        header_due,            // gate header on the next edge
   input  logic [15:0] header_number,
   input  logic [3:0]  header_count,
   input  logic        header_error,
@@ -77,7 +77,7 @@ module score_store (
           freeze_done <= 1'b1;
           freeze_count <= 4'(write_candidate) + 4'd1;
         end
-        if (targeted && !freeze_done && header_sent && header_number == freeze_gate
+        if (targeted && !freeze_done && header_due && header_number == freeze_gate
             && header_count == 4'd0 && !header_error) begin
           freeze_done <= 1'b1;
           freeze_count <= 4'd0;
