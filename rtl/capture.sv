@@ -140,7 +140,9 @@ module capture #(
   end
 
   // ROOT GATE
-  assign clock_enable = bin_valid | (|write_men);
+  // Every din_first opens the gate, accepted or not, which keeps the
+  // acceptance logic off the enable path. A dropped one costs an idle edge.
+  assign clock_enable = first_seen | capturing | (|write_men);
   assign busy = capturing | (|write_men);
 
 endmodule
