@@ -102,9 +102,29 @@ module ddma_sep_smoke_tb #(
   // EXPECTED STREAM
   out_word_t   expected [$];
   int          bin0_edge [GATES];
+  int          targets [GATES];
   int          errors = 0;
   int          seen = 0;
+  int          gate = -1;
+  bit          header_next = 1'b0;
 
+  // LATENCY AND BASE BIN
+  always @(negedge clk) begin
+    if (rst_n && dout_valid && dout_first) begin
+      gate++;
+      if (edge_count - bin0_edge[gate] != latency(LANES)) begin
+        $display("gate %0d header after %0d edges, want %0d", gate, edge_count - bin0_edge[gate], latency(LANES));
+        errors++;
+      end
+    end
+    if (rst_n && dout_valid && header_next && dout_data[5:0] != 6'(targets[gate])) begin
+      $display("gate %0d candidate at base bin %0d, want %0d", gate, dout_data[5:0], targets[gate]);
+      errors++;
+    end
+    header_next = rst_n && dout_valid && dout_first;
+  end
+
+  // EVERY WORD
   always @(negedge clk) begin
     if (rst_n && dout_valid) begin
       if (expected.size() == 0) begin
@@ -130,7 +150,6 @@ module ddma_sep_smoke_tb #(
   initial begin
     out_word_t   words [$];
     score_word_t scores [$];
-    int          target;
 
     cfg.threshold = 21'd40000;
     cfg.stagger = 12'd77;
@@ -153,12 +172,12 @@ module ddma_sep_smoke_tb #(
     repeat (20) @(posedge clk);
 
     for (int g = 0; g < GATES; g++) begin
-      target = (g * 23 + 5) % 64;
+      targets[g] = (g * 23 + 5) % 64;
       for (int n = 0; n < 256; n++) begin
         for (int r = 0; r < 8; r++) begin
           logic signed [15:0] value_i;
           logic signed [15:0] value_q;
-          if (n % 64 == target) begin
+          if (n % 64 == targets[g]) begin
             value_i = 16'($rtoi(9000.0 * $cos(0.7 * r + 1.3 * (n / 64) + g)));
             value_q = 16'($rtoi(9000.0 * $sin(0.7 * r + 1.3 * (n / 64) + g)));
           end else begin
@@ -193,7 +212,7 @@ module ddma_sep_smoke_tb #(
       $display("%0d words missing", expected.size());
       errors++;
     end
-    $display("%0d words seen, %0d gate headers", seen, GATES);
+    $display("%0d words seen, %0d gate headers, latency %0d", seen, gate + 1, latency(LANES));
     if (errors == 0) begin
       $display("SMOKE PASS lanes %0d", LANES);
     end else begin
