@@ -189,7 +189,7 @@ module candidate (
   logic             above;
   logic [7:0]       stronger;
   logic [7:0]       kept;                    // entry stays ahead of the new one
-  logic [7:0]       lead;                    // entry above stays ahead of the new one
+  logic [7:0]       above_kept;              // entry above stays ahead of the new one
   logic             insert;
   logic [7:0][20:0] strength_above;
   logic [7:0][5:0]  bin_above;
@@ -208,7 +208,7 @@ module candidate (
     assign kept[j] = kept[j-1] & ~stronger[j];
   end
 
-  assign lead = {kept[6:0], 1'b1};
+  assign above_kept = {kept[6:0], 1'b1};
   assign insert = fold_valid && fold_index >= 8'd192 && above && !kept[7];
   assign strength_above = {strength[6:0], 21'd0};
   assign bin_above = {list_bins[6:0], 6'd0};
@@ -216,8 +216,8 @@ module candidate (
   for (genvar j = 0; j < 8; j++) begin : entry
     always_ff @(posedge clk) begin
       if (insert && !kept[j]) begin
-        strength[j] <= lead[j] ? fold_sum : strength_above[j];
-        list_bins[j] <= lead[j] ? fold_index[5:0] : bin_above[j];
+        strength[j] <= above_kept[j] ? fold_sum : strength_above[j];
+        list_bins[j] <= above_kept[j] ? fold_index[5:0] : bin_above[j];
       end
     end
   end

@@ -92,17 +92,17 @@ module score_store (
   // Score writes go first, and a readback waits for a cycle without one.
   logic write_allowed;
   logic read_served;
-  logic read_issue;
+  logic read_start;
   logic [1:0] read_stage;
 
   assign write_allowed = write_valid && !(freeze_done && write_addr[7] == freeze_half);
-  assign read_issue = score_read_request && !read_served && read_stage == 2'd0 && !write_allowed;
+  assign read_start = score_read_request && !read_served && read_stage == 2'd0 && !write_allowed;
 
   always_ff @(posedge score_clk or negedge rst_n) begin
     if (!rst_n) begin
       men <= 1'b0;
     end else begin
-      men <= write_allowed | read_issue;
+      men <= write_allowed | read_start;
     end
   end
 
@@ -111,7 +111,7 @@ module score_store (
       wen <= 1'b1;
       addr <= write_addr;
       din <= write_data;
-    end else if (read_issue) begin
+    end else if (read_start) begin
       wen <= 1'b0;
       addr <= score_read_address;
     end
@@ -125,7 +125,7 @@ module score_store (
       read_stage <= '0;
       score_read_ack <= 1'b0;
     end else begin
-      if (read_issue) begin
+      if (read_start) begin
         read_stage <= 2'd1;
       end else if (read_stage != 2'd0) begin
         read_stage <= read_stage + 2'd1;
@@ -142,7 +142,7 @@ module score_store (
   assign score_read_data = {score_dout[1], score_dout[0]};
 
   // ROOT GATE
-  assign clock_enable = write_allowed | read_issue | men;
+  assign clock_enable = write_allowed | read_start | men;
   assign busy = men | (read_stage != 2'd0);
 
 endmodule
