@@ -1,6 +1,6 @@
 // Doppler-division MIMO separator: candidate search, hypothesis scoring and compensated output.
 module ddma_sep #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
