@@ -73,5 +73,6 @@ foreach name {VDD VSS} type {POWER GROUND} {
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
 save_stage 3_pdn

@@ -25,6 +25,7 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
 estimate_parasitics -placement
 report_design_area
