@@ -11,57 +11,50 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad bench ci FORCE
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad bench ci
 .DELETE_ON_ERROR:
 
 all: place
 
-# A stage runs again only when the hash of its inputs changes. The stamp file
-# is rewritten only then, so touching a file without changing it does nothing.
-define stamp
-	@mkdir -p $(dir $@)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# A stage runs again only when the hash of its inputs and command changes. An
+# input that was touched but not changed only touches the stage's output, so
+# the stages after it check their own inputs the same way.
+define stage
+	@mkdir -p $(@D)
+	@if test -e $@ && { echo '$(2)'; sha256sum $(1); } | sha256sum | cmp -s - $@.sha; then \
+		echo "$@: inputs unchanged"; touch $@; \
+	else \
+		echo '$(2)'; \
+		$(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+		{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.sha; \
+	fi
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTHESIS) $(THREADS))
+$(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
+	@mkdir -p $(@D)
+	printf '%s\n' $(RTL_FILES) > $@
 
-$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/inputs.sha
-	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
-	$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
-		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+	$(call stage,$^,$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC) $(THREADS),$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_DIR)/ddma_sep.v
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
-$(FLOW_DIR)/floorplan.sha: $(SYNTH_DIR)/ddma_sep.v FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/floorplan.tcl,$(LAYOUT) $(THREADS))
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/ddma_sep.v $(FLOW_COMMON) flow/floorplan.tcl
+	$(call stage,$^,$(LAYOUT) flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha
-	$(LAYOUT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/1_floorplan.log; exit 1; }
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl
+	$(call stage,$^,$(LAYOUT) flow/scan_swap.tcl,$(FLOW_DIR)/2_scan.log)
 
-$(FLOW_DIR)/scan.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/scan_swap.tcl,$(LAYOUT) $(THREADS))
-
-$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/scan.sha
-	$(LAYOUT) flow/scan_swap.tcl > $(FLOW_DIR)/2_scan.log 2>&1 || { tail -20 $(FLOW_DIR)/2_scan.log; exit 1; }
-
-$(FLOW_DIR)/pdn.sha: $(FLOW_DIR)/2_scan.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/pdn.tcl,$(LAYOUT) $(THREADS))
-
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.sha
-	$(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/3_pdn.log; exit 1; }
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb $(FLOW_COMMON) flow/pdn.tcl
+	$(call stage,$^,$(LAYOUT) flow/pdn.tcl,$(FLOW_DIR)/3_pdn.log)
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
 
 # PLACEMENT
-$(FLOW_DIR)/place.sha: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT) $(THREADS))
-
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.sha
-	$(LAYOUT) flow/place.tcl > $(FLOW_DIR)/4_place.log 2>&1 || { tail -20 $(FLOW_DIR)/4_place.log; exit 1; }
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+	$(call stage,$^,$(LAYOUT) flow/place.tcl,$(FLOW_DIR)/4_place.log)
 
 place: $(FLOW_DIR)/4_place.odb
 
