@@ -212,22 +212,27 @@ place_sram [lindex $output_pair 0] $output_x $y0 MX
 place_sram [lindex $output_pair 1] [expr {$output_x + $sram_width + $column_gap}] $y0 MX
 
 # KEEP-OUTS
+proc block_region {x1 y1 x2 y2} {
+    odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+        [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
+}
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_least
 
 # The narrow strips between macros that face away from each other can't hold
 # useful logic, so they are closed.
 for {set k 0} {$k < 3} {incr k} {
     set bottom [expr {[lindex $channels $k 1] + $sram_height}]
-    create_blockage -region [list $x0 $bottom $spectrum_east [expr {$bottom + $back_gap}]]
+    block_region $x0 $bottom $spectrum_east [expr {$bottom + $back_gap}]
 }
 set gap_x [expr {$x0 + $sram_width}]
 foreach span $channels {
     lassign $span bottom top
-    create_blockage -region [list $gap_x [expr {$bottom - $sram_height}] [expr {$gap_x + $column_gap}] $bottom]
-    create_blockage -region [list $gap_x $top [expr {$gap_x + $column_gap}] [expr {$top + $sram_height}]]
+    block_region $gap_x [expr {$bottom - $sram_height}] [expr {$gap_x + $column_gap}] $bottom
+    block_region $gap_x $top [expr {$gap_x + $column_gap}] [expr {$top + $sram_height}]
 }
-create_blockage -region [list [expr {$output_x + $sram_width}] $y0 \
-    [expr {$output_x + $sram_width + $column_gap}] [expr {$y0 + $sram_height}]]
+block_region [expr {$output_x + $sram_width}] $y0 \
+    [expr {$output_x + $sram_width + $column_gap}] [expr {$y0 + $sram_height}]
 
 # PINS
 set_routing_layers -signal $signal_layers
