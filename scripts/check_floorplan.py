@@ -14,6 +14,11 @@ class Fault(Exception):
     pass
 
 
+# TARGETS
+# The flow's settings must carry these values, and the layout must meet them.
+TARGETS = {"utilization": 0.63, "aspect": 1.4, "channel_least": 150, "scan_chains": 16, "taps_per_edge": 3}
+
+
 # SETTINGS
 
 NUMBERS = ["utilization", "aspect", "tree_and_repair", "hold_cell_area", "core_margin", "macro_halo",
@@ -42,6 +47,9 @@ def read_settings(path):
         if not values.get(name, "").strip():
             raise Fault(f"{path} sets no {name}")
         settings[name] = values[name].strip()
+    for name, target in TARGETS.items():
+        if settings[name] != target:
+            raise Fault(f"{path} sets {name} to {settings[name]:g}, not the target {target:g}")
     try:
         settings["hclk_chains"] = {int(word) for word in settings["hclk_chains"].split()}
     except ValueError:
