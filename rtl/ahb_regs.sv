@@ -17,6 +17,7 @@ module ahb_regs #(
   output logic                   hresp,
   input  logic                   clk,
   input  logic                   core_rst_n,
+  input  logic                   test_enable,       // scan_en, opens the set clock gates in shift
   output logic                   configured,
   input  logic                   gate_accept,
   output logic                   gate_set,
@@ -466,8 +467,11 @@ module ahb_regs #(
   logic [11:0]       pending_stagger;
   logic [31:0][11:0] pending_cal;
   logic              pending_valid;
+  logic              take_pending;
 
-  assign commit_copy = core_alive && commit_request_seen && !commit_ack;
+  // A copy waits one edge when a gate takes the pending set on the same
+  // edge, so the set written on the next edge is still the one taken.
+  assign commit_copy = core_alive && commit_request_seen && !commit_ack && !take_pending;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -481,12 +485,23 @@ module ahb_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // The wide set registers sit behind their own gates, because synthesis
+  // keeps multiplexers on enables that start at a synchronizer.
+  logic pending_clk;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (commit_copy),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pending_threshold <= '0;
       pending_stagger <= '0;
       pending_cal <= '0;
-    end else if (commit_copy) begin
+    end else begin
       pending_threshold <= threshold_shadow;
       pending_stagger <= stagger_shadow;
       pending_cal <= cal_shadow;
@@ -502,7 +517,6 @@ module ahb_regs #(
 
   logic [AGE_BITS-1:0] current_age;          // last gate on the current set
   logic [AGE_BITS-1:0] other_age;            // last gate on the other set
-  logic                take_pending;
   logic                next_set;
 
   assign take_pending = gate_accept && pending_valid && other_age == AGE_FREE;
@@ -539,14 +553,43 @@ module ahb_regs #(
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       gate_set <= 1'b0;
-      set_threshold <= '0;
-      set_stagger <= '0;
-      set_cal <= '0;
     end else if (take_pending) begin
       gate_set <= next_set;
-      set_threshold[next_set] <= pending_threshold;
-      set_stagger[next_set] <= pending_stagger;
-      set_cal[next_set] <= pending_cal;
+    end
+  end
+
+  // The copy into the set lands one edge after the take. No unit reads a
+  // set before bin 190 of its gate, and the pending set cannot change on
+  // that edge (see commit_copy).
+  logic [1:0] set_copy;
+  logic [1:0] set_clk;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      set_copy <= '0;
+    end else begin
+      set_copy <= {take_pending && next_set, take_pending && !next_set};
+    end
+  end
+
+  for (genvar set = 0; set < 2; set++) begin : set_store
+    clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (set_copy[set]),
+      .test_enable (test_enable),
+      .gated_clk   (set_clk[set])
+    );
+
+    always_ff @(posedge set_clk[set] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        set_threshold[set] <= '0;
+        set_stagger[set] <= '0;
+        set_cal[set] <= '0;
+      end else begin
+        set_threshold[set] <= pending_threshold;
+        set_stagger[set] <= pending_stagger;
+        set_cal[set] <= pending_cal;
+      end
     end
   end
 

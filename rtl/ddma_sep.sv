@@ -100,6 +100,7 @@ module ddma_sep #(
     .hresp              (hresp),
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .test_enable        (scan_en),
     .configured         (configured),
     .gate_accept        (gate_accept),
     .gate_set           (gate_set),

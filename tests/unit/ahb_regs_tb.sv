@@ -35,6 +35,7 @@ module ahb_regs_tb;
   logic                   hresp;
   logic                   clk;
   logic                   core_rst_n = 1'b0;
+  logic                   test_enable = 1'b0;
   logic                   configured;
   logic                   gate_accept = 1'b0;
   logic                   gate_set;
@@ -208,6 +209,10 @@ module ahb_regs_tb;
     @(posedge clk);
     #0.3;
     gate_accept = 1'b0;
+
+    // set contents land one edge after the take
+    @(posedge clk);
+    #0.3;
   endtask
 
   task automatic pulse_accept();
