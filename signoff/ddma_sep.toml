@@ -29,3 +29,45 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after the floorplan"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "a transfer is taken on htrans[1] alone, and no register is wider than 21 bits"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.freeze_shadow", "u_ahb_regs.commit_ack", "u_ahb_regs.read_ack", "u_ahb_regs.core_alive", "u_tap.bist_request", "u_mbist.core_alive", "u_mbist.bist_done", "u_mbist.fence"]
+reason = "request, acknowledge and status levels of the commit, readback and BIST handshakes, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is released through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.threshold_shadow", "u_ahb_regs.stagger_shadow", "u_ahb_regs.cal_shadow"]
+reason = "the shadows hold still while the commit request is high, and the core copies them on the edge that sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.score_address", "u_ahb_regs.read_select"]
+reason = "the readback address and register select hold still while the read request is high, and the core uses them only once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.response_data", "u_ahb_regs.response_error"]
+reason = "the core holds the read response while its acknowledge is high, and the slave takes it on the edge that sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.bist_fail"]
+reason = "the fail bits hold still while done is high, and the TAP captures them only when it sees the synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the IEEE 1149.1 reset reaches the TAP flops directly; it is released while TMS is high, so the controller stays in Test-Logic-Reset on the edges after the release"
