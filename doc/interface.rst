@@ -283,19 +283,25 @@ Writing 1 to COMMIT[0] copies all shadows (THRESHOLD, STAGGER, CAL) into the
 core's pending set. The write completes when the core has taken the copy, so
 any ``din_first`` after that write has completed is accepted with a
 configuration. How the pending set is taken by gates is in the specification
-(Configuration). Writing 0 to COMMIT[0] does nothing.
+(Configuration). Writing 0 to COMMIT[0] completes with OKAY, does nothing and
+needs no core. A commit is in flight from its write until its acknowledge has
+fallen again, about three ``hclk`` cycles after the write completes, and
+COMMIT[0] reads 1 for that time.
 
 Freeze and readback
 -------------------
 
-Writing 1 to FREEZE[0] asks for a freeze. The freeze takes effect after the
-last score write of the next complete gate accepted after the request reaches
-the core, or at that gate's edge ``LATENCY`` if it has no candidate. STATUS
+Writing 1 to FREEZE[0] asks for a freeze. The target is the first complete
+gate whose ``din_first`` is sampled on or after the first edge at which the
+core sees the request. The freeze takes effect after the target's last score
+write, or at its edge ``LATENCY`` if it has no candidate. STATUS
 then shows freeze done, the frozen half, that gate's number and its candidate
 count. While a half is frozen, gates of that parity write no scores, and
 gates of the other parity write theirs as usual. Writing 0 releases the
 freeze and clears freeze done. A cut-short gate is not complete and is never
-frozen.
+frozen. A BIST run and a core reset also release the freeze. After either, a
+new freeze needs FREEZE[0] written 0 and then 1, because a request that was
+high through them is ignored until it has been seen low.
 
 A SCORE_LO read returns bits [31:0] of the word at SCORE_ADDR and loads bits
 [63:32] into SCORE_HI. Any address can be read. Only a frozen half is
@@ -309,12 +315,18 @@ Waits
 * Reads of core registers wait for the readback handshake.
 * After ``hresetn`` rises, the first transfer waits until the slave has
   cleared its shadows, which takes at most 8 ``hclk`` cycles (see Resets).
+  Every transfer waits, ID reads and malformed ones included.
 
 Errors
 ------
 
-* A read of a core register, or a write to COMMIT, ends with ERROR when the
-  core is in reset, or when ``rst_n`` is asserted while the transfer waits.
+* A read of a core register, or a write of 1 to COMMIT, ends with ERROR when
+  the core is in reset, or when ``rst_n`` is asserted while the transfer
+  waits. The core's state crosses to ``hclk`` through a synchronizer, so such
+  a transfer can still end with ERROR until about four ``hclk`` cycles after
+  ``rst_n`` rises, and one that meets the fall of ``rst_n`` within about two
+  ``hclk`` cycles of its acknowledge can end either way. STATUS.configured
+  shows whether a commit took effect.
 * A SCORE_LO read ends with ERROR while BIST fences the datapath or runs.
 * The malformed transfers listed under Transfers.
 
@@ -433,7 +445,9 @@ alone.
        SCORE_HI cleared, so the core sees the freeze released. The core keeps
        its configuration and goes on processing. A commit in flight either
        completes with the shadows as they were before the reset or not at
-       all. The shadows are cleared once the commit handshake is idle.
+       all. The shadows are cleared once the commit handshake is idle. This
+       holds while ``clk`` runs at least 0.75 times as fast as ``hclk``,
+       which every mode meets.
      - The first address phase is taken on the first rising edge of ``hclk``
        with ``hresetn`` high. Its data phase waits (``hreadyout`` low) until
        the shadows are cleared, then completes normally.

@@ -132,6 +132,12 @@ sample rotated by ``-theta`` and scaled by the CORDIC gain K = 1.64676.
 degrees) covers the 90-degree residue. No intermediate value leaves 18 bits
 because the magnitude stays below K times 46341.
 
+The result is not the exact scaled rotation. The shifts round toward minus
+infinity and about 7/65536 of a turn is left after the last step, so the
+result can differ from K times the exact rotation by about 10 LSB plus
+7/65536 of a turn times its magnitude (up to about 50 LSB at full scale).
+The bit-exact steps above are the definition, and the model follows them.
+
 Lanes and scores
 ----------------
 
@@ -279,13 +285,15 @@ of these hold:
 
 A ``din_first`` that is not accepted is dropped and counted in
 ``GATES_DROPPED``. Bins that are not part of an accepted gate are ignored.
+``din_first`` with ``din_valid`` low means nothing and is not counted.
 
 An accepted gate expects bins 1 to 255 on the following 255 cycles with
 ``din_valid`` high and ``din_first`` low. It is cut short when ``din_valid``
 is low on one of those cycles, or when ``din_first`` is high on one of them
 (a restart of the upstream stage). A cut-short gate is counted in
 ``GATES_SHORT`` and produces only its gate header, with the error bit set, at
-the normal time. Its bins and any bins that follow are ignored until the next
+the normal time. A gate cut at bin ``k`` has written bins 0 to ``k-1`` into
+its bank, and nothing else. Its bins and any bins that follow are ignored until the next
 accepted ``din_first``. A ``din_first`` that cuts a gate short is itself
 early, so it is dropped and counted in ``GATES_DROPPED``. The minimum spacing
 is always measured from the last accepted ``din_first``.
@@ -306,9 +314,9 @@ The core keeps two per-gate sets. When a gate is accepted and a pending set
 is waiting, the pending set is copied into the per-gate set that is not in
 use, and the gate and all later gates use it, until the next commit. A
 per-gate set is in use from the acceptance of the first gate that uses it to
-edge ``LATENCY + 7L + 18`` of the last such gate. If the other set is still
-in use, the gate keeps the current set and the pending set waits for a later
-gate. A gate carries its set index from capture to its last output word, so a
+edge ``LATENCY + 7L + 18`` of the last such gate. A set is free again from
+that edge on. If the other set is still in use, the gate keeps the current
+set and the pending set waits for a later gate. A gate carries its set index from capture to its last output word, so a
 gate is processed with one configuration throughout. A second commit before
 the pending set is taken replaces it. After a core reset the current set
 index is 0, so the first commit goes into set 1.
@@ -344,6 +352,12 @@ the margins.
    * - ``S_c .. S_c + L - 1``
      - slot ``c``: broadcast of the samples to the lanes, and the 16 output
        buffer writes of candidate ``c``
+   * - ``S_c + 2 .. S_c + L + 1``
+     - the phase generator passes each sample to the lanes two cycles later,
+       with the angle of every lane's hypothesis
+   * - ``S_c + L + 17``
+     - the lanes issue their scores (16 cycles after the last sample; at 8
+       lanes pass 0 scores at ``S_c + 49``)
    * - before ``S_c + 2L + 16``
      - best hypothesis and runner-up known, 16 score writes done
    * - ``S_c + 2L + 16 + j``
@@ -368,7 +382,10 @@ buffer.
 
 Reads follow the fixed schedule above: 16 consecutive cycles in every slot.
 Writes of candidate ``c`` take 16 of the cycles of slot ``c`` on which no read
-happens, while that candidate's half of the sample register is stable. A
+happens, while that candidate's half of the sample register is stable. They
+go in address order, and word ``w`` (copy ``w/4``) is written no earlier than
+edge ``S_c + w``, because copy 3 reaches the sample register only at
+``S_c - 1``. A
 window of ``L`` cycles never holds more than 16 reads, because the read bursts
 of consecutive gates cannot overlap, so the writes always finish inside their
 slot. No cycle reads and writes the buffer.
@@ -385,7 +402,8 @@ gate the accesses are exactly:
    * - SRAMs
      - accesses per gate
    * - written bank, each SRAM
-     - one write per bin received (256 for a complete gate)
+     - one write per bin received: 256 for a complete gate, ``k`` for a gate
+       cut at bin ``k``
    * - searched bank, each SRAM
      - 4 reads per candidate
    * - score pair, each SRAM
