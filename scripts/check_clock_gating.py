@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+import checklib
+import netlists
+
+
+def clock_source(netlist, cells, net, known):
+    """Follows a clock net back through buffers and inverters to a clock gate or a port."""
+    path = []
+    while net not in known:
+        path.append(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            raise checklib.CheckError(f'clock net {net} has no driver')
+        if driver[0] == 'port':
+            known[net] = (False, driver[1])
+            break
+        instance, pin = driver
+        cell_name, pins = netlist.instances[instance]
+        cell = cells[cell_name]
+        if cell.clock_gate:
+            known[net] = (True, instance)
+            break
+        if not cell.buffer_or_inverter:
+            raise checklib.CheckError(
+                f'clock net {net} is driven by {instance} ({cell_name}), which is neither a buffer, '
+                'an inverter nor a clock gate')
+        if cell.inputs[0] not in pins:
+            raise checklib.CheckError(f'{instance} on clock net {net} has its input open')
+        net = pins[cell.inputs[0]]
+        if len(path) > 200:
+            raise checklib.CheckError(f'clock path through {net} does not end')
+    for step in path:
+        known[step] = known[net]
+    return known[net]
+
+
+def register_name(instance):
+    name = instance.split('.')[-1] if '.' in instance else instance
+    name = re.sub(r'\$.*$', '', name)
+    return re.sub(r'\[\d+\]$', '', name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--liberty', action='append', required=True)
+    parser.add_argument('--min-pct', type=float, required=True)
+    arguments = parser.parse_args()
+
+    def body():
+        netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
+        known = {}
+        gated = 0
+        ungated = {}
+        flops = 0
+        for instance, (cell_name, pins) in sorted(netlist.instances.items()):
+            cell = cells[cell_name]
+            if not cell.flop:
+                continue
+            flops += 1
+            if len(cell.clock_pins) != 1 or cell.clock_pins[0] not in pins:
+                raise checklib.CheckError(f'flop {instance} ({cell_name}) has no single connected clock pin')
+            behind_gate, source = clock_source(netlist, cells, pins[cell.clock_pins[0]], known)
+            if behind_gate:
+                gated += 1
+            else:
+                ungated.setdefault(netlists.hierarchy(instance), []).append((instance, source))
+        if flops == 0:
+            raise checklib.CheckError('the netlist has no flops')
+
+        # UNGATED FLOPS BY HIERARCHY
+        print(f'{flops} flops, {gated} behind a clock gate, {flops - gated} on a free clock')
+        for scope, members in sorted(ungated.items(), key=lambda item: (-len(item[1]), item[0])):
+            clocks = sorted({source for _, source in members})
+            names = sorted({register_name(instance) for instance, _ in members})
+            shown = ', '.join(names[:12]) + (f' and {len(names) - 12} more' if len(names) > 12 else '')
+            print(f'  {len(members):6d}  {scope}  (clock {", ".join(clocks)}): {shown}')
+
+        share = 100.0 * gated / flops
+        return share >= arguments.min_pct, f'{share:.1f}% of {flops} flops behind a clock gate (at least {arguments.min_pct:g}%)'
+
+    checklib.run('clock_gating', body)
+
+
+if __name__ == '__main__':
+    sys.exit(main())

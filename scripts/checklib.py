@@ -1,0 +1,66 @@
+import sys
+import traceback
+
+
+class CheckError(Exception):
+    pass
+
+
+def run(name, body):
+    """Runs body(), which returns (passed, figure), and prints the one summary line.
+
+    Any exception, including a missing file or an unread report, is a failure
+    of the check and never a pass.
+    """
+    try:
+        passed, figure = body()
+    except CheckError as error:
+        print(f'error: {error}', file=sys.stderr)
+        passed, figure = False, f'error: {error}'
+    except Exception as error:
+        traceback.print_exc()
+        passed, figure = False, f'crash: {type(error).__name__}: {error}'
+    figure = ' '.join(str(figure).split())
+    print(f'CHECK {name} {"PASS" if passed else "FAIL"} {figure}', flush=True)
+    sys.exit(0 if passed else 1)
+
+
+def tool(command, script=None, environment=None, timeout=1800, log=None):
+    """Runs a tool command line with an optional script, and returns its output.
+
+    A non-zero exit, a time-out or a missing command is a CheckError.
+    """
+    import os
+    import shlex
+    import subprocess
+    words = shlex.split(command) + ([script] if script else [])
+    merged = dict(os.environ, **(environment or {}))
+    try:
+        result = subprocess.run(words, env=merged, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        raise CheckError(f'command not found: {words[0]}')
+    except subprocess.TimeoutExpired:
+        raise CheckError(f'{words[0]} ran past {timeout} s (log {log})')
+    output = result.stdout + result.stderr
+    if log:
+        with open(log, 'w') as handle:
+            handle.write(output)
+    if result.returncode != 0:
+        lines = output.strip().splitlines()
+        raise CheckError(f'{words[0]} ended with {result.returncode} (log {log}): {lines[-1] if lines else "no output"}')
+    return output
+
+
+def simulate(command, top, files, plusargs=(), extra='', timeout=1800, log=None):
+    """Runs the simulator command line, in which {top} names the top module, on files and plusargs."""
+    import shlex
+    import time
+    for path in files:
+        try:
+            open(path).close()
+        except OSError as error:
+            raise CheckError(f'cannot read {path}: {error}')
+    words = [command.format(top=top), extra] + [shlex.quote(path) for path in files] + list(plusargs)
+    started = time.time()
+    output = tool(' '.join(word for word in words if word), timeout=timeout, log=log)
+    return output, time.time() - started
