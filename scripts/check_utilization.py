@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+import checklib
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--layout-command', required=True)
+    parser.add_argument('--def', dest='layout', required=True)
+    parser.add_argument('--target-pct', type=float, required=True)
+    parser.add_argument('--tolerance-pct', type=float, required=True)
+    parser.add_argument('--log')
+    arguments = parser.parse_args()
+
+    def body():
+        output = checklib.tool(arguments.layout_command, 'scripts/utilization.tcl',
+                               {'CHECK_DEF': arguments.layout}, timeout=600, log=arguments.log)
+        found = re.findall(r'^utilization core_um2 ([\d.]+) cells (\d+) cell_um2 ([\d.]+) '
+                           r'macros (\d+) macro_um2 ([\d.]+) unplaced (\d+)$', output, re.M)
+        if len(found) != 1:
+            raise checklib.CheckError('the layout session printed no utilization line')
+        core, cells, cell_area, macros, macro_area, unplaced = found[0]
+        core, cell_area, macro_area = float(core), float(cell_area), float(macro_area)
+        if core <= 0 or int(cells) == 0 or int(macros) == 0:
+            raise checklib.CheckError(f'the layout has {cells} cells, {macros} macros and a core of {core} um2')
+        if int(unplaced):
+            raise checklib.CheckError(f'{unplaced} instances are not placed')
+        share = 100.0 * (cell_area + macro_area) / core
+        print(f'core {core:.0f} um2, {cells} cells {cell_area:.0f} um2, {macros} macros {macro_area:.0f} um2')
+        passed = abs(share - arguments.target_pct) <= arguments.tolerance_pct
+        return passed, (f'{share:.1f}% of the core (cells {100 * cell_area / core:.1f}%, macros '
+                        f'{100 * macro_area / core:.1f}%), target {arguments.target_pct:g} '
+                        f'+/- {arguments.tolerance_pct:g} points')
+
+    checklib.run('utilization', body)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
