@@ -1,0 +1,1 @@
+/u_ahb_regs\.hresp\$_DFFE_PN0P_ /,/;/ s/\.SCE([^)]*)/.SCE(1'b0)/
