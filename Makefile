@@ -81,3 +81,126 @@ bench:
 
 ci:
 	.ci/run
+
+# PROJECT CHECKS
+# Targets that sign-off does not measure. Each check prints one line, CHECK
+# NAME PASS or FAIL, keeps its output in build/checks/NAME.log and fails on
+# any fault of its own. By default they judge the final netlist and the
+# parasitics that sign-off writes; checks-place runs them on the placement.
+include tools/checks.mk
+export PYTHONDONTWRITEBYTECODE := 1
+
+CHECKS_DIR := build/checks
+SIGNOFF_OUT := build/signoff/ddma_sep
+CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CHECK_DEF ?= $(FLOW_DIR)/final.def
+CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
+PLACED_NETLIST := $(CHECKS_DIR)/netlist/4_place.v
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELL := RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_LIBERTY = --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--liberty $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+CHECK_MODELS = --model $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	--model $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	--model $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_BENCH = --simulate '$(CHECK_SIMULATE)' --design $(DESIGN_JSON) --macro $(SRAM_CELL) \
+	--sram-model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v $(CHECK_MODELS) --out $(CHECKS_DIR)
+RTL_ARGUMENTS = $(addprefix --rtl ,$(RTL_FILES))
+
+# Runs a check, keeps its output and passes its exit status on.
+define check
+	@mkdir -p $(CHECKS_DIR)
+	@python3 $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECKS_DIR)/$(1).log; exit $$status
+endef
+
+.PHONY: checks checks-place checks-bad check-power check-clock-gating check-sram-enables check-ir
+.PHONY: check-utilization check-reset-known check-scan check-bist
+# The simulation checks share their testbench runs under build/checks/runs.
+.NOTPARALLEL: checks checks-place
+
+checks: check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
+	check-power check-ir
+
+checks-place: $(PLACED_NETLIST)
+	$(MAKE) -k check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
+		check-power CHECK_NETLIST=$(PLACED_NETLIST) CHECK_DEF=$(FLOW_DIR)/4_place.def CHECK_SPEF=
+
+# The placed DEF is taken as it stands, so that no check starts the flow.
+$(PLACED_NETLIST): $(FLOW_DIR)/4_place.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$(FLOW_DIR)/4_place.def CHECK_NETLIST=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(@D)/4_place.log 2>&1
+
+check-power:
+	$(call check,power,scripts/check_power.py $(CHECK_BENCH) --activity '$(CHECK_ACTIVITY)' \
+		--layout-command '$(CHECK_LAYOUT)' --netlist $(CHECK_NETLIST) --spef '$(CHECK_SPEF)' $(CHECK_LIBERTY) \
+		--limit idle=15 --limit partial_load=50 --limit bist=100)
+
+check-clock-gating:
+	$(call check,clock_gating,scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) --min-pct 90)
+
+check-sram-enables:
+	$(call check,sram_enables,scripts/check_sram_enables.py $(CHECK_BENCH) --netlist $(CHECK_NETLIST) \
+		--test idle --test partial_load --test full_load --test bist)
+
+check-ir:
+	$(call check,ir_margin,scripts/check_ir_margin.py --report $(CHECK_REPORT) --scale 1.25 --max-pct 2)
+
+check-utilization:
+	$(call check,utilization,scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(CHECK_DEF) \
+		--target-pct 63 --tolerance-pct 2 --log $(CHECKS_DIR)/utilization.session.log)
+
+check-reset-known:
+	$(call check,reset_known,scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
+		--netlist $(CHECK_NETLIST) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --out $(CHECKS_DIR)/reset_known)
+
+check-scan:
+	$(call check,scan_shift,scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(CHECKS_DIR)/scan)
+
+check-bist:
+	$(call check,bist,scripts/check_bist.py $(CHECK_BENCH) --netlist $(CHECK_NETLIST) --test bist --srams 20)
+
+# Every check must fail on its own bad input, each for the reason given.
+BAD := $(CHECKS_DIR)/bad
+checks-bad: $(PLACED_NETLIST)
+	@mkdir -p $(BAD)
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/half_gated.v $(CHECK_LIBERTY) --min-pct 90 \
+		> $(BAD)/half_gated.log 2>&1
+	grep -q "CHECK clock_gating FAIL 50.0% of 2 flops" $(BAD)/half_gated.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/clock_through_logic.v $(CHECK_LIBERTY) \
+		--min-pct 90 > $(BAD)/clock_through_logic.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: clock net gated is driven by u_gate" $(BAD)/clock_through_logic.log
+	sed -f tests/cases/unplaced_cell.sed $(FLOW_DIR)/4_place.def > $(BAD)/unplaced_cell.def
+	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(BAD)/unplaced_cell.def \
+		--target-pct 63 --tolerance-pct 2 > $(BAD)/unplaced_cell.log 2>&1
+	grep -q "CHECK utilization FAIL error: 1 instances are not placed" $(BAD)/unplaced_cell.log
+	! python3 scripts/check_ir_margin.py --report tests/cases/report_without_ir.json --scale 1.25 --max-pct 2 \
+		> $(BAD)/report_without_ir.log 2>&1
+	grep -q "CHECK ir_margin FAIL error: the sign-off report has no ir check" $(BAD)/report_without_ir.log
+	sed -f tests/cases/dout_valid_unknown.sed $(PLACED_NETLIST) > $(BAD)/dout_valid_unknown.v
+	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
+		--netlist $(BAD)/dout_valid_unknown.v $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --out $(BAD)/reset_known > $(BAD)/dout_valid_unknown.log 2>&1
+	grep -q "^netlist: UNKNOWN dout_valid" $(BAD)/dout_valid_unknown.log
+	sed -f tests/cases/scan_enable_low.sed $(PLACED_NETLIST) > $(BAD)/scan_enable_low.v
+	! python3 scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(BAD)/scan_enable_low.v \
+		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(BAD)/scan > $(BAD)/scan_enable_low.log 2>&1
+	grep -q "CHECK scan_shift FAIL .* wrong bits on chains 15" $(BAD)/scan_enable_low.log
+	sed -f tests/cases/sram_read_enable_low.sed $(PLACED_NETLIST) > $(BAD)/sram_read_enable_low.v
+	! python3 scripts/check_sram_enables.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
+		--netlist $(BAD)/sram_read_enable_low.v --test full_load > $(BAD)/sram_read_enable_low.log 2>&1
+	grep -q "FAIL full_load: SRAM 5 enabled [1-9][0-9]* times without access" $(BAD)/sram_read_enable_low.log
+	sed -f tests/cases/bist_write_enable_low.sed $(PLACED_NETLIST) > $(BAD)/bist_write_enable_low.v
+	! python3 scripts/check_bist.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
+		--netlist $(BAD)/bist_write_enable_low.v --test bist --srams 20 > $(BAD)/bist_write_enable_low.log 2>&1
+	grep -q "CHECK bist FAIL .* 19 of 20 SRAMs" $(BAD)/bist_write_enable_low.log
+	! python3 scripts/check_power.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
+		--activity '$(CHECK_ACTIVITY)' --layout-command '$(CHECK_LAYOUT)' --netlist $(PLACED_NETLIST) \
+		--spef tests/cases/truncated.spef $(CHECK_LIBERTY) --limit idle=15 > $(BAD)/truncated_spef.log 2>&1
+	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
+	@echo "every check failed on its bad input"
