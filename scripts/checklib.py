@@ -47,7 +47,9 @@ def tool(command, script=None, environment=None, timeout=1800, log=None):
             handle.write(output)
     if result.returncode != 0:
         lines = output.strip().splitlines()
-        raise CheckError(f'{words[0]} ended with {result.returncode} (log {log}): {lines[-1] if lines else "no output"}')
+        errors = [line for line in lines if 'error' in line.lower()]
+        cause = errors[0] if errors else lines[-1] if lines else 'no output'
+        raise CheckError(f'{words[0]} ended with {result.returncode} (log {log}): {cause}')
     return output
 
 
