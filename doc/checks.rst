@@ -1,0 +1,200 @@
+==============
+Project checks
+==============
+
+Sign-off judges timing, power and static drop at full load, DRC, LVS, the
+bench on every netlist and the rest. A few targets of the block are outside
+what it measures: the power ratios of idle and partial load, the share of
+gated flops, the SRAM enables, the drop at 1.25 times full-load power, the
+utilization of the floorplan, unknown outputs after reset, the scan chains and
+BIST through the TAP. We cover each with a short script under ``scripts/``.
+
+Every check prints one summary line, ``CHECK name PASS figure`` or ``CHECK
+name FAIL figure``, keeps its output in ``build/checks/name.log`` and exits
+non-zero on a fail. A missing file, tool or report section, an unread line, a
+crash or a time-out is a fail, never a pass.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - runs
+     - limit
+   * - power ratios
+     - ``check-power``
+     - bench runs ``full_load``, ``partial_load``, ``idle`` and ``bist`` on the
+       netlist, then power at the slow corner with the parasitics
+     - standard-cell power of idle at most 15% and of partial load at most 50%
+       of full load; BIST below full load, SRAMs included
+   * - clock gating
+     - ``check-clock-gating``
+     - reads the netlist
+     - at least 90% of flops behind a clock gate
+   * - SRAM enables
+     - ``check-sram-enables``
+     - the same four bench runs on the netlist
+     - no ``A_MEN`` or ``A_BIST_MEN`` high on a clock edge without a read or a
+       write; accesses per run as in the specification's SRAM accesses table
+   * - IR drop margin
+     - ``check-ir``
+     - reads the sign-off report
+     - at most 2% per rail at 1.25 times full-load power
+   * - utilization
+     - ``check-utilization``
+     - reads the routed DEF
+     - 63%, within two points
+   * - known outputs
+     - ``check-reset-known``
+     - ``tests/checks/reset_known_tb.sv`` on the RTL and on the netlist
+     - no unknown ``dout_valid``, ``dout_first``, ``hreadyout``, ``hresp``,
+       ``tdo`` or ``scan_out`` once the resets have acted
+   * - scan shift
+     - ``check-scan``
+     - ``tests/checks/scan_shift_tb.sv`` on the netlist
+     - every bit out of every chain after exactly its length
+   * - BIST
+     - ``check-bist``
+     - bench run ``bist`` on the netlist
+     - the run passes, and every one of the 20 SRAMs sees a whole March test
+
+Running them
+============
+
+``make checks`` runs all of them on the final netlist and the slow-corner
+SPEF that sign-off writes under ``build/signoff/ddma_sep/``, on
+``build/flow/final.def`` and on sign-off's ``report.json``, so it follows a
+sign-off run. ``make checks-place`` runs those that need no routing on a
+netlist written from the placed DEF, without parasitics. Any one can be
+pointed elsewhere, for example::
+
+   make check-power CHECK_NETLIST=build/x.v CHECK_SPEF=build/x.spef
+
+``make checks-bad`` runs each check on its bad input in ``tests/cases/`` and
+expects each to fail for the reason given in the Makefile.
+
+How each works
+==============
+
+Bench runs on a netlist
+-----------------------
+
+The power, SRAM and BIST checks run the testbench (``design.json`` gives its
+top and files) on the netlist with the kit's cell models, four-state and
+without specify blocks. A probe module sits above the bench, dumps the ports
+and the control pins of every SRAM, and can end the run at a given time. One
+run of each test is shared by the three checks and is run again only when
+the netlist, the bench or the models change. A run whose bench does not pass
+on the netlist fails the check.
+
+Power ratios
+------------
+
+We take the activity from the gate-level runs themselves, not from the RTL,
+so that every net of the netlist, the clock tree and the gated clocks
+included, carries simulated activity. The simulator writes the toggles of
+every net in a window. Timing tools annotate pins rather than nets, so the
+script writes each net's figures onto every pin on it, and the check fails if
+less than 95% of the pins are annotated. Power is then reported at the slow
+corner with the functional constraints and the extracted parasitics.
+
+The windows are chosen from the probe:
+
+* full and partial load: the whole gates between the third gate and the one
+  before the last, which start at the steady rate, so that every unit works
+  on a gate in flight all through the window;
+* idle: the longest stretch without host transfers, less 64 cycles after the
+  last transfer and 16 before the next, no longer than the full-load window;
+* BIST: one window for each group of SRAMs that are tested together, and the
+  higher of the two is compared.
+
+Idle and partial load are judged on standard-cell power alone. BIST is judged
+with the SRAMs, because the grid carries both. Note that the SRAM Liberty
+gives access energy under conditions of ``A_MEN``, ``A_WEN`` and ``A_REN``,
+and the power report takes their duty as independent of the gated SRAM clock.
+That puts the SRAM power of full load low by a factor of several, while BIST,
+which accesses on every cycle, is counted nearly in full. SRAM figures are
+therefore estimates, and the BIST comparison errs on the safe side.
+
+Clock gating
+------------
+
+Each flop's clock pin is followed back through buffers and inverters until it
+meets a clock gate (``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``) or a port. Any
+other cell on a clock path fails the check. Ungated flops are listed by their
+place in the RTL hierarchy, with their register names, so that their owners
+can act.
+
+SRAM enables
+------------
+
+On every rising edge of each SRAM's clock the probe's values just before the
+edge are taken. An enable of the port that ``A_BIST_EN`` does not select, an
+enable with neither ``A_WEN`` nor ``A_REN`` (or their BIST twins), an unknown
+enable and a read with a write all count as faults. The wrapper derives the
+read and write enables from ``men`` by construction, so this shows on the
+netlist what the RTL already implies.
+
+The accesses are then held to the specification's table, from the gate
+headers that the run sends: 256 writes per complete gate on each SRAM of its
+bank and 4 reads per candidate, 16 score writes per candidate, and 16 writes
+and 16 reads per candidate on the output pair. Score reads may not exceed the
+host's ``SCORE_LO`` reads. Every SRAM must see the same number of whole March
+tests (1,280 reads and 1,280 writes each).
+
+IR drop margin
+--------------
+
+Sign-off computes the static drop of each rail at full-load power, fed at the
+three TopMetal2 taps per rail on each of the north and south edges. Static
+drop is linear in the load current, so the drop at 1.25 times that power is
+1.25 times the reported drop. The script reads each rail's drop from
+``report.json`` and fails when the power or IR results are missing or did not
+run.
+
+Utilization
+-----------
+
+Utilization is the area of every cell except fill and decap, plus the SRAMs,
+over the core, as the floorplan defines it. The outline was sized for 63%, and
+the check allows two points either way.
+
+Known outputs
+-------------
+
+The bench asserts all three resets from the start, releases them, reads ID
+and STATUS through AHB and IDCODE through the TAP, then asserts and releases
+each reset alone and reads again. Each control output is judged on the
+falling edge of its own clock from the time its reset has acted. The run also
+needs the right ID and IDCODE, so that a run which never reached the
+registers cannot pass.
+
+Scan shift
+----------
+
+The stitch step writes no chain list, so the chains are traced in the netlist
+from each ``scan_in`` through buffers to ``SCD`` pins and on to the
+``scan_mode`` gate in front of each ``scan_out``. Every scan flop must be on
+exactly one chain. The bench then shifts a random pattern into all 16 chains
+at once with ``scan_en`` and ``scan_mode`` high and ``clk`` and ``hclk`` at
+25 MHz, and each output must repeat its input exactly one chain length later.
+
+BIST
+----
+
+The bench's ``bist`` run starts BIST through the TAP pins in mid-traffic,
+waits for done and checks the status and the fail bits. The check needs that
+run to pass on the netlist, and the probe to show a whole March test on each
+of the 20 SRAMs.
+
+Limits of the method
+====================
+
+* The runs have no delays, so they show function, not timing. Sign-off judges
+  timing.
+* Power is Liberty power at the slow corner and leaves out glitches.
+* The four bench runs are those of the testbench. Their data is the bench's
+  own random-phase data, and partial load is two candidates per gate.
