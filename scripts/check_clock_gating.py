@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import re
 import sys
 
@@ -76,8 +77,10 @@ def main():
         print(f'{flops} flops, {gated} behind a clock gate, {flops - gated} on a free clock')
         for scope, members in sorted(ungated.items(), key=lambda item: (-len(item[1]), item[0])):
             clocks = sorted({source for _, source in members})
-            names = sorted({register_name(instance) for instance, _ in members})
-            shown = ', '.join(names[:12]) + (f' and {len(names) - 12} more' if len(names) > 12 else '')
+            names = collections.Counter(register_name(instance) for instance, _ in members).most_common()
+            shown = ', '.join(f'{name} {count}' for name, count in names[:12])
+            if len(names) > 12:
+                shown += f' and {len(names) - 12} more'
             print(f'  {len(members):6d}  {scope}  (clock {", ".join(clocks)}): {shown}')
 
         share = 100.0 * gated / flops
