@@ -67,8 +67,8 @@ Running them
 ``make checks`` runs all of them on the final netlist and the slow-corner
 SPEF that sign-off writes under ``build/signoff/ddma_sep/``, on
 ``build/flow/final.def`` and on sign-off's ``report.json``, so it follows a
-sign-off run. ``make checks-place`` runs those that need no routing on a
-netlist written from the placed DEF, without parasitics. Any one can be
+sign-off run. ``make checks-place`` runs all but the IR margin on a netlist
+written from the placed DEF, without parasitics. Any one can be
 pointed elsewhere, for example::
 
    make check-power CHECK_NETLIST=build/x.v CHECK_SPEF=build/x.spef
