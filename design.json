@@ -34,9 +34,31 @@
   ],
   "bench": {
     "top": "ddma_sep_tb",
-    "files": ["tb/ddma_sep_tb.sv"],
+    "files": [
+      "model/ddma_model_pkg.sv",
+      "tb/ddma_bench_pkg.sv",
+      "tb/ddma_stimulus_pkg.sv",
+      "tb/sram_macro_model.sv",
+      "tb/ahb_host.sv",
+      "tb/tap_host.sv",
+      "tb/ddma_sep_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=full_load"]
+    "plusargs": [
+      "+test=full_load",
+      "+test=partial_load",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=commit",
+      "+test=bist",
+      "+test=freeze",
+      "+test=gate_errors",
+      "+test=drain",
+      "+test=ahb"
+    ],
+    "seconds": 5
   },
   "spec": "doc/spec.rst",
   "model": "model/ddma_model_pkg.sv",
