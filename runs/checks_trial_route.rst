@@ -55,7 +55,7 @@ one change.
    * - BIST / full load, SRAMs included
      - 43.4%
      - 38.3% (below 100%)
-     - 114 s for the three
+     - 139 s for the power check
    * - full-load cell power
      - 90.5 mW, no parasitics
      - 129.4 mW, extracted
