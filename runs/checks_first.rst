@@ -67,8 +67,16 @@ The input register (``bin_data``) and the output register (``dout_data``) are
 ungated by design. The per-gate and pending configuration sets in
 ``u_ahb_regs`` (about 1,250 flops of calibration angle, threshold and stagger)
 change only at a commit or at a gate start, yet synthesis gave them no clock
-gate. Gating them would bring the share to about 95%. This is for the owner of
-``ahb_regs`` and the synthesis script.
+gate. The placed netlist predates the RTL change that gates these sets with
+explicit clock gates. A synthesis of the RTL with that change, by the same
+script into ``build/checks/synth``, gives:
+
+.. code-block:: text
+
+   16483 flops, 15718 behind a clock gate, 765 on a free clock
+   CHECK clock_gating PASS 95.4% of 16483 flops behind a clock gate (at least 90%)
+
+The figure that counts is the one on the signed-off netlist.
 
 Utilization
 ===========
@@ -128,4 +136,5 @@ Open
   extracted parasitics, and the IR margin on the sign-off report.
 * The bench must build from ``design.json`` before the power, SRAM and BIST
   checks can give a result in the repository.
-* Clock gating misses 90% by 2.2 points.
+* Clock gating misses 90% by 2.2 points on the placed netlist and passes with
+  95.4% on a synthesis of the current RTL.

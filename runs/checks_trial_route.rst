@@ -88,5 +88,6 @@ shortening.
 Open:
 
 * the IR margin, which needs sign-off's report;
-* clock gating, which misses 90% until the configuration sets are gated;
+* clock gating, since this layout was made before the configuration sets
+  were gated in the RTL (a synthesis of the current RTL gives 95.4%);
 * utilization, which is to be read on the signed-off layout.
