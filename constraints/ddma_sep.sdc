@@ -128,3 +128,14 @@ set tck_first_stages [first_stage_inputs tck]
 # From clk into tck synchronizers
 set_max_delay -ignore_clock_latency $tck_period -to $tck_first_stages
 set_false_path -hold -to $tck_first_stages ;# first stage may go metastable
+
+# HANDSHAKE DATA
+# The data of a handshake (commit shadows, readback address and word, BIST
+# fail bits) is held still while its request crosses a sync_2ff, and is taken
+# only after the request has arrived. It gets the same bound as the request.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# held still by the handshake
+set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# held still by the handshake
+set_max_delay -ignore_clock_latency $tck_period -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# held still until done has crossed
