@@ -9,12 +9,16 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-bad bench ci
+.PHONY: all synth floorplan place cts grt route eco finish gds clock-report check-flow slack signoff \
+	early check-floorplan check-floorplan-bad bench ci
 .DELETE_ON_ERROR:
 
-all: place
+all: gds
 
 # A stage runs again only when the hash of its inputs and command changes. An
 # input that was touched but not changed only touches the stage's output, so
@@ -25,7 +29,9 @@ define stage
 		echo "$@: inputs unchanged"; touch $@; \
 	else \
 		echo '$(2)'; \
+		start=$$(date +%s); \
 		$(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+		echo "$@: $$(($$(date +%s) - start)) s"; \
 		{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.sha; \
 	fi
 endef
@@ -58,6 +64,43 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/place.tcl flo
 
 place: $(FLOW_DIR)/4_place.odb
 
+# CLOCK TREE
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(FLOW_COMMON) flow/cts.tcl
+	$(call stage,$^,$(LAYOUT) flow/cts.tcl,$(FLOW_DIR)/5_cts.log)
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+# ROUTING
+$(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/grt.tcl
+	$(call stage,$^,$(LAYOUT) flow/grt.tcl,$(FLOW_DIR)/6_grt.log)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_grt.odb $(FLOW_COMMON) flow/route.tcl
+	$(call stage,$^,$(LAYOUT) flow/route.tcl,$(FLOW_DIR)/7_route.log)
+
+grt: $(FLOW_DIR)/6_grt.odb
+route: $(FLOW_DIR)/7_route.odb
+
+# ECO
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb $(FLOW_COMMON) flow/eco.tcl
+	$(call stage,$^,$(LAYOUT) flow/eco.tcl,$(FLOW_DIR)/8_eco.log)
+
+eco: $(FLOW_DIR)/8_eco.odb
+
+# FINISHING
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/8_eco.odb $(FLOW_COMMON) flow/final.tcl
+	$(call stage,$^,$(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
+
+GDS_INPUTS = -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \
+	-rd tech_file=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	-rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(SRAM).lef" \
+	-rd cell_gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds"
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+	$(call stage,$^,klayout -zz -r flow/stream_gds.py $(GDS_INPUTS),$(FLOW_DIR)/gds.log)
+
+finish: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+
 # CHECKS
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out build/signoff_early
@@ -75,6 +118,22 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	! python3 scripts/check_floorplan.py --def build/checks/missing.def --settings flow/settings.tcl \
 		> build/checks/missing.txt
 	grep "no layout" build/checks/missing.txt
+
+# Skew and insertion delay of every clock, by group, on the last database.
+clock-report: $(FLOW_DIR)/8_eco.odb
+	CLOCK_DB=$(FLOW_DIR)/8_eco.odb $(LAYOUT) scripts/clock_skew.tcl > $(FLOW_DIR)/clock_skew.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/clock_skew.log; exit 1; }
+	sed -n '/^clock /,$$p' $(FLOW_DIR)/clock_skew.log | tee $(FLOW_DIR)/clock_skew.txt
+
+# The flow's own figures against the open items of the sign-off list.
+check-flow: $(FLOW_DIR)/8_eco.odb
+	python3 scripts/check_flow.py --summary $(FLOW_DIR)/8_eco.summary --pending signoff/pending
+
+slack: $(FLOW_DIR)/final.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out build/signoff_slack
+
+signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench

@@ -234,6 +234,15 @@ foreach span $channels {
 block_region [expr {$output_x + $sram_width}] $y0 \
     [expr {$output_x + $sram_width + $column_gap}] [expr {$y0 + $sram_height}]
 
+# Both SRAM columns bring their pins down to the channel, and the wires into
+# them crowd Metal2 and Metal4 near the gap between the columns. Cells there
+# are held to a lower density to leave those layers room.
+foreach span $channels {
+    lassign $span bottom top
+    create_blockage -region [list [expr {$gap_x - $gap_relief}] $bottom \
+        [expr {$gap_x + $column_gap + $gap_relief}] $top] -max_density $gap_relief_density
+}
+
 # PINS
 set_routing_layers -signal $signal_layers
 

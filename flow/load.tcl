@@ -1,12 +1,42 @@
 source flow/settings.tcl
-set out build/flow
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
-proc load_stage {database} {
+# Up to placement the slow corner of the functional mode is timed alone. From
+# the clock tree on, the fast corner and the shift mode come in too, so that
+# hold is repaired at both corners and on the scan paths, which the
+# functional mode holds constant.
+proc load_stage {database {scenes single}} {
     foreach lib $::slow_libs { read_liberty $lib }
+    if {$scenes eq "all"} {
+        foreach lib $::fast_libs { read_liberty $lib }
+    }
     read_db $database
-    read_sdc $::sdc
+    if {$scenes eq "all"} {
+        foreach mode [dict keys $::mode_sdc] {
+            set_mode $mode
+            define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+            define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+        }
+        read_constraints
+    } else {
+        read_sdc $::sdc
+    }
     source $::platform/setRC.tcl
     set_thread_count $::threads
+}
+
+proc read_constraints {} {
+    dict for {mode file} $::mode_sdc { read_sdc -mode $mode $file }
+    set_mode func
+}
+
+# Extracts the routed design and times it with the result. The constraints
+# are read again so that port delays follow the extracted clock tree.
+proc time_routed {stem} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $stem.spef
+    read_spef $stem.spef
+    read_constraints
 }
 
 proc save_stage {name} {
@@ -30,4 +60,83 @@ proc check_supplies {} {
         }
     }
     if {$open} { error "$open supply pins are open or on the wrong net" }
+}
+
+# Worst and total negative slack of each scene, setup and hold, from the
+# worst path of each endpoint.
+proc scene_slacks {} {
+    set found {}
+    foreach scene [get_scenes] {
+        foreach {side check} {max setup min hold} {
+            set worst 1e9
+            set total 0.0
+            foreach path [find_timing_paths -scenes [$scene name] -path_delay $side -sort_by_slack \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                set slack [get_property $path slack]
+                set worst [expr {min($worst, $slack)}]
+                set total [expr {$total + $slack}]
+            }
+            if {$worst == 1e9} {
+                set path [lindex [find_timing_paths -scenes [$scene name] -path_delay $side -sort_by_slack] 0]
+                set worst [get_property $path slack]
+            }
+            lappend found [list [$scene name] $check $worst $total]
+        }
+    }
+    return $found
+}
+
+proc report_slacks {} {
+    foreach row [scene_slacks] {
+        puts [format "slack %-11s %-5s worst %8.3f total %10.3f" {*}$row]
+    }
+}
+
+# The figures that the flow check and the run table read: slack of each
+# scene, router violations, utilization and cell count.
+proc write_summary {file violations} {
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set out [open $file w]
+    foreach row [scene_slacks] {
+        lassign $row scene check worst total
+        puts $out [format "slack %s %s %.4f %.4f" $scene $check $worst $total]
+    }
+    puts $out "router_violations $violations"
+    puts $out "cells $cells"
+    puts $out [format "utilization %.4f" [expr {$area / $core_area}]]
+    close $out
+}
+
+
+# Arrival of a rising clock edge at a pin, midway between its early and late
+# times, in one scene.
+proc clock_arrival {pin scene clock} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+# The clock pins of the registers that capture an SRAM's read data.
+proc read_register_clocks {macro} {
+    set outputs [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"]
+    set readers [get_cells -of_objects [get_fanout -from $outputs -endpoints_only -flat]]
+    get_pins -of_objects $readers -filter "lib_pin_name == CLK"
+}
+
+# How far an SRAM's clock pin leads the mean of its read registers.
+proc sram_lead {macro scene} {
+    set own [clock_arrival [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"] $scene clk]
+    set times [lmap pin [read_register_clocks $macro] { clock_arrival $pin $scene clk }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times] - $own}
 }

@@ -19,6 +19,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# A scan output is constant in the functional mode, where buffer_ports leaves
+# it out, so each gets its port buffer here.
+foreach port [get_ports {scan_out[*]}] {
+    set net [get_nets -of_objects $port]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[string match sg13g2_buf* [get_property $driver ref_name]]} continue
+    insert_buffer -buffer_cell $port_buffer -net [get_name $net] \
+        -buffer_name scan_out_buffer -net_name scan_out_port
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose

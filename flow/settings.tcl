@@ -7,10 +7,14 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_lef $sram_views/lef/$sram_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
+set rcx_rules $platform/rcx_patterns.rules
 
 # ALL STAGES
 set sdc constraints/ddma_sep_func.sdc
+set mode_sdc {func constraints/ddma_sep_func.sdc shift constraints/ddma_sep_shift.sdc}
 set threads 8
 set signal_layers Metal2-Metal5        ;# Metal1 holds the cells' own pins and rails
 set top_signal_layer Metal5
@@ -25,7 +29,9 @@ set core_margin 32                     ;# die edge to core, holds the TopMetal2 
 set macro_halo 8
 set row_least 15                       ;# shorter row pieces beside macros are dropped
 set channel_least 150                  ;# spectrum channel height
-set column_gap 20                      ;# between the two spectrum columns
+set column_gap 60                      ;# between the two spectrum columns
+set gap_relief 40                      ;# channel stretch on each side of the column gap
+set gap_relief_density 50              ;# percent
 set back_gap 16                        ;# between back-to-back spectrum rows
 set score_gap 320                      ;# between the score SRAMs, for the AHB, TAP and BIST logic
 set output_gap 220                     ;# output SRAMs to the east edge, for the output builder
@@ -59,4 +65,30 @@ set taps_per_edge 3
 
 # PLACEMENT
 set place_density 0.68
+set port_buffer sg13g2_buf_1
 set seed 1
+
+# CLOCK TREE
+set cluster_size 8                     ;# the cells' fanout limit binds clock nets too
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set sram_lead_least 0.4                ;# SRAM clock pin ahead of its read registers, slow corner
+set sram_skew_buffer sg13g2_buf_2
+set sram_skew_rounds 5
+set hold_margin 0.1                    ;# SRAM inputs ask about 0.9 ns of hold at the slow corner
+
+# ROUTING
+# Lower capacity on Metal2 and Metal3 keeps the detailed router out of the
+# crowded pin layers. Metal5 carries the west bus and the lane broadcast and
+# is left nearly whole.
+set layer_adjustment {Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                  ;# percent below the allowed ratio
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# decap cells break M1.b
+set route_iterations 64
+
+# ECO
+# Sign-off reads the fast corner with 12% less wire capacitance than the
+# flow's extraction, so a routed layout with less hold slack than this is
+# repaired again.
+set eco_hold_margin 0.05

@@ -1,0 +1,74 @@
+source flow/load.tcl
+set ::clock_tree_built 1
+load_stage $out/7_route.odb all
+
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+time_routed $out/8_eco_before
+report_slacks
+
+# The round runs only where the extracted layout misses setup or the hold
+# margin that the earlier stages kept.
+set missed 0
+foreach row [scene_slacks] {
+    lassign $row scene check worst
+    if {$worst < ($check eq "hold" ? $eco_hold_margin : 0)} { set missed 1 }
+}
+
+if {$missed} {
+    # SNAPSHOT
+    # Cells that the repair adds, resizes or moves have their nets rerouted,
+    # and only those.
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    # REPAIR
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+
+    # ROUTE
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/8_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set violations [detailed_route_num_drvs]
+} else {
+    puts "eco: nothing to repair"
+    set summary [open $out/7_route.summary]
+    regexp {router_violations (\d+)} [read $summary] -> violations
+    close $summary
+}
+check_antennas -report_file $out/8_eco_antenna.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+time_routed $out/8_eco
+report_design_area
+report_slacks
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+write_summary $out/8_eco.summary $violations
+
+save_stage 8_eco
