@@ -23,8 +23,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebuf
 # FLOORPLAN
 set utilization 0.63
 set aspect 1.4                         ;# width over height
-set tree_and_repair 1.15               ;# cell area added by the clock tree and repair
-set hold_cell_area 30000               ;# um2 of delay cells on SRAM inputs
+set tree_and_repair 1.05               ;# clock tree, repair and port buffers, as measured
+set hold_cell_area 37000               ;# um2 of hold delay cells, as measured
 set core_margin 32                     ;# die edge to core, holds the TopMetal2 bars
 set macro_halo 8
 set row_least 15                       ;# shorter row pieces beside macros are dropped
