@@ -14,7 +14,7 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts grt route eco finish gds clock-report check-flow slack signoff \
+.PHONY: all synth floorplan place cts grt route eco finish gds picture clock-report check-flow slack signoff \
 	early check-floorplan check-floorplan-bad bench ci
 .DELETE_ON_ERROR:
 
@@ -100,6 +100,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 
 finish: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
+
+# Picture of the routed block, without the supply grid.
+picture: $(FLOW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 
 # CHECKS
 early: $(FLOW_DIR)/4_place.odb

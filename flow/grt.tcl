@@ -9,7 +9,10 @@ set_dont_use $dont_use
 dict for {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $out/6_grt_congestion.rpt -verbose
+# The router writes the congestion report only where gcells overflow.
+set congestion $out/6_grt_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
 
 # REPAIR
 # Port delays follow the mean clock arrival, which the routes move a little.
@@ -21,6 +24,14 @@ repair_timing -setup -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+set overflow 0
+if {[file exists $congestion]} {
+    set report [open $congestion]
+    set overflow [regexp -all {violation type} [read $report]]
+    close $report
+}
+puts "global route: $overflow gcell edges over capacity"
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
