@@ -6,6 +6,14 @@ synth = "build/synth/ddma_sep.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# SUPPLY TAPS
+# Three TopMetal2 taps per rail on each of the north and south bars.
+[power]
+sources.VDD = [["TopMetal2", 461.76, 1894.88], ["TopMetal2", 1320.96, 1894.88], ["TopMetal2", 2180.16, 1894.88],
+               ["TopMetal2", 461.76, 14.02], ["TopMetal2", 1320.96, 14.02], ["TopMetal2", 2180.16, 14.02]]
+sources.VSS = [["TopMetal2", 461.76, 1881.88], ["TopMetal2", 1320.96, 1881.88], ["TopMetal2", 2180.16, 1881.88],
+               ["TopMetal2", 461.76, 27.02], ["TopMetal2", 1320.96, 27.02], ["TopMetal2", 2180.16, 27.02]]
+
 # MODES
 [[mode]]
 name = "func"
