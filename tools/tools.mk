@@ -8,4 +8,5 @@ LAYOUT := laypnr -exit
 SIMULATE := poppy sim
 
 # EQUIVALENCE
-EQUIVALENCE := eqcheck --config
+# Takes its folder, the netlist and the RTL files.
+EQUIVALENCE := bash tools/equivalence.sh
