@@ -268,3 +268,21 @@ checks-bad: $(PLACED_NETLIST)
 		--spef tests/cases/truncated.spef $(CHECK_LIBERTY) --limit idle=15 > $(BAD)/truncated_spef.log 2>&1
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
 	@echo "every check failed on its bad input"
+
+# EQUIVALENCE
+# The final netlist against the RTL in functional mode, scan held off. The bad
+# case turns the netlist's first NAND into a NOR and must end in a proven
+# difference (exit 1), so that a refused job or a time-out never passes for it.
+EQUIV_DIR := build/eq
+
+.PHONY: equiv equiv-bad
+
+equiv: $(FLOW_DIR)/final.def
+	$(EQUIVALENCE) $(EQUIV_DIR)/final $(FLOW_DIR)/final.v $(RTL_FILES)
+
+equiv-bad: $(FLOW_DIR)/final.def
+	@mkdir -p $(EQUIV_DIR)
+	sed -f tests/cases/nand_to_nor.sed $(FLOW_DIR)/final.v > $(EQUIV_DIR)/nand_to_nor.v
+	! cmp -s $(FLOW_DIR)/final.v $(EQUIV_DIR)/nand_to_nor.v
+	status=0; $(EQUIVALENCE) $(EQUIV_DIR)/nand_to_nor $(EQUIV_DIR)/nand_to_nor.v $(RTL_FILES) || status=$$?; \
+		test $$status -eq 1
