@@ -468,10 +468,13 @@ module ahb_regs #(
   logic [31:0][11:0] pending_cal;
   logic              pending_valid;
   logic              take_pending;
+  logic [1:0]        set_copy;
 
-  // A copy waits one edge when a gate takes the pending set on the same
-  // edge, so the set written on the next edge is still the one taken.
-  assign commit_copy = core_alive && commit_request_seen && !commit_ack && !take_pending;
+  // A copy waits while a gate takes the pending set and while that set is
+  // written on the next edge. The pending and per-gate sets are on separate
+  // gated clocks, so the pending set must not change on the edge that a
+  // per-gate set loads it.
+  assign commit_copy = core_alive && commit_request_seen && !commit_ack && !take_pending && set_copy == '0;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -561,7 +564,6 @@ module ahb_regs #(
   // The copy into the set lands one edge after the take. No unit reads a
   // set before bin 190 of its gate, and the pending set cannot change on
   // that edge (see commit_copy).
-  logic [1:0] set_copy;
   logic [1:0] set_clk;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
