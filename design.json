@@ -58,7 +58,7 @@
       "+test=drain",
       "+test=ahb"
     ],
-    "seconds": 5
+    "seconds": 3
   },
   "spec": "doc/spec.rst",
   "model": "model/ddma_model_pkg.sv",
