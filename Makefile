@@ -14,7 +14,7 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts grt route eco finish gds picture clock-report check-flow slack signoff \
+.PHONY: all test synth floorplan place cts grt route eco finish gds picture clock-report check-flow slack signoff \
 	early check-floorplan check-floorplan-bad bench ci
 .DELETE_ON_ERROR:
 
@@ -142,6 +142,11 @@ signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
+
+# The test command of the README and CI: the bench with its coverage and
+# mutants, from the sources alone.
+test:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 ci:
 	.ci/run
