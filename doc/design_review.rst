@@ -36,8 +36,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        vector go out stale.
      - serious
      - Each lane's root gate stays open until its score has left the lane.
-     - ``partial_load``, and the drain run (a two-candidate gate followed by
-       an empty gate and by the end of input), checked against the model.
+     - ``partial_load``, and ``drain`` (a two-candidate gate followed by an
+       empty gate and by the end of input), checked against the model.
    * - DR-3
      - A commit applied at a gate boundary lands inside a lane slot, so one
        candidate uses two calibration sets. Shadows can also change while
@@ -46,8 +46,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Commit handshake into a pending set, two per-gate sets taken at
        ``din_first`` and carried to the output, shadow writes wait for the
        acknowledge.
-     - The commit run: new threshold, stagger and calibration committed while
-       gates stream at full rate, every gate checked with the set it took.
+     - ``commit``: new threshold, stagger and calibration committed while
+       gates stream at full rate, every gate checked with the set it took,
+       and a gate swept edge by edge across a commit copy.
    * - DR-4
      - Compensation from the sample register half leaves at most 12 cycles
        from the last broadcast sample to the best hypothesis, against a lane
@@ -66,8 +67,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Level handshakes that return to idle on either reset and ignore a
        request that was high through the other side's reset; AHB transfers
        that need the core end with ERROR while it is in reset.
-     - The three reset runs, each mid-traffic with an access in the first
-       cycle after the reset ends.
+     - ``reset_core``, ``reset_fabric`` and ``reset_tap``, each mid-traffic
+       with an access in the first cycle after the reset ends.
    * - DR-6
      - Reset synchronizers on ``hresetn`` and ``trst_n`` drop the first
        transfer after reset.
@@ -75,9 +76,10 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - ``hresetn`` and ``trst_n`` reach their flops directly and are timed
        for recovery and removal. The specification names the first cycle
        that takes ``din_first`` after ``rst_n``.
-     - AHB write and read in the first cycle after ``hresetn``; IDCODE from
-       the first TCK after ``trst_n``; ``din_first`` on the first allowed
-       cycle after ``rst_n``.
+     - ``reset_fabric`` (AHB write and read in the first cycle after
+       ``hresetn``), ``reset_tap`` (IDCODE from the first TCK after
+       ``trst_n``) and ``reset_core`` (``din_first`` on the first allowed
+       cycle after ``rst_n``).
    * - DR-7
      - BIST start and end are not fenced from traffic: ``A_BIST_EN`` changes
        while ``A_MEN`` is high, the output stops mid-gate, and a readback
@@ -86,9 +88,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - A start drains the datapath, functional ``A_MEN`` is held low a cycle
        either side of each ``A_BIST_EN`` change, readback during BIST ends
        with ERROR, and the datapath restarts empty.
-     - The BIST run started mid-traffic, with the datasheet rule asserted in
+     - ``bist``, started mid-traffic, with the datasheet rule asserted in
        ``sram_256x32``; BIST on all 20 SRAMs in simulation of the final
-       netlist.
+       netlist (``make check-bist``).
    * - DR-8
      - With ``A_BIST_CLK`` on its own gated branch, the BIST read path is
        timed from the wrong pin, because the Liberty times ``A_DOUT`` from
@@ -111,8 +113,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        check never runs that mode.
      - minor
      - BIST in two groups of ten.
-     - The power script runs the BIST activity on the routed netlist and
-       shows it below full load.
+     - ``make check-power`` runs the ``bist`` activity on the routed netlist
+       and shows it below full load.
    * - DR-11
      - The plan counted one buffer read per output word and a fetch deadline
        of cycle 512 at any lane count.
@@ -126,14 +128,14 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - minor
      - An early ``din_first`` is dropped and counted; a short gate goes out
        as an error header and is counted.
-     - The gate error run, with early and cut-short gates among good ones.
+     - ``gate_errors``, with early and cut-short gates among good ones.
    * - DR-13
      - A freeze at a gate boundary mixes two gates in one half, the host gets
        no done status, and readback against score writes is unstated.
      - minor
      - Freeze after the last score write of the next complete gate, with
        done, gate number and count; score writes win over readback.
-     - The freeze run: freeze and readback during full-rate traffic, checked
+     - ``freeze``: freeze and readback during full-rate traffic, checked
        against the model.
    * - R2-1
      - Gate A starts at cycle 0 and the upstream stage restarts with gate B's
@@ -144,7 +146,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - A ``din_first`` inside a gate cuts that gate short with the error
        flag. All bins are ignored until the next accepted ``din_first``, and
        the minimum spacing counts from the last accepted one.
-     - The gate error run, with a ``din_first`` inside a gate.
+     - ``gate_errors``, with a ``din_first`` inside a gate followed by a
+       whole gate.
    * - R2-2
      - ``hresetn`` falls just after the core's synchronizer has captured a
        commit request. A reset of the shadows lets the core copy cleared or
@@ -155,9 +158,10 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        only after the commit handshake has been seen idle, and the first
        transfer after the reset waits for that. The core gets the complete
        old set or nothing.
-     - The fabric reset run: ``hresetn`` alone after an odd number of
-       commits while gates stream, every later gate checked with the
-       configuration it should have.
+     - ``reset_fabric``: ``hresetn`` alone after an odd number of commits
+       while gates stream, every later gate checked with the configuration
+       it should have; the unit test of ``ahb_regs`` sweeps ``hresetn``
+       across a commit in steps of 1.37 ns.
    * - R2-3
      - After ``rst_n`` alone the core's sets return to their reset values
        while the shadows keep the host's values, and gates are processed with
@@ -166,5 +170,5 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - A core reset discards the configuration. Gates are dropped and
        counted until a commit completes, and STATUS shows the block as not
        configured.
-     - The core reset run: gates sent before the new commit are dropped and
+     - ``reset_core``: gates sent before the new commit are dropped and
        counted, and the first gate after it is accepted and checked.
