@@ -489,12 +489,13 @@ module ahb_regs #(
   end
 
   // The wide set registers sit behind their own gates, because synthesis
-  // keeps multiplexers on enables that start at a synchronizer.
+  // keeps multiplexers on enables that start at a synchronizer. Like every
+  // root gate, they stay open in reset.
   logic pending_clk;
 
   clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (commit_copy),
+    .enable      (commit_copy || !core_rst_n),
     .test_enable (test_enable),
     .gated_clk   (pending_clk)
   );
@@ -577,7 +578,7 @@ module ahb_regs #(
   for (genvar set = 0; set < 2; set++) begin : set_store
     clock_gate u_set_gate (
       .clk         (clk),
-      .enable      (set_copy[set]),
+      .enable      (set_copy[set] || !core_rst_n),
       .test_enable (test_enable),
       .gated_clk   (set_clk[set])
     );

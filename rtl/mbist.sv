@@ -56,7 +56,9 @@ module mbist (
   logic bist_clk;
 
   assign start = core_alive && request_seen && !fence && !bist_done;
-  assign clock_enable = fence || start || (bist_done && !request_seen);
+  // The gate stays open in reset, so that the registers behind it see a
+  // reset that is already low when simulation starts.
+  assign clock_enable = fence || start || (bist_done && !request_seen) || !rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),
