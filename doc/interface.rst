@@ -129,7 +129,8 @@ Ports
 
 All inputs are sampled and all outputs are driven on the rising edge of their
 clock. There is no backpressure on either data port. ``dout_*`` is low while
-the core is in reset.
+the core is in reset. ``dout_data`` has no meaning while ``dout_valid`` is
+low.
 
 ``tdo`` is the last stage of the selected shift register itself and changes
 after the rising edge of ``tck``. The chip's TAP network retimes it on the
@@ -276,13 +277,17 @@ and wrap.
    * - [31:16]
      - gate number of the frozen gate
 
+Bits [3], [7:4] and [31:16] have no meaning while bit [2] is 0.
+
 Commit
 ------
 
 Writing 1 to COMMIT[0] copies all shadows (THRESHOLD, STAGGER, CAL) into the
 core's pending set. The write completes when the core has taken the copy, so
-any ``din_first`` after that write has completed is accepted with a
-configuration. How the pending set is taken by gates is in the specification
+any ``din_first`` on the first edge after that write has completed, or
+later, is accepted with a configuration. One that comes between the commit's
+address phase and the end of its write may be accepted or dropped, because
+the copy happens in ``clk`` a few edges before the acknowledge returns. How the pending set is taken by gates is in the specification
 (Configuration). Writing 0 to COMMIT[0] completes with OKAY, does nothing and
 needs no core. A commit is in flight from its write until its acknowledge has
 fallen again, about three ``hclk`` cycles after the write completes, and
@@ -323,8 +328,8 @@ Errors
 * A read of a core register, or a write of 1 to COMMIT, ends with ERROR when
   the core is in reset, or when ``rst_n`` is asserted while the transfer
   waits. The core's state crosses to ``hclk`` through a synchronizer, so such
-  a transfer can still end with ERROR until about four ``hclk`` cycles after
-  ``rst_n`` rises, and one that meets the fall of ``rst_n`` within about two
+  a transfer can still end with ERROR if its address phase comes less than
+  eight ``hclk`` cycles after ``rst_n`` rises, and one that meets the fall of ``rst_n`` within about two
   ``hclk`` cycles of its acknowledge can end either way. STATUS.configured
   shows whether a commit took effect.
 * A SCORE_LO read ends with ERROR while BIST fences the datapath or runs.
@@ -379,7 +384,8 @@ is out of reset, and sets refused instead if it is not. Update-DR with bit 0
 low drops the request. MBIST_CTRL captures the current request. A run starts
 when the core sees the request rise. Done stays high while the request stays
 high. The fail bits are kept until the next run starts. A run always goes to
-its end, even if the request drops.
+its end, even if the request drops. A run cut by ``rst_n`` is abandoned, and
+done and pass then read 0 until another run ends.
 
 SRAM numbering: 0 to 7 are the ping bank (receiver 0 to 7), 8 to 15 the pong
 bank, 16 and 17 the score pair (low and high half of the word), 18 and 19 the

@@ -415,9 +415,10 @@ gate the accesses are exactly:
 Memory BIST
 ===========
 
-BIST tests all 20 SRAMs at speed on ``clk`` with a March C- algorithm on
-solid backgrounds: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
-down(r1,w0), up(r0), with data words of all zeros and all ones. It runs in two
+BIST tests all 20 SRAMs at speed on ``clk`` with one pass of a March C-
+algorithm on solid backgrounds: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0), where 0 and 1 are words of all zeros and all ones. Each
+SRAM gets 1,280 writes and 1,280 reads per run. It runs in two
 groups of ten, first SRAMs 0 to 7 with the score pair (16, 17), then SRAMs 8
 to 15 with the output pair (18, 19).
 
