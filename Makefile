@@ -291,3 +291,62 @@ equiv-bad: $(FLOW_DIR)/final.def
 	! cmp -s $(FLOW_DIR)/final.v $(EQUIV_DIR)/nand_to_nor.v
 	status=0; $(EQUIVALENCE) $(EQUIV_DIR)/nand_to_nor $(EQUIV_DIR)/nand_to_nor.v $(RTL_FILES) || status=$$?; \
 		test $$status -eq 1
+
+# HAND-OFF
+# The views of the routed block for the chip, each checked for presence and
+# read back at the end.
+HANDOFF_DIR := build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_ENV = FLOW_OUT=$(FLOW_DIR) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
+HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/ddma_sep_,typ_1p20V_25C.spef func.sdc shift.sdc bist.sdc clocks.txt) \
+	$(HANDOFF_DIR)/work/ports.txt
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/ddma_sep,.gds .lef .v _pg.v) $(HANDOFF_SESSION) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.spef)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@for view in $^; do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
+	@HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_ENV) $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/check.log; exit 1; }
+	@grep '^ddma_sep' $(HANDOFF_DIR)/check.log
+	@ls -l $(filter-out %/ports.txt,$^)
+
+$(HANDOFF_DIR)/ddma_sep.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ddma_sep.v: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/ddma_sep_pg.v: $(FLOW_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final_pg.v $@
+
+$(HANDOFF_DIR)/ddma_sep.lef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF_DIR)/work
+	$(call stage,$^,$(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/handoff.log)
+
+$(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
+
+# The slow and fast parasitics are the nominal extraction with every
+# capacitance scaled through the SPEF unit, by the spread of the kit's max and
+# min rule sets about its nominal one. Sign-off extracts its corners the same way.
+$(HANDOFF_DIR)/ddma_sep_slow_1p08V_125C.spef: CAPACITANCE_UNIT := 1.12
+$(HANDOFF_DIR)/ddma_sep_fast_1p32V_m40C.spef: CAPACITANCE_UNIT := 0.88
+$(HANDOFF_DIR)/ddma_sep_slow_1p08V_125C.spef $(HANDOFF_DIR)/ddma_sep_fast_1p32V_m40C.spef: \
+		$(HANDOFF_DIR)/ddma_sep_typ_1p20V_25C.spef
+	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAPACITANCE_UNIT) PF/' $< > $@
+	head -20 $@ | grep -q '^\*C_UNIT $(CAPACITANCE_UNIT) PF$$'
+
+# Only the timing views read this copy of the constraints.
+$(HANDOFF_DIR)/work/model/ddma_sep_func.sdc: constraints/ddma_sep.sdc constraints/ddma_sep_func.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' constraints/ddma_sep.sdc > $(@D)/ddma_sep.sdc
+	cp constraints/ddma_sep_func.sdc $@
+
+$(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/work/model/ddma_sep_func.sdc $(CONSTRAINTS) \
+		flow/handoff_timing.tcl flow/settings.tcl
+	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)

@@ -110,3 +110,106 @@ Test
   and MBIST_STATUS. A run fences the datapath first, so it can be started
   during traffic; the gates that arrive during the run are dropped and
   counted.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the flow. It fails if any file is missing or empty, and it reads
+the abstract and the three timing views back in a new session to compare
+their pins with the block's ports. Once the layout is built it takes a little
+over a minute on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner
+   * - ``ddma_sep.gds``
+     - layout, with the cells and SRAMs merged in
+     -
+   * - ``ddma_sep.lef``
+     - abstract
+     -
+   * - ``ddma_sep.v``
+     - final netlist without supply pins or filler cells
+     -
+   * - ``ddma_sep_pg.v``
+     - final netlist with supply pins
+     -
+   * - ``ddma_sep_slow_1p08V_125C.lib``
+     - timing view of the functional mode
+     - slow, max RC
+   * - ``ddma_sep_typ_1p20V_25C.lib``
+     - timing view of the functional mode
+     - typical, nominal RC
+   * - ``ddma_sep_fast_1p32V_m40C.lib``
+     - timing view of the functional mode
+     - fast, min RC
+   * - ``ddma_sep_slow_1p08V_125C.spef``
+     - parasitics
+     - max RC
+   * - ``ddma_sep_typ_1p20V_25C.spef``
+     - parasitics
+     - nominal RC
+   * - ``ddma_sep_fast_1p32V_m40C.spef``
+     - parasitics
+     - min RC
+   * - ``ddma_sep_func.sdc``, ``ddma_sep_shift.sdc``, ``ddma_sep_bist.sdc``
+     - constraints of each mode
+     - all
+   * - ``ddma_sep_clocks.txt``
+     - period and waveform of each clock in each mode
+     -
+
+Abstract
+--------
+
+The signal pins are on Metal3 on the west and east edges and on Metal2 on
+the north edge. ``VDD`` and ``VSS`` are pins only at the grid's six TopMetal2
+taps per rail. Every layer from Metal1 to TopMetal2 is blocked over the whole
+outline, so the chip routes nothing across the block and reaches the supply
+only at the taps.
+
+Timing views
+------------
+
+Each corner's view is written in a session of its own, with only that
+corner's Liberty of the cells and the SRAM loaded, because with several
+corners loaded the fast view takes the slow clock-to-output. The SRAM has no
+fast view at -40 C, so the fast corner uses its ``fast_1p32V_m55C`` view.
+
+* Clocks are propagated, so the arcs include the block's clock insertion
+  delay.
+* The views are written from a copy of the functional constraints without
+  ``set_driving_cell``, which the model would otherwise add to every arc from
+  an input.
+* ``scan_en`` and ``scan_mode`` are held low, so the scan ports have no arcs.
+  Shift and BIST are timed with the netlist, the SPEF and their own SDC.
+* Exceptions with ``-to`` or ``-through``, which here are the bounds on the
+  crossings, are left out of the model. It can therefore be tighter than the
+  constraints on a path from a port into another clock's domain.
+
+Parasitics
+----------
+
+The typical SPEF is extracted from the routed database with the kit's
+reference rules. The slow and fast files differ from it only in their
+capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``). This scales every
+capacitance by the spread of the kit's max and min rule sets about its
+nominal set, which is how sign-off extracts its corners. Resistance is the
+nominal value in all three. A reader that ignores the unit gets the nominal
+capacitance.
+
+Constraints
+-----------
+
+The mode SDC files are written by the layout tool after it has read the
+constraints of ``constraints/`` at the slow and fast corners. They are flat
+and need no other file. Port delays refer to the clock pin of the register
+nearest the mean clock arrival of this layout (``-reference_pin``), and the
+synchronizer bounds name their pins, so the files hold for this netlist only.
+``set_driving_cell`` names no library, so that each corner takes its own
+``sg13g2_buf_2``. The BIST mode has the functional clocks, and the shift mode
+has the scan shift clocks of the table under Clocks and resets.
