@@ -7,12 +7,12 @@ set_dont_use $dont_use
 time_routed $out/8_eco_before
 report_slacks
 
-# The round runs only where the extracted layout misses setup or the hold
-# margin that the earlier stages kept.
+# The round runs only where the extracted layout comes within the ECO
+# margins.
 set missed 0
 foreach row [scene_slacks] {
     lassign $row scene check worst
-    if {$worst < ($check eq "hold" ? $eco_hold_margin : 0)} { set missed 1 }
+    if {$worst < ($check eq "hold" ? $eco_hold_margin : $eco_setup_margin)} { set missed 1 }
 }
 
 if {$missed} {
@@ -29,7 +29,7 @@ if {$missed} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {

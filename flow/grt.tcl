@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 read_constraints
 report_slacks
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

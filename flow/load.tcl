@@ -22,7 +22,33 @@ proc load_stage {database {scenes single}} {
         read_sdc $::sdc
     }
     source $::platform/setRC.tcl
+    if {$scenes eq "all"} { spread_wire_rc }
     set_thread_count $::threads
+}
+
+# Sign-off reads the slow corner with 12% more wire capacitance than the kit's
+# nominal rules and the fast corner with 12% less. Behind weak gates on long
+# wires that is far more than 12% of a path, so the estimates of each scene
+# are spread the same way.
+proc spread_wire_rc {} {
+    set file [open $::platform/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach scene [get_scenes] {
+        set name [$scene name]
+        set factor [corner_factor $name]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+                set_layer_rc -corner $name -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+            } elseif {[regexp {^set_wire_rc (-\S+) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+                set_wire_rc -corner $name $kind -resistance $r -capacitance [expr {$c * $factor}]
+            }
+        }
+    }
+}
+
+proc corner_factor {scene} {
+    expr {[string match *_slow $scene] ? 1 + $::rc_spread : 1 - $::rc_spread}
 }
 
 proc read_constraints {} {
@@ -30,12 +56,19 @@ proc read_constraints {} {
     set_mode func
 }
 
-# Extracts the routed design and times it with the result. The constraints
-# are read again so that port delays follow the extracted clock tree.
+# Extracts the routed design and times each scene with the result, its
+# capacitance spread as sign-off spreads it. The constraints are read again
+# so that port delays follow the extracted clock tree.
 proc time_routed {stem} {
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $stem.spef
-    read_spef $stem.spef
+    foreach scene [get_scenes] {
+        set name [$scene name]
+        set factor [corner_factor $name]
+        exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $factor PF/" $stem.spef > $stem.$name.spef
+        read_spef -corner $name $stem.$name.spef
+        file delete $stem.$name.spef
+    }
     read_constraints
 }
 

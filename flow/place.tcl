@@ -20,13 +20,15 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # A scan output is constant in the functional mode, where buffer_ports leaves
-# it out, so each gets its port buffer here.
+# it out, so each gets its port buffer here. Buffer and port net are kept as
+# they are, since later repairs otherwise put inverters between them.
 foreach port [get_ports {scan_out[*]}] {
     set net [get_nets -of_objects $port]
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
     if {[string match sg13g2_buf* [get_property $driver ref_name]]} continue
-    insert_buffer -buffer_cell $port_buffer -net [get_name $net] \
-        -buffer_name scan_out_buffer -net_name scan_out_port
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_name $net] \
+        -buffer_name scan_out_buffer -net_name scan_out_port]
+    set_dont_touch [list $buffer [get_nets -of_objects $port]]
 }
 
 # DETAILED PLACEMENT

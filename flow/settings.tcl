@@ -11,6 +11,7 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 set rcx_rules $platform/rcx_patterns.rules
+set rc_spread 0.12                     ;# sign-off's wire capacitance at the slow and fast corners
 
 # ALL STAGES
 set sdc constraints/ddma_sep_func.sdc
@@ -77,6 +78,10 @@ set sram_skew_buffer sg13g2_buf_2
 set sram_skew_rounds 5
 set hold_margin 0.1                    ;# SRAM inputs ask about 0.9 ns of hold at the slow corner
 
+# Estimates of single paths miss sign-off's extraction by up to 0.4 ns, most
+# of all on the long enable wires of the root clock gates.
+set setup_margin 0.2
+
 # ROUTING
 # Lower capacity on Metal2 and Metal3 keeps the detailed router out of the
 # crowded pin layers. Metal5 carries the west bus and the lane broadcast and
@@ -88,7 +93,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# de
 set route_iterations 64
 
 # ECO
-# Sign-off reads the fast corner with 12% less wire capacitance than the
-# flow's extraction, so a routed layout with less hold slack than this is
-# repaired again.
+# The routed layout is timed as sign-off times it, within about 20 ps, and
+# is repaired again where it has less slack than this.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.05
