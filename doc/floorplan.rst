@@ -1,0 +1,208 @@
+=========
+Floorplan
+=========
+
+The block is a rectangle 1.4 times as wide as it is tall, sized for 63%
+utilization once the clock tree, repair and hold cells are in. Sixteen
+spectrum SRAMs fill the west third in two columns, the score pair sits on the
+north edge of the east half and the output pair on the south edge near the
+east pins. The layout scripts compute every size below from the synthesized
+netlist and the settings in ``flow/settings.tcl``, so the figures here are
+those of the present netlist (LANES = 8) and move a little with it until the
+outline is frozen.
+
+Outline
+=======
+
+The floorplan script sums the standard-cell area of the netlist, with every
+flop counted at the size of its scan twin, and adds what the later stages
+bring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+     - area (um2)
+   * - standard cells after scan swap
+     - from the netlist
+     - 1,865,379
+   * - clock tree, repair and port buffers
+     - 5% of the cells
+     - 93,269
+   * - hold delay cells
+     - as measured
+     - 37,000
+   * - SRAMs
+     - 20 x 416.64 x 118.78 um
+     - 989,770
+   * - core
+     - sum over 0.63
+     - 4,738,759
+
+The height is the square root of the core area over 1.4, rounded up to whole
+rows of 3.78 um, and the width is 1.4 times the height, rounded up to whole
+sites of 0.48 um:
+
+* core 2577.60 x 1840.86 um (487 rows, 5370 sites), 4.75 mm2
+* die 2641.92 x 1908.90 um, with 32.16 um at the west and east edges and
+  34.02 um at the south and north, the nearest whole sites and rows above
+  32 um
+
+The 32 um margin holds the TopMetal1 and TopMetal2 ring (see below). The two
+allowances are those that a routed build measured. The plan's 15% for the
+tree and repair and 0.03 mm2 of hold cells left the routed block at 59.7%,
+where the clock tree, repair and port buffers had added 4.4% of the cell
+area and the hold cells 0.037 mm2. With the measured allowances the routed
+block lands at 63.4%.
+
+Spectrum block
+==============
+
+The sixteen spectrum SRAMs stand in two columns of eight rows, flush with the
+west, south and north edges of the core. Rows are paired so that the upper
+SRAM of a pair (N) and the lower one (FS) both face the channel between them.
+Back-to-back rows of neighbouring pairs are 16 um apart, and that strip is
+closed to cells.
+
+The four channels share the height that the SRAMs leave:
+
+    (1840.86 - 8 x 118.78 - 3 x 16) / 4 = 210.66 um
+
+which is rounded down to 55 rows, 207.90 um, against the plan's least of
+150 um. The stack is centred in the core.
+
+The two columns stand 60 um apart. The vertical wires between the channels,
+and those into the pins at the inner ends of both columns, all pass through
+this gap on Metal2 and Metal4, because the SRAMs block Metal1 to Metal4. With
+20 um the global route ended 935 tracks over the adjusted capacity there. With
+60 um, a lighter cell density next to the gap and smaller layer adjustments it
+ended 6 tracks over, at the corners of the SRAMs (see the run records). In
+each channel, the 40 um on either side of the gap is held to 50% cell
+density. The spectrum block is then 2 x 416.64 + 60 = 893.28 um wide,
+about a third of the core width.
+
+Every macro keeps a halo of 8 um free of rows, and row pieces shorter than
+15 um beside macros are dropped.
+
+East macros
+===========
+
+* The score pair sits on the north edge, centred at three quarters of the core
+  width, 320 um apart, which leaves room between them for the AHB slave, the
+  TAP and the BIST controller under the north pins.
+* The output pair sits on the south edge, side by side with a 60 um gap, and
+  220 um short of the east edge, which holds the output builder next to the
+  east pins.
+
+Pins
+====
+
+* ``din_*`` pins of receivers ``2k`` and ``2k+1`` sit on the west edge within
+  channel ``k``, 5 um clear of the SRAMs above and below. ``din_valid`` and
+  ``din_first`` sit with channel 1.
+* ``dout_*`` pins sit on the east edge, in the lowest two SRAM heights of the
+  core, beside the output builder.
+* All other signal pins sit on the north edge, between the middles of the two
+  score SRAMs.
+* Horizontal pins are on Metal3 and vertical pins on Metal2.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 3.78
+     - cell rails
+   * - Metal5
+     - horizontal
+     - 2.0
+     - 20
+     - over each SRAM, across its Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 10
+     - 100
+     - core straps, one VDD and one VSS in each pitch
+   * - TopMetal2
+     - horizontal
+     - 10
+     - 100
+     - core straps
+   * - TopMetal1, TopMetal2
+     - ring
+     - 10
+     -
+     - two bars per edge, 3 um apart, 2 um from the core
+
+A TopMetal1 strap of 10 um per rail in every 100 um covers 10% of the core
+width for each rail, which the plan's estimate puts at about 6 mV of static
+drop at full load against the 17 mV allowed. The ring takes 2 + 10 + 3 + 10 =
+25 um of the 32 um margin. Metal5 is kept off the standard-cell area, where
+its straps would only block the signal layers and the west bus.
+
+Supply enters at three 10 x 10 um TopMetal2 taps per rail on the north bars
+and three on the south bars, at one sixth, one half and five sixths of the
+core width. These points are the grid's only pins, and the sign-off
+configuration feeds the grid there and nowhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bar
+     - x (um)
+     - y (um)
+   * - VDD
+     - outer
+     - 461.76, 1320.96, 2180.16
+     - 1894.88 (north), 14.02 (south)
+   * - VSS
+     - inner
+     - 461.76, 1320.96, 2180.16
+     - 1881.88 (north), 27.02 (south)
+
+These coordinates follow the core, so the ``[power]`` sources in the sign-off
+configuration must be updated whenever the outline moves.
+
+Clock tree
+==========
+
+The SRAM's clock-to-output is up to 5.30 ns at the slow corner. With the late
+derate of 5% that is 5.57 ns, against 6.25 - 0.19 = 6.06 ns of period less
+uncertainty, and the read register's setup of about 0.2 ns leaves about
+0.3 ns for wire and skew. We therefore let each SRAM's clock pin lead its own
+read registers by at least 0.4 ns at the slow corner. The tree builder gives
+most SRAMs that much on its own, and the clock tree stage adds a buffer ahead
+of the read registers' clock pins, one leaf net at a time, for any SRAM that
+leads by less. The same lead relieves the SRAM's input hold of about 0.9 ns.
+
+Leaf clusters drive 8 sinks at most, the cells' fanout limit.
+
+Margins
+=======
+
+Sign-off extracts the routed layout with the kit's nominal rules and reads
+the slow corner with 12% more wire capacitance and the fast corner with 12%
+less. The flow spreads its own estimates and its extraction in the same way,
+scene by scene, and from the clock tree on it times the functional and the
+shift mode at both corners together.
+
+* Hold is repaired to 0.1 ns in the clock tree and global route stages. Most
+  of the delay cells sit on SRAM inputs, which ask about 0.9 ns of hold at the
+  slow corner, and on the input registers.
+* Setup is repaired to 0.2 ns in the same stages, because estimates of
+  single paths still miss the extraction by up to 0.4 ns, most of all on the
+  long enable wires of the root clock gates.
+* The ECO stage times the routed layout within about 20 ps of sign-off and
+  repairs it again where setup slack is under 0.1 ns or hold slack under
+  0.05 ns.
