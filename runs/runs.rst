@@ -1,0 +1,146 @@
+===========
+Layout runs
+===========
+
+Every layout run from placement on, in order. Slack is the flow's own
+figure after extraction (placement estimates for the clock tree runs), in ns,
+with sign-off's figure in parentheses where sign-off ran. Setup is the slow
+corner and hold the worst corner, which was always the fast one. Overflow is
+the count of gcell edges over the adjusted capacity at the end of global
+route, and DRC the router's own count. Runs L1 to L6 ran on scratch copies with scripts that
+were not yet committed, on top of the commit named, and runs 4 and 5 with
+settings that the next commit holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - utilization, cells
+     - commit
+     - record
+   * - L1
+     - clock tree, before repair
+     - -1.85
+     - -35.03
+     - -3.25
+     -
+     -
+     -
+     - db1f5e3
+     - *First clock trees on the placed block*
+   * - L2
+     - clock tree
+     - -29.68
+     - -279,091
+     - 0.10
+     -
+     -
+     - 60.7%, 126,622
+     - db1f5e3
+     - *First clock trees on the placed block*
+   * - L3
+     - clock tree
+     - 0.28
+     - 0
+     - 0.10
+     -
+     -
+     - 59%
+     - db1f5e3
+     - *First clock trees on the placed block*
+   * - L4
+     - clock tree
+     - 0.57
+     - 0
+     - 0.10
+     -
+     -
+     - 59%
+     - db1f5e3
+     - *First clock trees on the placed block*
+   * - L5
+     - detailed route
+     - not valid
+     - not valid
+     - not valid
+     - 110
+     - 0
+     -
+     - db1f5e3
+     - *First routes*
+   * - L6
+     - ECO
+     - 0.467
+     - 0
+     - 0.077
+     - 50
+     - 0
+     - 60.1%, 125,962
+     - db1f5e3
+     - *First routes*
+   * - 1
+     - GDS
+     - 0.552 (0.250)
+     - 0
+     - 0.062 (0.061)
+     - 565
+     - 0
+     - 59.5%, 119,850
+     - ca5a1d1
+     - *Congestion at the spectrum column gap*
+   * - 2
+     - GDS
+     - 0.574
+     - 0
+     - 0.059
+     - 6
+     - 0
+     - 59.7%, 121,394
+     - 5fcba31
+     - *Congestion at the spectrum column gap*
+   * - 3
+     - GDS, whole sign-off
+     - 0.455 (0.027)
+     - 0
+     - 0.102 (0.099)
+     - 0
+     - 0
+     - 63.4%, 120,840
+     - 13a937a
+     - *Outline from measured growth*, *First whole sign-off*
+   * - 4
+     - GDS
+     - 0.489 (0.180)
+     - 0
+     - 0.056 (0.050)
+     - 3
+     - 0
+     - 63.6%, 121,162
+     - 13a937a
+     - *Timing the flow as sign-off does*
+   * - 5
+     - GDS
+     - 0.175
+     - 0
+     - 0.078
+     - 2
+     - 0
+     - 63.8%, 122,262
+     - 13a937a
+     - *Timing the flow as sign-off does*
+   * - 6
+     - GDS
+     - 0.103 (0.088)
+     - 0
+     - 0.098 (0.099)
+     - 2
+     - 0
+     - 63.9%, 122,579
+     - ae58259
+     - *Timing the flow as sign-off does*
