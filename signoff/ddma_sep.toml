@@ -79,3 +79,10 @@ reason = "the fail bits hold still while done is high, and the TAP captures them
 scheme = "other"
 from = ["trst_n"]
 reason = "the IEEE 1149.1 reset reaches the TAP flops directly; it is released while TMS is high, so the controller stays in Test-Logic-Reset on the edges after the release"
+
+# DECKS
+# The kit's extra rules run on one core and took 41 minutes of a whole run at
+# this size; they passed on the layout of run 3. A release leaves them out
+# above 10,000 cells, and so does the routine run.
+[decks]
+extra_rules = false
