@@ -144,3 +144,13 @@ settings that the next commit holds.
      - 63.9%, 122,579
      - ae58259
      - *Timing the flow as sign-off does*
+   * - 7
+     - GDS, whole sign-off
+     - 0.146 (0.148)
+     - 0
+     - 0.064 (0.048)
+     - 4
+     - 0
+     - 63.7%, 122,197
+     - 4548fca
+     - *First passing sign-off*
