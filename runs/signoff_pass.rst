@@ -65,12 +65,14 @@ slow-corner parasitics (``make checks``):
 What was not run or stays weak:
 
 * The kit's extra DRC rules did not run on this layout.
-* Seven mutants survive (6, 12, 20 and 23 of the general draw, 98 and 100 of
-  the control draw, and 8 until the freeze run read STATUS at both clock
-  phases). No legal stimulus shows the rest at the ports with eight lanes: two
-  are resets of registers that the clock reloads in reset, one sits in a hold
-  path under the fixed schedule, one matters only at 16 lanes, and two change
-  internal values that no port sees.
+* Six mutants survive: 6, 12, 20 and 23 of the general draw, 98 and 100 of
+  the control draw. Mutant 8 survived until the freeze run read STATUS at
+  both clock phases. No legal stimulus shows the rest at the ports with eight
+  lanes: two are resets of registers that the clock reloads in reset, one
+  sits in a hold path under the fixed schedule, one matters only at 16 lanes,
+  one changes an address register only while nothing can change its source,
+  and one adds a wait state to a commit whose wait the specification gives
+  only approximately.
 * Power and IR drop rest on the bench's activity and the SRAMs' Liberty
   power, which the project's power check finds low at full load (4.2 mW
   counted, against about 26 mW from accesses times the Liberty energy).
