@@ -19,7 +19,7 @@ Ideal clocks after the tree
 ===========================
 
 The global route stage read the constraints without ``::clock_tree_built``,
-so the helper that places port delays at the mean clock arrival did not
+so the procedure that places port delays at the mean clock arrival did not
 propagate the clocks, and every later stage timed ideal clocks. Hold repair
 then padded the SRAM inputs against a 0.9 ns hold with no tree under it:
 

@@ -123,7 +123,7 @@ module mbist_tb;
     fence_last <= fence;
   end
 
-  // HELPERS
+  // TASKS
   int cycle = 0;
 
   always @(posedge clk) begin
