@@ -26,10 +26,10 @@ bring:
      - area (um2)
    * - standard cells after scan swap
      - from the netlist
-     - 1,865,379
+     - 1,867,079
    * - clock tree, repair and port buffers
      - 5% of the cells
-     - 93,269
+     - 93,354
    * - hold delay cells
      - as measured
      - 37,000
@@ -38,7 +38,7 @@ bring:
      - 989,770
    * - core
      - sum over 0.63
-     - 4,738,759
+     - 4,741,592
 
 The height is the square root of the core area over 1.4, rounded up to whole
 rows of 3.78 um, and the width is 1.4 times the height, rounded up to whole
@@ -54,7 +54,7 @@ allowances are those that a routed build measured. The plan's 15% for the
 tree and repair and 0.03 mm2 of hold cells left the routed block at 59.7%,
 where the clock tree, repair and port buffers had added 4.4% of the cell
 area and the hold cells 0.037 mm2. With the measured allowances the routed
-block lands at 63.4%.
+block lands at 63.7%.
 
 Spectrum block
 ==============

@@ -154,3 +154,13 @@ settings that the next commit holds.
      - 63.7%, 122,197
      - 4548fca
      - *First passing sign-off*
+   * - 7
+     - GDS, whole sign-off (PASS)
+     - 0.146 (0.148)
+     - 0
+     - 0.064 (0.048)
+     - 1
+     - 0
+     - 63.7%, 122,217
+     - 4548fca
+     - *Whole sign-off of run 7*
