@@ -145,16 +145,6 @@ settings that the next commit holds.
      - ae58259
      - *Timing the flow as sign-off does*
    * - 7
-     - GDS, whole sign-off
-     - 0.146 (0.148)
-     - 0
-     - 0.064 (0.048)
-     - 4
-     - 0
-     - 63.7%, 122,197
-     - 4548fca
-     - *First passing sign-off*
-   * - 7
      - GDS, whole sign-off (PASS)
      - 0.146 (0.148)
      - 0

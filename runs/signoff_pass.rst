@@ -58,3 +58,43 @@ Sign-off left out the kit's extra DRC rules and the density rules, as the
 configuration asks, and looked only at the SRAMs' pins. IR drop is static,
 and power comes from a bench run without cell delays, so glitches are not
 counted.
+
+The run also passed the bench (17 of 17 items), coverage, gate-level
+simulation (24 of 24) and mutants (26 of 30 in the general draw and 18 of 20
+in the control draw), after the fix of the commit race (``db827d3``), the open
+reset gates of the BIST and configuration-set clocks (``9c131fb``) and the
+second STATUS read of the freeze run (``579e0e4``).
+
+Project checks
+==============
+
+The project's own checks on the final netlist of run 7, with sign-off's
+slow-corner parasitics (``make checks``):
+
+.. code-block:: text
+
+   CHECK clock_gating PASS 95.4% of 16483 flops behind a clock gate (at least 90%)
+   CHECK utilization PASS 63.7% of the core (cells 42.8%, macros 20.9%), target 63 +/- 2 points
+   CHECK reset_known PASS 0 unknown of 7655 samples on the RTL, 0 of 7655 on final.v
+   CHECK scan_shift PASS 16 chains of 519 to 1060 flops (16410 in all) shifted in 2 s
+   CHECK bist PASS bench bist run passes on final.v, 20 of 20 SRAMs with a whole March test
+   CHECK sram_enables PASS 0 faults, accesses per run idle 0, partial_load 29952, full_load 39936, bist 139008
+   CHECK power PASS idle 4.5%, partial_load 37.3%, bist 31.6% with SRAMs of full load (122.0 mW of cells)
+   CHECK ir_margin PASS VDD 0.64%, VSS 0.62% at 1.25 times the full-load power of 138.2 mW
+
+What stays weak
+===============
+
+* The kit's extra DRC rules did not run on this layout. They passed on the
+  layout of run 3.
+* Six mutants survive: 6, 12, 20 and 23 of the general draw, 98 and 100 of
+  the control draw. Mutant 8 survived until the freeze run read STATUS at
+  both clock phases. No legal stimulus shows the rest at the ports with eight
+  lanes: two are resets of registers that the clock reloads in reset, one
+  sits in a hold path under the fixed schedule, one matters only at 16 lanes,
+  one changes an address register only while nothing can change its source,
+  and one adds a wait state to a commit whose wait the specification gives
+  only approximately.
+* The SRAMs' Liberty power reads low at full load in the power check
+  (4.2 mW counted, against about 26 mW from accesses times the Liberty
+  energy), so the BIST comparison errs on the safe side.
