@@ -113,7 +113,8 @@ early: $(FLOW_DIR)/4_place.odb
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --settings flow/settings.tcl
 
-# The check must fail on an SRAM turned by 90 degrees and on a missing layout.
+# The check must fail on an SRAM turned by 90 degrees, on a missing layout and
+# on a die that is not the frozen one.
 check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	mkdir -p build/checks
 	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > build/checks/rotated_sram.def
@@ -123,6 +124,10 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	! python3 scripts/check_floorplan.py --def build/checks/missing.def --settings flow/settings.tcl \
 		> build/checks/missing.txt
 	grep "no layout" build/checks/missing.txt
+	sed -f tests/cases/narrow_die.sed $(FLOW_DIR)/4_place.def > build/checks/narrow_die.def
+	! python3 scripts/check_floorplan.py --def build/checks/narrow_die.def --settings flow/settings.tcl \
+		> build/checks/narrow_die.txt
+	grep "not the frozen" build/checks/narrow_die.txt
 
 # Skew and insertion delay of every clock, by group, on the last database.
 clock-report: $(FLOW_DIR)/8_eco.odb

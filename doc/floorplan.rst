@@ -6,17 +6,17 @@ The block is a rectangle 1.4 times as wide as it is tall, sized for 63%
 utilization once the clock tree, repair and hold cells are in. Sixteen
 spectrum SRAMs fill the west third in two columns, the score pair sits on the
 north edge of the east half and the output pair on the south edge near the
-east pins. The layout scripts compute every size below from the synthesized
-netlist and the settings in ``flow/settings.tcl``, so the figures here are
-those of the present netlist (LANES = 8) and move a little with it until the
-outline is frozen.
+east pins. The outline was fixed at RTL freeze and stands in
+``flow/settings.tcl`` as two constants, the die and the core. The other
+sizes below are computed by the layout scripts from the outline and the
+settings.
 
 Outline
 =======
 
-The floorplan script sums the standard-cell area of the netlist, with every
-flop counted at the size of its scan twin, and adds what the later stages
-bring:
+We sized the outline from the netlist at RTL freeze (LANES = 8). The
+standard-cell area was summed with every flop counted at the size of its scan
+twin, and what the later stages bring was added:
 
 .. list-table::
    :header-rows: 1
@@ -42,19 +42,26 @@ bring:
 
 The height is the square root of the core area over 1.4, rounded up to whole
 rows of 3.78 um, and the width is 1.4 times the height, rounded up to whole
-sites of 0.48 um:
+sites of 0.48 um. This gave the frozen outline:
 
-* core 2577.60 x 1840.86 um (487 rows, 5370 sites), 4.75 mm2
-* die 2641.92 x 1908.90 um, with 32.16 um at the west and east edges and
-  34.02 um at the south and north, the nearest whole sites and rows above
-  32 um
+* core 2577.60 x 1840.86 um (487 rows, 5370 sites), 4.745 mm2
+* die 2641.92 x 1908.90 um, 5.043 mm2, with 32.16 um at the west and east
+  edges and 34.02 um at the south and north, the nearest whole sites and rows
+  above 32 um
 
-The 32 um margin holds the TopMetal1 and TopMetal2 ring (see below). The two
+The margin holds the TopMetal1 and TopMetal2 ring (see below). The two
 allowances are those that a routed build measured. The plan's 15% for the
 tree and repair and 0.03 mm2 of hold cells left the routed block at 59.7%,
 where the clock tree, repair and port buffers had added 4.4% of the cell
 area and the hold cells 0.037 mm2. With the measured allowances the routed
 block lands at 63.7%.
+
+The floorplan script no longer derives the outline. It still makes the same
+estimate from the netlist in hand and prints it, and it stops when the
+estimate leaves 63% plus or minus 2 points, because the netlist then no
+longer fits the frozen outline as planned. It also checks that the core
+edges lie on the site and row grid. The floorplan check holds the placed
+die and core to the two constants.
 
 Spectrum block
 ==============
@@ -171,8 +178,8 @@ configuration feeds the grid there and nowhere else:
      - 461.76, 1320.96, 2180.16
      - 1881.88 (north), 27.02 (south)
 
-These coordinates follow the core, so the ``[power]`` sources in the sign-off
-configuration must be updated whenever the outline moves.
+These coordinates follow the core. The outline is frozen, so the ``[power]``
+sources in the sign-off configuration stay as they are.
 
 Clock tree
 ==========

@@ -37,25 +37,31 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 20} { error "expected 20 SRAMs, found [llength $macros]" }
 set final_cells [expr {$cell_area * $tree_and_repair + $hold_cell_area}]
-set core_area [expr {($final_cells + $macro_area) / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     if {[set found [$lib findSite $site]] ne "NULL"} { set core_site $found }
 }
 set row_height [um [$core_site getHeight]]
 set site_width [um [$core_site getWidth]]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_height * $aspect / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2 (final %.0f), macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $final_cells $macro_area $core_width $core_height]
 
-set x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set y0 [expr {ceil($core_margin / $row_height) * $row_height}]
-set x1 [expr {$x0 + $core_width}]
-set y1 [expr {$y0 + $core_height}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$x1 + $x0}] [expr {$y1 + $y0}]] \
-    -core_area [list $x0 $y0 $x1 $y1]
+# FROZEN OUTLINE
+# The netlist must still fit the outline at the planned utilization, or the
+# outline is no longer the one that the design was frozen with.
+lassign $core_area x0 y0 x1 y1
+set core_width [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
+foreach {value step} [list $x0 $site_width $core_width $site_width $y0 $row_height $core_height $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} { error "core edge $value is off the $step um grid" }
+}
+set estimate [expr {($final_cells + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2 (final %.0f), macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $final_cells $macro_area $core_width $core_height [expr {100 * $estimate}]]
+if {abs($estimate - $utilization) > $utilization_tolerance} {
+    error [format "estimated utilization %.1f%% is outside %.0f%% plus or minus %.0f points" \
+        [expr {100 * $estimate}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
+
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 
 # TRACKS
 # The cells' grid is 0.48 um across and 0.42 um up on every signal layer.

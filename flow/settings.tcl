@@ -22,11 +22,15 @@ set top_signal_layer Metal5
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*}
 
 # FLOORPLAN
-set utilization 0.63
-set aspect 1.4                         ;# width over height
+# The outline was fixed at RTL freeze: core 2577.60 x 1840.86 um (5370 sites
+# by 487 rows), 32 um of margin on each side for the TopMetal2 bars.
+set die_area {0 0 2641.92 1908.90}
+set core_area {32.16 34.02 2609.76 1874.88}
+set utilization 0.63                   ;# the estimate must stay within 2 points of this
+set utilization_tolerance 0.02
+set aspect 1.4                         ;# core width over height
 set tree_and_repair 1.05               ;# clock tree, repair and port buffers, as measured
 set hold_cell_area 37000               ;# um2 of hold delay cells, as measured
-set core_margin 32                     ;# die edge to core, holds the TopMetal2 bars
 set macro_halo 8
 set row_least 15                       ;# shorter row pieces beside macros are dropped
 set channel_least 150                  ;# spectrum channel height

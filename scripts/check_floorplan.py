@@ -21,8 +21,9 @@ TARGETS = {"utilization": 0.63, "aspect": 1.4, "channel_least": 150, "scan_chain
 
 # SETTINGS
 
-NUMBERS = ["utilization", "aspect", "tree_and_repair", "hold_cell_area", "core_margin", "macro_halo",
+NUMBERS = ["utilization", "aspect", "tree_and_repair", "hold_cell_area", "macro_halo",
            "channel_least", "scan_chains", "taps_per_edge"]
+BOXES = ["die_area", "core_area"]
 WORDS = ["signal_layers", "top_signal_layer", "sram_master", "first_stage_pattern", "hclk_chains",
          "cell_lef", "sram_lef"]
 
@@ -47,6 +48,14 @@ def read_settings(path):
         if not values.get(name, "").strip():
             raise Fault(f"{path} sets no {name}")
         settings[name] = values[name].strip()
+    for name in BOXES:
+        try:
+            box = tuple(float(word) for word in values.get(name, "").split())
+        except ValueError:
+            raise Fault(f"{path}: {name} is not a list of numbers")
+        if len(box) != 4:
+            raise Fault(f"{path} sets no {name} as four numbers")
+        settings[name] = box
     for name, target in TARGETS.items():
         if settings[name] != target:
             raise Fault(f"{path} sets {name} to {settings[name]:g}, not the target {target:g}")
@@ -225,6 +234,12 @@ def check(layout, settings, masters, failures):
     width, height = um(core_x1 - core_x0), um(core_y1 - core_y0)
 
     # OUTLINE
+    # The die and the core are the ones frozen in the settings.
+    for name, found in (("die_area", layout.die), ("core_area", (core_x0, core_y0, core_x1, core_y1))):
+        frozen = tuple(round(value * units) for value in settings[name])
+        if tuple(found) != frozen:
+            failures.append(f"{name.split('_')[0]} is {' '.join(f'{um(value):.2f}' for value in found)} um, "
+                            f"not the frozen {' '.join(f'{value:.2f}' for value in settings[name])}")
     aspect = width / height
     if abs(aspect / settings["aspect"] - 1) > 0.01:
         failures.append(f"core {width:.1f} x {height:.1f} um has aspect {aspect:.3f}, not {settings['aspect']}")
