@@ -130,12 +130,35 @@ set_max_delay -ignore_clock_latency $tck_period -to $tck_first_stages
 set_false_path -hold -to $tck_first_stages ;# first stage may go metastable
 
 # HANDSHAKE DATA
-# The data of a handshake (commit shadows, readback address and word, BIST
-# fail bits) is held still while its request crosses a sync_2ff, and is taken
-# only after the request has arrived. It gets the same bound as the request.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk] ;# held still by the handshake
-set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk] ;# held still by the handshake
-set_max_delay -ignore_clock_latency $tck_period -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# held still until done has crossed
+# The data of a handshake is held still while its request crosses a sync_2ff,
+# and is taken only after the request has arrived, so it gets the same bound
+# as the request. Each bound names the registers that launch the data and
+# leaves every other path between the two clocks timed as usual.
+proc launch_pins {patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        set found [get_pins -hierarchical $pattern/CLK]
+        if {![llength $found]} { error "no register matches $pattern" }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
+# Commit shadows, readback address and readback select, from hclk into clk
+set commit_and_readback [launch_pins {*u_ahb_regs*threshold_shadow* *u_ahb_regs*stagger_shadow*
+    *u_ahb_regs*cal_shadow* *u_ahb_regs*score_address* *u_ahb_regs*read_select*}]
+# Bounded by a clk period, as the commit and read requests are
+set_max_delay -ignore_clock_latency $clk_period -from $commit_and_readback -to [get_clocks clk]
+set_false_path -hold -from $commit_and_readback -to [get_clocks clk] ;# held still by the commit and read handshakes
+
+# Readback response, from clk into hclk
+set response [launch_pins {*u_ahb_regs*response_data* *u_ahb_regs*response_error*}]
+# Bounded by an hclk period, as the acknowledge is
+set_max_delay -ignore_clock_latency $hclk_period -from $response -to [get_clocks hclk]
+set_false_path -hold -from $response -to [get_clocks hclk] ;# held still until the acknowledge has crossed
+
+# BIST fail bits, from clk into tck
+set bist_fail [launch_pins {*u_mbist*bist_fail*}]
+# Bounded by a tck period, as BIST done is
+set_max_delay -ignore_clock_latency $tck_period -from $bist_fail -to [get_clocks tck]
+set_false_path -hold -from $bist_fail -to [get_clocks tck] ;# held still until done has crossed
