@@ -339,14 +339,23 @@ $(HANDOFF_DIR)/ddma_sep.lef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/setting
 $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
 
 # The slow and fast parasitics are the nominal extraction with every
-# capacitance scaled through the SPEF unit, by the spread of the kit's max and
-# min rule sets about its nominal one. Sign-off extracts its corners the same way.
-$(HANDOFF_DIR)/ddma_sep_slow_1p08V_125C.spef: CAPACITANCE_UNIT := 1.12
-$(HANDOFF_DIR)/ddma_sep_fast_1p32V_m40C.spef: CAPACITANCE_UNIT := 0.88
+# capacitance scaled by the spread of the kit's max and min rule sets about
+# its nominal one, as sign-off extracts its corners. The values themselves are
+# scaled, under a unit of 1 PF, so that no reader depends on the unit's
+# multiplier, and each file is read back against the typical one.
+$(HANDOFF_DIR)/ddma_sep_slow_1p08V_125C.spef: CAPACITANCE_FACTOR := 1.12
+$(HANDOFF_DIR)/ddma_sep_fast_1p32V_m40C.spef: CAPACITANCE_FACTOR := 0.88
 $(HANDOFF_DIR)/ddma_sep_slow_1p08V_125C.spef $(HANDOFF_DIR)/ddma_sep_fast_1p32V_m40C.spef: \
-		$(HANDOFF_DIR)/ddma_sep_typ_1p20V_25C.spef
-	sed '1,20s/^\*C_UNIT 1 PF$$/*C_UNIT $(CAPACITANCE_UNIT) PF/' $< > $@
-	head -20 $@ | grep -q '^\*C_UNIT $(CAPACITANCE_UNIT) PF$$'
+		$(HANDOFF_DIR)/ddma_sep_typ_1p20V_25C.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py --typical $< --factor $(CAPACITANCE_FACTOR) --out $@
+
+# The scaling must refuse parasitics whose unit is not 1 PF.
+.PHONY: spef-bad
+spef-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	! python3 scripts/scale_spef.py --typical tests/cases/scaled_unit.spef --factor 1.12 \
+		--out $(CHECKS_DIR)/bad/scaled_unit.spef > $(CHECKS_DIR)/bad/scaled_unit.log
+	grep -q "the capacitance unit is '\*C_UNIT 1.12 PF', not 1 PF" $(CHECKS_DIR)/bad/scaled_unit.log
 
 # Only the timing views read this copy of the constraints.
 $(HANDOFF_DIR)/work/model/ddma_sep_func.sdc: constraints/ddma_sep.sdc constraints/ddma_sep_func.sdc
