@@ -276,6 +276,80 @@ checks-bad: $(PLACED_NETLIST)
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
 	@echo "every check failed on its bad input"
 
+# UNIT TESTS
+# Every bench in tests/unit runs on the RTL that it tests. It passes when it
+# compiles, the run exits 0 within the time-out and its log holds its pass
+# line. Each bench writes build/unit/NAME.log and one result line, and all of
+# them run before the target fails.
+UNIT_DIR := build/unit
+UNIT_SOURCE := tests/unit
+UNIT_TIMEOUT := 300
+UNIT_BENCHES := ahb_regs cordic_rotator hypothesis_angle mbist phase_gen reset_sync rotator_lane score_select \
+	sync_2ff tap ddma_sep_smoke
+UNIT_RESULTS = $(UNIT_BENCHES:%=$(UNIT_DIR)/%.result)
+UNIT_UNLISTED = $(filter-out $(UNIT_BENCHES),$(patsubst $(UNIT_SOURCE)/%_tb.sv,%,$(wildcard $(UNIT_SOURCE)/*_tb.sv)))
+UNIT_CELLS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+UNIT_SRAM = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v
+
+# Sources of each bench
+# The BIST bench brings its own model of the clock gate cell.
+UNIT_FILES_ahb_regs = $(UNIT_CELLS) rtl/sync_2ff.sv rtl/clock_gate.sv rtl/ahb_regs.sv
+UNIT_FILES_cordic_rotator = rtl/cordic_rotator.sv
+UNIT_FILES_hypothesis_angle = rtl/hypothesis_angle.sv
+UNIT_FILES_mbist = rtl/sync_2ff.sv rtl/clock_gate.sv rtl/mbist.sv
+UNIT_FILES_phase_gen = rtl/phase_gen.sv
+UNIT_FILES_reset_sync = rtl/reset_sync.sv
+UNIT_FILES_rotator_lane = $(UNIT_CELLS) rtl/clock_gate.sv rtl/cordic_rotator.sv rtl/rotator_lane.sv
+UNIT_FILES_score_select = rtl/score_select.sv
+UNIT_FILES_sync_2ff = rtl/sync_2ff.sv
+UNIT_FILES_tap = rtl/sync_2ff.sv rtl/tap.sv
+UNIT_FILES_ddma_sep_smoke = $(UNIT_CELLS) $(UNIT_SRAM) model/ddma_model_pkg.sv $(RTL_FILES)
+
+# Pass lines
+# A count of passed checks must not be zero.
+UNIT_PASS_ahb_regs := ^ahb_regs_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_cordic_rotator := ^cordic_rotator: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_hypothesis_angle := ^hypothesis_angle: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_mbist := ^mbist_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_phase_gen := ^phase_gen: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_reset_sync := ^reset_sync_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_rotator_lane := ^rotator_lane: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_score_select := ^PASS score_select lanes 16$$
+UNIT_PASS_sync_2ff := ^sync_2ff_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_tap := ^tap_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_ddma_sep_smoke := ^SMOKE PASS lanes 16$$
+
+.PHONY: unit unit-bad unit-always
+
+# The result rule never fails, so that every bench runs. A failure names the
+# first line of the log that reports one.
+$(UNIT_DIR)/%.result: unit-always
+	@mkdir -p $(@D)
+	@bench=$(UNIT_SOURCE)/$*_tb.sv; log=$(UNIT_DIR)/$*.log; start=$$(date +%s); status=0; reason=; \
+	if test ! -f $$bench; then \
+		echo "$$bench is missing" > $$log; reason="missing"; \
+	elif ! timeout $(UNIT_TIMEOUT) $(call COMPILE_TOPS,$*_tb) $(UNIT_FILES_$*) $$bench > $$log 2>&1; then \
+		reason="does not compile"; \
+	else \
+		timeout $(UNIT_TIMEOUT) $(call SIMULATE_TOPS,$*_tb) $(UNIT_FILES_$*) $$bench >> $$log 2>&1 || status=$$?; \
+		if test $$status -eq 124; then reason="timed out after $(UNIT_TIMEOUT) s"; \
+		elif test $$status -ne 0; then reason="exit $$status"; \
+		elif ! grep -Eq '$(UNIT_PASS_$*)' $$log; then reason="no pass line"; fi; \
+	fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	if test -z "$$reason"; then \
+		echo "UNIT $* PASS $$seconds s: $$(grep -Em1 '$(UNIT_PASS_$*)' $$log)"; \
+	else \
+		echo "UNIT $* FAIL $$reason: $$(grep -Eim1 'fail|error|fatal|missing|watchdog' $$log)"; \
+	fi | tee $@
+
+unit: $(UNIT_RESULTS)
+	@for bench in $(UNIT_UNLISTED); do echo "UNIT $$bench FAIL not in the list of unit tests"; done
+	@test -z "$(UNIT_UNLISTED)"
+	@failed=$$(grep -l ' FAIL ' $(UNIT_RESULTS) | wc -l); \
+	test $$failed -eq 0 || { echo "$$failed of $(words $(UNIT_BENCHES)) unit tests failed"; exit 1; }
+
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
 # case turns the netlist's first NAND into a NOR and must end in a proven
