@@ -346,9 +346,33 @@ $(UNIT_DIR)/%.result: unit-always
 
 unit: $(UNIT_RESULTS)
 	@for bench in $(UNIT_UNLISTED); do echo "UNIT $$bench FAIL not in the list of unit tests"; done
-	@test -z "$(UNIT_UNLISTED)"
 	@failed=$$(grep -l ' FAIL ' $(UNIT_RESULTS) | wc -l); \
-	test $$failed -eq 0 || { echo "$$failed of $(words $(UNIT_BENCHES)) unit tests failed"; exit 1; }
+	test $$failed -eq 0 || echo "$$failed of $(words $(UNIT_BENCHES)) unit tests failed"; \
+	test $$failed -eq 0 && test -z "$(UNIT_UNLISTED)"
+
+# The runner must fail on a bench whose check fails, on one that prints its
+# failure and exits 0, on one that does not compile, on a missing bench and
+# on a bench that is not on its list, each for that reason.
+UNIT_BAD := build/unit_bad
+
+unit-bad:
+	@rm -rf $(UNIT_BAD)
+	@mkdir -p $(UNIT_BAD)/src
+	sed -f tests/cases/sync_2ff_one_edge.sed tests/unit/sync_2ff_tb.sv > $(UNIT_BAD)/src/sync_2ff_tb.sv
+	sed -f tests/cases/smoke_late_header.sed tests/unit/ddma_sep_smoke_tb.sv > $(UNIT_BAD)/src/ddma_sep_smoke_tb.sv
+	sed -f tests/cases/tap_unknown_module.sed tests/unit/tap_tb.sv > $(UNIT_BAD)/src/tap_tb.sv
+	for bench in sync_2ff ddma_sep_smoke tap; do \
+		! cmp -s tests/unit/$${bench}_tb.sv $(UNIT_BAD)/src/$${bench}_tb.sv || exit 1; \
+	done
+	cp tests/unit/reset_sync_tb.sv $(UNIT_BAD)/src/
+	! $(MAKE) --no-print-directory unit UNIT_SOURCE=$(UNIT_BAD)/src UNIT_DIR=$(UNIT_BAD) \
+		UNIT_BENCHES="sync_2ff ddma_sep_smoke tap out_builder" > $(UNIT_BAD)/unit.log 2>&1
+	grep -q "^UNIT sync_2ff FAIL exit 1: FAIL .*: level after two edges" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT ddma_sep_smoke FAIL no pass line: SMOKE FAIL lanes 16" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT tap FAIL does not compile: .*tap_controller" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT out_builder FAIL missing" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT reset_sync FAIL not in the list" $(UNIT_BAD)/unit.log
+	@echo "the unit test runner failed on every bad bench"
 
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad

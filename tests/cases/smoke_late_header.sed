@@ -1,0 +1,1 @@
+s/!= latency(LANES)) begin/!= latency(LANES) + 1) begin/

@@ -1,0 +1,1 @@
+s/^  tap dut (\.\*);/  tap_controller dut (.*);/
