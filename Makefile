@@ -320,11 +320,11 @@ UNIT_PASS_sync_2ff := ^sync_2ff_tb: [1-9][0-9]* passed, 0 failed$$
 UNIT_PASS_tap := ^tap_tb: [1-9][0-9]* passed, 0 failed$$
 UNIT_PASS_ddma_sep_smoke := ^SMOKE PASS lanes 16$$
 
-.PHONY: unit unit-bad unit-always
+.PHONY: unit unit-bad always-run
 
 # The result rule never fails, so that every bench runs. A failure names the
 # first line of the log that reports one.
-$(UNIT_DIR)/%.result: unit-always
+$(UNIT_DIR)/%.result: always-run
 	@mkdir -p $(@D)
 	@bench=$(UNIT_SOURCE)/$*_tb.sv; log=$(UNIT_DIR)/$*.log; start=$$(date +%s); status=0; reason=; \
 	if test ! -f $$bench; then \
@@ -341,7 +341,8 @@ $(UNIT_DIR)/%.result: unit-always
 	if test -z "$$reason"; then \
 		echo "UNIT $* PASS $$seconds s: $$(grep -Em1 '$(UNIT_PASS_$*)' $$log)"; \
 	else \
-		echo "UNIT $* FAIL $$reason: $$(grep -Eim1 'fail|error|fatal|missing|watchdog' $$log)"; \
+		detail=$$(grep -Eim1 'fail|error|fatal|missing|watchdog' $$log); \
+		echo "UNIT $* FAIL $$reason$${detail:+: $$detail}"; \
 	fi | tee $@
 
 unit: $(UNIT_RESULTS)
