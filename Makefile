@@ -375,6 +375,79 @@ unit-bad:
 	grep -q "^UNIT reset_sync FAIL not in the list" $(UNIT_BAD)/unit.log
 	@echo "the unit test runner failed on every bad bench"
 
+# BENCH AT 16 LANES
+# The testbench runs at 8 lanes in sign-off. Here a second top sets the design
+# to 16, where the output buffer has no spare cycle in a slot, and the runs
+# that load it are repeated. A run passes when it ends with BENCH PASS at 16
+# lanes and its log shows that the model was compared on at least the given
+# number of gates, on every word of every candidate (a gate header and 17
+# words per candidate), and with 16 reads and 16 writes of each output buffer
+# SRAM per candidate. A run that sets a count of candidates per gate needs it
+# in every gate.
+BENCH16_DIR := build/bench16
+BENCH16_TIMEOUT := 600
+BENCH16_TESTS := full_load partial_load drain
+BENCH16_RESULTS = $(BENCH16_TESTS:%=$(BENCH16_DIR)/%.result)
+BENCH16_RTL = $(RTL_FILES)
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	$(DESIGN_JSON))
+BENCH16_FILES = $(UNIT_CELLS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH16_RTL) $(BENCH_FILES) tb/lanes_16.sv
+BENCH16_GATES_full_load := 12
+BENCH16_GATES_partial_load := 12
+BENCH16_GATES_drain := 8
+BENCH16_PER_GATE_full_load := 8
+BENCH16_PER_GATE_partial_load := 2
+
+.PHONY: bench16 bench16-bad
+
+$(BENCH16_DIR)/%.result: always-run
+	@mkdir -p $(@D)
+	@log=$(BENCH16_DIR)/$*.log; start=$$(date +%s); status=0; reason=; \
+	timeout $(BENCH16_TIMEOUT) $(call SIMULATE_TOPS,ddma_sep_tb lanes_16) $(BENCH16_FILES) +test=$* > $$log 2>&1 \
+		|| status=$$?; \
+	set -- $$(sed -nE 's/^compared ([0-9]+) gates, ([0-9]+) candidates and ([0-9]+) words with the model$$/\1 \2 \3/p' $$log) \
+		$$(sed -nE 's/^counted [0-9]+ SRAM reads and [0-9]+ writes, output buffer ([0-9]+) reads and ([0-9]+) writes$$/\1 \2/p' $$log); \
+	per_gate=$(or $(BENCH16_PER_GATE_$*),0); \
+	if test $$status -eq 124; then reason="timed out after $(BENCH16_TIMEOUT) s"; \
+	elif test $$status -ne 0; then reason="exit $$status"; \
+	elif ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then reason="no pass line"; \
+	elif ! grep -q '^FIGURE lanes 16$$' $$log; then reason="not at 16 lanes"; \
+	elif test $$# -ne 5; then reason="no counts of compared words and SRAM accesses"; \
+	elif test $$1 -lt $(BENCH16_GATES_$*); then reason="$$1 gates compared, fewer than $(BENCH16_GATES_$*)"; \
+	elif test $$3 -ne $$(($$1 + 17 * $$2)); then reason="$$3 words compared for $$1 gates and $$2 candidates"; \
+	elif test $$4 -ne $$((32 * $$2)) || test $$5 -ne $$((32 * $$2)); then \
+		reason="output buffer took $$4 reads and $$5 writes for $$2 candidates"; \
+	elif test $$per_gate -ne 0 && test $$2 -ne $$(($$per_gate * $$1)); then \
+		reason="$$2 candidates in $$1 gates, not $$per_gate in each"; \
+	fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	if test -z "$$reason"; then \
+		echo "BENCH16 $* PASS $$seconds s: $$1 gates, $$2 candidates and $$3 words compared, output buffer $$4 reads and $$5 writes"; \
+	else \
+		detail=$$(grep -Eim1 'fail|error|fatal|watchdog' $$log); \
+		echo "BENCH16 $* FAIL $$reason$${detail:+: $$detail}"; \
+	fi | tee $@
+
+bench16: $(BENCH16_RESULTS)
+	@! grep -l ' FAIL ' $(BENCH16_RESULTS) > /dev/null
+
+# A write schedule that needs a free cycle before each buffer write passes
+# all twelve runs of the testbench at 8 lanes. At 16 it must fail on the
+# assertion that a candidate's writes end inside its slot.
+BENCH16_BAD := build/bench16_bad
+
+bench16-bad:
+	@mkdir -p $(BENCH16_BAD)
+	sed -f tests/cases/buffer_write_after_access.sed rtl/out_builder.sv > $(BENCH16_BAD)/out_builder.sv
+	! cmp -s rtl/out_builder.sv $(BENCH16_BAD)/out_builder.sv
+	! $(MAKE) --no-print-directory bench16 BENCH16_DIR=$(BENCH16_BAD) BENCH16_TESTS=full_load \
+		BENCH16_RTL="$(filter-out rtl/out_builder.sv,$(RTL_FILES)) $(BENCH16_BAD)/out_builder.sv" \
+		> $(BENCH16_BAD)/bench16.log 2>&1
+	grep -q "^BENCH16 full_load FAIL exit 1" $(BENCH16_BAD)/bench16.log
+	grep -q "u_out_builder.writes_in_slot" $(BENCH16_BAD)/full_load.log
+	@echo "the bench at 16 lanes failed on the starved buffer writes"
+
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
 # case turns the netlist's first NAND into a NOR and must end in a proven
