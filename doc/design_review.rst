@@ -28,8 +28,12 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Reads follow a fixed schedule of 16 consecutive cycles per slot, and
        each candidate's 16 writes take free cycles of its own slot. Headers
        come from registers.
-     - Assertion in ``sram_256x32`` that no cycle reads and writes;
-       ``full_load`` at 16 lanes checked word by word against the model.
+     - ``full_load``, ``partial_load`` and ``drain`` at 16 lanes
+       (``make bench16``), checked word by word against the model, with the
+       assertion in ``out_builder`` that a candidate's writes end inside its
+       slot and the per-SRAM access counters. A write schedule that passes
+       every run at 8 lanes but starves at 16 fails there
+       (``make bench16-bad``).
    * - DR-2
      - Lane clocks enabled only in occupied slots stop before the last
        candidate drains, so with two candidates the second one's header and
@@ -37,7 +41,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - Each lane's root gate stays open until its score has left the lane.
      - ``partial_load``, and ``drain`` (a two-candidate gate followed by an
-       empty gate and by the end of input), checked against the model.
+       empty gate and by the end of input), checked against the model at 8
+       lanes and at 16 (``make bench16``).
    * - DR-3
      - A commit applied at a gate boundary lands inside a lane slot, so one
        candidate uses two calibration sets. Shadows can also change while
@@ -56,8 +61,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - serious
      - Raw samples go to the output buffer during the candidate's slot and
        are compensated on the read side.
-     - ``full_load`` with eight candidates in every gate, every vector word
-       checked against the model.
+     - ``full_load`` at 8 lanes and at 16 (``make bench16``) with eight
+       candidates in every gate, every vector word checked against the model.
    * - DR-5
      - A reset of one domain alone breaks toggle handshakes: a readback
        pending when ``rst_n`` falls locks the bus, and ``hresetn`` or
@@ -160,8 +165,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        old set or nothing.
      - ``reset_fabric``: ``hresetn`` alone after an odd number of commits
        while gates stream, every later gate checked with the configuration
-       it should have; the unit test of ``ahb_regs`` sweeps ``hresetn``
-       across a commit in steps of 1.37 ns.
+       it should have; the unit test of ``ahb_regs`` (``make unit``) sweeps
+       ``hresetn`` across a commit in steps of 1.37 ns.
    * - R2-3
      - After ``rst_n`` alone the core's sets return to their reset values
        while the shadows keep the host's values, and gates are processed with
