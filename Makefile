@@ -281,6 +281,178 @@ checks-bad: $(PLACED_NETLIST)
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
 	@echo "every check failed on its bad input"
 
+# UNIT TESTS
+# Every bench in tests/unit runs on the RTL that it tests. It passes when it
+# compiles, the run exits 0 within the time-out and its log holds its pass
+# line. Each bench writes build/unit/NAME.log and one result line, and all of
+# them run before the target fails.
+UNIT_DIR := build/unit
+UNIT_SOURCE := tests/unit
+UNIT_TIMEOUT := 300
+UNIT_BENCHES := ahb_regs cordic_rotator hypothesis_angle mbist phase_gen reset_sync rotator_lane score_select \
+	sync_2ff tap ddma_sep_smoke
+UNIT_RESULTS = $(UNIT_BENCHES:%=$(UNIT_DIR)/%.result)
+UNIT_UNLISTED = $(filter-out $(UNIT_BENCHES),$(patsubst $(UNIT_SOURCE)/%_tb.sv,%,$(wildcard $(UNIT_SOURCE)/*_tb.sv)))
+UNIT_CELLS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+UNIT_SRAM = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v
+
+# Sources of each bench
+# The BIST bench brings its own model of the clock gate cell.
+UNIT_FILES_ahb_regs = $(UNIT_CELLS) rtl/sync_2ff.sv rtl/clock_gate.sv rtl/ahb_regs.sv
+UNIT_FILES_cordic_rotator = rtl/cordic_rotator.sv
+UNIT_FILES_hypothesis_angle = rtl/hypothesis_angle.sv
+UNIT_FILES_mbist = rtl/sync_2ff.sv rtl/clock_gate.sv rtl/mbist.sv
+UNIT_FILES_phase_gen = rtl/phase_gen.sv
+UNIT_FILES_reset_sync = rtl/reset_sync.sv
+UNIT_FILES_rotator_lane = $(UNIT_CELLS) rtl/clock_gate.sv rtl/cordic_rotator.sv rtl/rotator_lane.sv
+UNIT_FILES_score_select = rtl/score_select.sv
+UNIT_FILES_sync_2ff = rtl/sync_2ff.sv
+UNIT_FILES_tap = rtl/sync_2ff.sv rtl/tap.sv
+UNIT_FILES_ddma_sep_smoke = $(UNIT_CELLS) $(UNIT_SRAM) model/ddma_model_pkg.sv $(RTL_FILES)
+
+# Pass lines
+# A count of passed checks must not be zero.
+UNIT_PASS_ahb_regs := ^ahb_regs_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_cordic_rotator := ^cordic_rotator: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_hypothesis_angle := ^hypothesis_angle: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_mbist := ^mbist_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_phase_gen := ^phase_gen: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_reset_sync := ^reset_sync_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_rotator_lane := ^rotator_lane: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_score_select := ^PASS score_select lanes 16$$
+UNIT_PASS_sync_2ff := ^sync_2ff_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_tap := ^tap_tb: [1-9][0-9]* passed, 0 failed$$
+UNIT_PASS_ddma_sep_smoke := ^SMOKE PASS lanes 16$$
+
+.PHONY: unit unit-bad always-run
+
+# The result rule never fails, so that every bench runs. A failure names the
+# first line of the log that reports one.
+$(UNIT_DIR)/%.result: always-run
+	@mkdir -p $(@D)
+	@bench=$(UNIT_SOURCE)/$*_tb.sv; log=$(UNIT_DIR)/$*.log; start=$$(date +%s); status=0; reason=; \
+	if test ! -f $$bench; then \
+		echo "$$bench is missing" > $$log; reason="missing"; \
+	elif ! timeout $(UNIT_TIMEOUT) $(call COMPILE_TOPS,$*_tb) $(UNIT_FILES_$*) $$bench > $$log 2>&1; then \
+		reason="does not compile"; \
+	else \
+		timeout $(UNIT_TIMEOUT) $(call SIMULATE_TOPS,$*_tb) $(UNIT_FILES_$*) $$bench >> $$log 2>&1 || status=$$?; \
+		if test $$status -eq 124; then reason="timed out after $(UNIT_TIMEOUT) s"; \
+		elif test $$status -ne 0; then reason="exit $$status"; \
+		elif ! grep -Eq '$(UNIT_PASS_$*)' $$log; then reason="no pass line"; fi; \
+	fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	if test -z "$$reason"; then \
+		echo "UNIT $* PASS $$seconds s: $$(grep -Em1 '$(UNIT_PASS_$*)' $$log)"; \
+	else \
+		detail=$$(grep -Eim1 'fail|error|fatal|missing|watchdog' $$log); \
+		echo "UNIT $* FAIL $$reason$${detail:+: $$detail}"; \
+	fi | tee $@
+
+unit: $(UNIT_RESULTS)
+	@for bench in $(UNIT_UNLISTED); do echo "UNIT $$bench FAIL not in the list of unit tests"; done
+	@failed=$$(grep -l ' FAIL ' $(UNIT_RESULTS) | wc -l); \
+	test $$failed -eq 0 || echo "$$failed of $(words $(UNIT_BENCHES)) unit tests failed"; \
+	test $$failed -eq 0 && test -z "$(UNIT_UNLISTED)"
+
+# The runner must fail on a bench whose check fails, on one that prints its
+# failure and exits 0, on one that does not compile, on a missing bench and
+# on a bench that is not on its list, each for that reason.
+UNIT_BAD := build/unit_bad
+
+unit-bad:
+	@rm -rf $(UNIT_BAD)
+	@mkdir -p $(UNIT_BAD)/src
+	sed -f tests/cases/sync_2ff_one_edge.sed tests/unit/sync_2ff_tb.sv > $(UNIT_BAD)/src/sync_2ff_tb.sv
+	sed -f tests/cases/smoke_late_header.sed tests/unit/ddma_sep_smoke_tb.sv > $(UNIT_BAD)/src/ddma_sep_smoke_tb.sv
+	sed -f tests/cases/tap_unknown_module.sed tests/unit/tap_tb.sv > $(UNIT_BAD)/src/tap_tb.sv
+	for bench in sync_2ff ddma_sep_smoke tap; do \
+		! cmp -s tests/unit/$${bench}_tb.sv $(UNIT_BAD)/src/$${bench}_tb.sv || exit 1; \
+	done
+	cp tests/unit/reset_sync_tb.sv $(UNIT_BAD)/src/
+	! $(MAKE) --no-print-directory unit UNIT_SOURCE=$(UNIT_BAD)/src UNIT_DIR=$(UNIT_BAD) \
+		UNIT_BENCHES="sync_2ff ddma_sep_smoke tap out_builder" > $(UNIT_BAD)/unit.log 2>&1
+	grep -q "^UNIT sync_2ff FAIL exit 1: FAIL .*: level after two edges" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT ddma_sep_smoke FAIL no pass line: SMOKE FAIL lanes 16" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT tap FAIL does not compile: .*tap_controller" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT out_builder FAIL missing" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT reset_sync FAIL not in the list" $(UNIT_BAD)/unit.log
+	@echo "the unit test runner failed on every bad bench"
+
+# BENCH AT 16 LANES
+# The testbench runs at 8 lanes in sign-off. Here a second top sets the design
+# to 16, where the output buffer has no spare cycle in a slot, and the runs
+# that load it are repeated. A run passes when it ends with BENCH PASS at 16
+# lanes and its log shows that the model was compared on at least the given
+# number of gates, on every word of every candidate (a gate header and 17
+# words per candidate), and with 16 reads and 16 writes of each output buffer
+# SRAM per candidate. A run that sets a count of candidates per gate needs it
+# in every gate.
+BENCH16_DIR := build/bench16
+BENCH16_TIMEOUT := 600
+BENCH16_TESTS := full_load partial_load drain
+BENCH16_RESULTS = $(BENCH16_TESTS:%=$(BENCH16_DIR)/%.result)
+BENCH16_RTL = $(RTL_FILES)
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+	$(DESIGN_JSON))
+BENCH16_FILES = $(UNIT_CELLS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH16_RTL) $(BENCH_FILES) tb/lanes_16.sv
+BENCH16_GATES_full_load := 12
+BENCH16_GATES_partial_load := 12
+BENCH16_GATES_drain := 8
+BENCH16_PER_GATE_full_load := 8
+BENCH16_PER_GATE_partial_load := 2
+
+.PHONY: bench16 bench16-bad
+
+$(BENCH16_DIR)/%.result: always-run
+	@mkdir -p $(@D)
+	@log=$(BENCH16_DIR)/$*.log; start=$$(date +%s); status=0; reason=; \
+	timeout $(BENCH16_TIMEOUT) $(call SIMULATE_TOPS,ddma_sep_tb lanes_16) $(BENCH16_FILES) +test=$* > $$log 2>&1 \
+		|| status=$$?; \
+	set -- $$(sed -nE 's/^compared ([0-9]+) gates, ([0-9]+) candidates and ([0-9]+) words with the model$$/\1 \2 \3/p' $$log) \
+		$$(sed -nE 's/^counted [0-9]+ SRAM reads and [0-9]+ writes, output buffer ([0-9]+) reads and ([0-9]+) writes$$/\1 \2/p' $$log); \
+	per_gate=$(or $(BENCH16_PER_GATE_$*),0); \
+	if test $$status -eq 124; then reason="timed out after $(BENCH16_TIMEOUT) s"; \
+	elif test $$status -ne 0; then reason="exit $$status"; \
+	elif ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then reason="no pass line"; \
+	elif ! grep -q '^FIGURE lanes 16$$' $$log; then reason="not at 16 lanes"; \
+	elif test $$# -ne 5; then reason="no counts of compared words and SRAM accesses"; \
+	elif test $$1 -lt $(BENCH16_GATES_$*); then reason="$$1 gates compared, fewer than $(BENCH16_GATES_$*)"; \
+	elif test $$3 -ne $$(($$1 + 17 * $$2)); then reason="$$3 words compared for $$1 gates and $$2 candidates"; \
+	elif test $$4 -ne $$((32 * $$2)) || test $$5 -ne $$((32 * $$2)); then \
+		reason="output buffer took $$4 reads and $$5 writes for $$2 candidates"; \
+	elif test $$per_gate -ne 0 && test $$2 -ne $$(($$per_gate * $$1)); then \
+		reason="$$2 candidates in $$1 gates, not $$per_gate in each"; \
+	fi; \
+	seconds=$$(($$(date +%s) - start)); \
+	if test -z "$$reason"; then \
+		echo "BENCH16 $* PASS $$seconds s: $$1 gates, $$2 candidates and $$3 words compared, output buffer $$4 reads and $$5 writes"; \
+	else \
+		detail=$$(grep -Eim1 'fail|error|fatal|watchdog' $$log); \
+		echo "BENCH16 $* FAIL $$reason$${detail:+: $$detail}"; \
+	fi | tee $@
+
+bench16: $(BENCH16_RESULTS)
+	@! grep -l ' FAIL ' $(BENCH16_RESULTS) > /dev/null
+
+# A write schedule that needs a free cycle before each buffer write passes
+# all twelve runs of the testbench at 8 lanes. At 16 it must fail on the
+# assertion that a candidate's writes end inside its slot.
+BENCH16_BAD := build/bench16_bad
+
+bench16-bad:
+	@mkdir -p $(BENCH16_BAD)
+	sed -f tests/cases/buffer_write_after_access.sed rtl/out_builder.sv > $(BENCH16_BAD)/out_builder.sv
+	! cmp -s rtl/out_builder.sv $(BENCH16_BAD)/out_builder.sv
+	! $(MAKE) --no-print-directory bench16 BENCH16_DIR=$(BENCH16_BAD) BENCH16_TESTS=full_load \
+		BENCH16_RTL="$(filter-out rtl/out_builder.sv,$(RTL_FILES)) $(BENCH16_BAD)/out_builder.sv" \
+		> $(BENCH16_BAD)/bench16.log 2>&1
+	grep -q "^BENCH16 full_load FAIL exit 1" $(BENCH16_BAD)/bench16.log
+	grep -q "u_out_builder.writes_in_slot" $(BENCH16_BAD)/full_load.log
+	@echo "the bench at 16 lanes failed on the starved buffer writes"
+
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
 # case turns the netlist's first NAND into a NOR and must end in a proven
