@@ -8,14 +8,16 @@ time_routed $out/8_eco_before
 report_slacks
 
 # The round runs only where the extracted layout comes within the ECO
-# margins.
+# margins, or where an SRAM input has less hold slack than its own margin.
 set missed 0
 foreach row [scene_slacks] {
     lassign $row scene check worst
     if {$worst < ($check eq "hold" ? $eco_hold_margin : $eco_setup_margin)} { set missed 1 }
 }
+set sram_short [sram_hold_short $sram_hold_target]
+puts "eco: [llength $sram_short] SRAM inputs under $sram_hold_target ns of hold at the fast corner"
 
-if {$missed} {
+if {$missed || [llength $sram_short]} {
     # SNAPSHOT
     # Cells that the repair adds, resizes or moves have their nets rerouted,
     # and only those.
@@ -29,7 +31,23 @@ if {$missed} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    if {$missed} {
+        repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+    }
+
+    # SRAM INPUT HOLD
+    # A delay cell goes before every SRAM input that is short of hold at the
+    # fast corner, unless the slow corner's setup slack can't take it.
+    foreach entry [sram_hold_short $sram_hold_target] {
+        lassign $entry pin hold
+        set setup [pin_slack $pin max slow]
+        if {$setup < $sram_hold_setup_least} {
+            puts [format "eco: %s keeps hold %.3f ns, setup %.3f ns is too little for a delay cell" \
+                [get_full_name $pin] $hold $setup]
+            continue
+        }
+        insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+    }
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {
@@ -64,6 +82,11 @@ global_connect
 check_supplies
 
 time_routed $out/8_eco
+foreach entry [sram_hold_short $sram_hold_margin] {
+    lassign $entry pin hold
+    puts [format "eco: %s has hold %.3f ns at the fast corner and setup %.3f ns at the slow one" \
+        [get_full_name $pin] $hold [pin_slack $pin max slow]]
+}
 report_design_area
 report_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -173,3 +173,29 @@ proc sram_lead {macro scene} {
     set times [lmap pin [read_register_clocks $macro] { clock_arrival $pin $scene clk }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times] - $own}
 }
+
+# Worst slack at a pin over the scenes of one corner, setup (max) or hold
+# (min).
+proc pin_slack {pin side corner} {
+    set worst 1e9
+    foreach scene [get_scenes] {
+        if {![string match *_$corner [$scene name]]} continue
+        set path [lindex [find_timing_paths -to $pin -scenes [$scene name] -path_delay $side] 0]
+        if {$path ne ""} { set worst [expr {min($worst, [get_property $path slack])}] }
+    }
+    return $worst
+}
+
+# SRAM data, address, enable and BIST inputs with less hold slack than the
+# target at the fast corner, as {pin slack} pairs.
+proc sram_hold_short {target} {
+    set short {}
+    foreach macro [get_cells -filter "ref_name == $::sram_master" *] {
+        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] in {A_CLK A_BIST_CLK A_DLY}} continue
+            set hold [pin_slack $pin min fast]
+            if {$hold < $target} { lappend short [list $pin $hold] }
+        }
+    }
+    return $short
+}

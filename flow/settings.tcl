@@ -101,3 +101,11 @@ set route_iterations 64
 # is repaired again where it has less slack than this.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
+
+# The fast corner times the SRAMs with their -55 C view, because the kit has
+# none at -40 C. Hold at their inputs is kept at 0.1 ns or more there, aimed
+# 30 ps further since the flow reads up to 16 ps more than sign-off.
+set sram_hold_margin 0.1
+set sram_hold_target 0.13
+set sram_hold_cell sg13g2_dlygate4sd2_1      ;# 0.12 to 0.2 ns fast, 0.26 to 0.55 ns slow
+set sram_hold_setup_least 1.0
