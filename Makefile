@@ -14,7 +14,7 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(CONSTRAINTS)
 
-.PHONY: all test synth floorplan place cts grt route eco finish gds picture clock-report check-flow slack signoff \
+.PHONY: all test synth floorplan place cts grt route eco finish gds picture clock-report check-flow slack signoff drc-extra exception-table \
 	early check-floorplan check-floorplan-bad bench ci
 .DELETE_ON_ERROR:
 
@@ -142,10 +142,23 @@ check-flow: $(FLOW_DIR)/8_eco.odb
 slack: $(FLOW_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out build/signoff_slack
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# The whole sign-off at the release bars, then the project's own checks on
+# its netlist and parasitics. SIGNOFF_FLAGS="--release --record" renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?= --release
 signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+		$(MAKE) checks || status=1; exit $$status
+
+# The exception table of the specification, from the timing audit of the
+# last whole sign-off. EXCEPTION_RUN names that run in the table.
+exception-table:
+	python3 scripts/exception_table.py --signoff $(SIGNOFF_OUT) --run '$(EXCEPTION_RUN)' --out doc/exceptions.rst
+
+# The kit's extra DRC rules, which a release leaves out at this size, on the
+# same layout. They run on one core for about 41 minutes.
+drc-extra: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --out build/signoff_drc_extra
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
@@ -509,6 +522,10 @@ $(HANDOFF_DIR)/ddma_sep.lef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/setting
 	$(call stage,$^,$(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/handoff.log)
 
 $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
+
+# The abstract and the timing views are committed under views/, and sign-off
+# holds them to the ones built here.
+signoff: $(HANDOFF_DIR)/ddma_sep.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib)
 
 # The slow and fast parasitics are the nominal extraction with every
 # capacitance scaled by the spread of the kit's max and min rule sets about

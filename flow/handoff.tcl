@@ -11,6 +11,15 @@ set_thread_count $::env(HANDOFF_THREADS)
 # chip routes nothing across it. The supply pins are the grid's taps.
 write_abstract_lef -bloat_occupied_layers $out/ddma_sep.lef
 
+# The abstract is committed, so its first line names this script instead of
+# the writer's build.
+set file [open $out/ddma_sep.lef]
+set text [read $file]
+close $file
+set file [open $out/ddma_sep.lef w]
+puts -nonewline $file [regsub {^# [^\n]*\n} $text "# Written by flow/handoff.tcl (make handoff) from the routed layout\n"]
+close $file
+
 # Ports for the read-back check
 set ports [open $out/work/ports.txt w]
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -23,3 +23,13 @@ set ::clock_tree_built 1
 read_sdc $out/work/model/ddma_sep_func.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ddma_sep_$corner -cell_name ddma_sep $out/ddma_sep_$corner.lib
+
+# The view is committed, so its first line names this script instead of the
+# writer's build.
+set file [open $out/ddma_sep_$corner.lib]
+set text [read $file]
+close $file
+set file [open $out/ddma_sep_$corner.lib w]
+puts -nonewline $file [regsub {^/\*[^\n]*\*/\n} $text \
+    "/* Written by flow/handoff_timing.tcl (make handoff) from the routed layout, corner $corner */\n"]
+close $file

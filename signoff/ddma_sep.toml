@@ -81,8 +81,17 @@ from = ["trst_n"]
 reason = "the IEEE 1149.1 reset reaches the TAP flops directly; it is released while TMS is high, so the controller stays in Test-Logic-Reset on the edges after the release"
 
 # DECKS
-# The kit's extra rules run on one core and took 41 minutes of a whole run at
-# this size; they passed on the layout of run 3. A release leaves them out
-# above 10,000 cells, and so does the routine run.
-[decks]
-extra_rules = false
+# The kit's extra rules run on one core and take about 41 minutes at this
+# size. A release leaves them out above 10,000 cells, so they are run on the
+# release layout by a DRC run of their own (make drc-extra).
+
+# HAND-OFF VIEWS
+# The abstract and the timing views of the release are committed; make
+# signoff builds them again from the routed layout before this run.
+[[rebuilt]]
+committed = "views/ddma_sep.lef"
+built = "build/handoff/ddma_sep.lef"
+
+[[rebuilt]]
+committed = "views/ddma_sep_*.lib"
+built = "build/handoff/ddma_sep_*.lib"
