@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -12,6 +13,50 @@ import gate_sim
 import netlists
 
 SCOPE = ['check_probe', 'bench', 'dut']
+GROUPS = ['total', 'sequential', 'combinational', 'clock', 'macro', 'pad']
+PARTS = ['internal', 'switching', 'leakage', 'total']
+TOP_LEVEL = [('top-level clock tree', r'clkbuf_'),
+             ('top-level repair buffers', r'(rebuffer|fanout|hold|load_slew|input|output|sram_skew)\d+$'),
+             ('top-level synthesis cells', r'_\d+_$')]
+
+
+def unit_of(instance):
+    """The top-level unit of a flat instance name, such as lane[3].u_rotator_lane."""
+    parts = instance.split('.')
+    for index, part in enumerate(parts[:-1]):
+        if part.startswith('u_'):
+            return '.'.join(parts[:index + 1])
+    for unit, pattern in TOP_LEVEL:
+        if re.match(pattern, instance):
+            return unit
+    return 'top-level other'
+
+
+def read_instances(path, total_w, count):
+    """Sums the instance table of one power session by unit, and holds it to the design total."""
+    units = collections.defaultdict(lambda: {'watts': 0.0, 'instances': 0})
+    rows = 0
+    try:
+        with open(path) as handle:
+            if handle.readline().rstrip('\n') != 'instance\twatts':
+                raise checklib.CheckError(f'{path} has no header line')
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip('\n').split('\t')
+                try:
+                    watts = float(fields[1])
+                except (IndexError, ValueError):
+                    raise checklib.CheckError(f'{path} line {number} is not an instance and its watts')
+                unit = units[unit_of(fields[0])]
+                unit['watts'] += watts
+                unit['instances'] += 1
+                rows += 1
+    except OSError as error:
+        raise checklib.CheckError(f'cannot read instance power {path}: {error}')
+    summed = sum(unit['watts'] for unit in units.values())
+    if rows != count or abs(summed - total_w) > 1e-3 * abs(total_w):
+        raise checklib.CheckError(f'{path} holds {rows} instances of {summed:.6e} W, '
+                                  f'against {count} instances of {total_w:.6e} W in the session')
+    return dict(sorted(units.items()))
 
 
 def gate_windows(summary, test):
@@ -91,31 +136,46 @@ def main():
         return gate_sim.run(options)
 
     def power(saif_path, name):
+        instances_path = os.path.join(power_dir, f'{name}.instances.tsv')
         output = checklib.tool(arguments.layout_command, 'scripts/power.tcl',
                                {'CHECK_NETLIST': arguments.netlist, 'CHECK_TOP': design_top,
                                 'CHECK_SPEF': arguments.spef, 'CHECK_SCOPE': '/'.join(SCOPE),
-                                'CHECK_ACTIVITY': saif_path},
+                                'CHECK_ACTIVITY': saif_path, 'CHECK_INSTANCES': instances_path},
                                timeout=1800, log=os.path.join(arguments.out, f'{name}.power.log'))
         found = re.findall(r'^power total_w (\S+) macro_w (\S+) pad_w (\S+)$', output, re.M)
         unannotated = re.findall(r'^unannotated\s+(\d+)$', output, re.M)
         annotated = re.findall(r'^saif\s+(\d+)$', output, re.M)
+        groups = re.findall(r'^groups_w (.*)$', output, re.M)
+        counted = re.findall(r'^instances (\d+)$', output, re.M)
         if len(found) != 1 or len(unannotated) != 1 or len(annotated) != 1:
             raise checklib.CheckError(f'the power session for {name} printed no power or annotation lines')
+        if len(groups) != 1 or len(groups[0].split()) != len(GROUPS) * len(PARTS) or len(counted) != 1:
+            raise checklib.CheckError(f'the power session for {name} printed no power groups or instance count')
         share = int(annotated[0]) / max(1, int(annotated[0]) + int(unannotated[0]))
         if share < 0.95:
             raise checklib.CheckError(f'only {share:.1%} of the pins of {name} carry simulated activity')
         total, macro, pad = (float(value) * 1e3 for value in found[0])
-        return total - macro - pad, macro
+        values = iter(float(value) for value in groups[0].split())
+        group_w = {group: {part: next(values) for part in PARTS} for group in GROUPS}
+        units = read_instances(instances_path, group_w['total']['total'], int(counted[0]))
+        breakdown = {'groups_w': group_w, 'cells_w': (total - macro - pad) / 1e3, 'units': units,
+                     'instances': instances_path}
+        return total - macro - pad, macro, breakdown
 
     def body():
         nonlocal design_top
-        os.makedirs(arguments.out, exist_ok=True)
+        os.makedirs(power_dir, exist_ok=True)
         if arguments.spef and not os.path.exists(arguments.spef):
             raise checklib.CheckError(f'no parasitics at {arguments.spef}')
         netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
         design_top = netlist.module
         tests = [arguments.full] + [test for test in limits if test != arguments.full]
+        for test in tests:
+            stale = os.path.join(power_dir, f'{test}.json')
+            if os.path.exists(stale):
+                os.remove(stale)
         results = {}
+        breakdowns = {}
         full_length = None
         for test in tests:
             whole = simulate(test)
@@ -142,8 +202,18 @@ def main():
                 written, missing = activity.write_pin_saif(pins_path, SCOPE, timescale, duration, nets, netlist, cells)
                 if missing:
                     print(f'{test}{part}: {len(missing)} pins have no simulated net, such as {missing[0]}')
-                figures.append(power(pins_path, test + part))
-            cells_mw, macro_mw = max(figures, key=lambda figure: figure[0] + figure[1])
+                cells_mw, macro_mw, breakdown = power(pins_path, test + part)
+                breakdown.update({'run': folder, 'window_ps': list(window),
+                                  'window_ns': (window[1] - window[0]) / 1e3})
+                figures.append((cells_mw, macro_mw, breakdown))
+            cells_mw, macro_mw, breakdown = max(figures, key=lambda figure: figure[0] + figure[1])
+            chosen = os.path.join(power_dir, f'{test}.instances.tsv')
+            if breakdown['instances'] != chosen:
+                os.replace(breakdown['instances'], chosen)
+                breakdown['instances'] = chosen
+            breakdown.update({'workload': test, 'described': described, 'netlist': arguments.netlist,
+                              'spef': arguments.spef, 'full_load': arguments.full})
+            breakdowns[test] = breakdown
             results[test] = (cells_mw, macro_mw, described)
             print(f'{test}: cells {cells_mw:.2f} mW, SRAMs {macro_mw:.2f} mW, over {described}')
 
@@ -162,15 +232,25 @@ def main():
                 ratio = 100.0 * (cells_mw + macro_mw) / (full_cells + full_macro)
                 parts.append(f'bist {ratio:.1f}% with SRAMs (below {limit:g}%)')
                 passed = passed and ratio < limit
+                breakdowns[test]['ratio'] = {'percent': ratio, 'limit_percent': limit, 'basis': 'cells and SRAMs',
+                                             'passed': ratio < limit}
             else:
                 ratio = 100.0 * cells_mw / full_cells
                 parts.append(f'{test} {ratio:.1f}% (at most {limit:g}%)')
                 passed = passed and ratio <= limit
+                breakdowns[test]['ratio'] = {'percent': ratio, 'limit_percent': limit, 'basis': 'cells',
+                                             'passed': ratio <= limit}
+
+        # BREAKDOWN FILES
+        for test, breakdown in breakdowns.items():
+            with open(os.path.join(power_dir, f'{test}.json'), 'w') as handle:
+                json.dump(breakdown, handle, indent=1)
         parasitics = 'extracted parasitics' if arguments.spef else 'no parasitics'
         return passed, (f'{", ".join(parts)} of full load, which is {full_cells:.1f} mW of cells and '
                         f'{full_macro:.1f} mW of SRAMs, on {os.path.basename(arguments.netlist)} with {parasitics}')
 
     design_top = None
+    power_dir = os.path.join(arguments.out, 'power')
     checklib.run('power', body)
 
 
