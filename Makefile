@@ -207,6 +207,8 @@ check-power:
 	$(call check,power,scripts/check_power.py $(CHECK_BENCH) --activity '$(CHECK_ACTIVITY)' \
 		--layout-command '$(CHECK_LAYOUT)' --netlist $(CHECK_NETLIST) --spef '$(CHECK_SPEF)' $(CHECK_LIBERTY) \
 		--limit idle=15 --limit partial_load=50 --limit bist=100)
+	@python3 scripts/sram_power.py $(SRAM_ACCESS_ARGUMENTS) > $(CHECKS_DIR)/sram_power.log 2>&1; status=$$?; \
+		cat $(CHECKS_DIR)/sram_power.log; exit $$status
 
 check-clock-gating:
 	$(call check,clock_gating,scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) --min-pct 90)
@@ -275,6 +277,15 @@ checks-bad: $(PLACED_NETLIST)
 		--spef tests/cases/truncated.spef $(CHECK_LIBERTY) --limit idle=15 > $(BAD)/truncated_spef.log 2>&1
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
 	@echo "every check failed on its bad input"
+
+# SRAM POWER FROM ACCESSES
+# The power check's windows, with each SRAM's reads and writes times the
+# Liberty's access energy. The check writes it beside its own figures.
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_WORKLOADS := full_load partial_load idle bist
+SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-dir $(POWER_DIR) \
+	$(addprefix --workload ,$(POWER_WORKLOADS)) --out $(POWER_DIR)/sram_access.json
 
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
