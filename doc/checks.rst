@@ -112,12 +112,47 @@ The windows are chosen from the probe:
   higher of the two is compared.
 
 Idle and partial load are judged on standard-cell power alone. BIST is judged
-with the SRAMs, because the grid carries both. Note that the SRAM Liberty
-gives access energy under conditions of ``A_MEN``, ``A_WEN`` and ``A_REN``,
-and the power report takes their duty as independent of the gated SRAM clock.
-That puts the SRAM power of full load low by a factor of several, while BIST,
-which accesses on every cycle, is counted nearly in full. SRAM figures are
-therefore estimates, and the BIST comparison errs on the safe side.
+with the SRAMs, because the grid carries both.
+
+Note that the SRAM Liberty books the energy of an access on the rising edge
+of ``A_CLK`` under conditions of ``A_MEN``, ``A_WEN`` and ``A_REN``, and the
+analysis weights it by the product of their duties over the whole window.
+The SRAM clocks run only around accesses, and ``A_WEN`` and ``A_REN`` are
+never high without ``A_MEN``, so the analysis counts about a sixth of the
+access energy at full load and a quarter in BIST (*SRAM power in the
+full-load analysis*). The check therefore also writes an estimate from the
+accesses, and both SRAM figures are estimates. With the estimate the BIST
+ratio is higher, so the Liberty figure does not err on the safe side there.
+
+Each power session also writes its breakdown under ``build/checks/power/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``WORKLOAD.instances.tsv``
+     - one line per instance with columns ``instance`` (the flat name, as
+       OpenSTA prints it) and ``watts``, under a header line
+   * - ``WORKLOAD.json``
+     - the power groups (total, sequential, combinational, clock, macro, pad,
+       each as internal, switching, leakage and total watts), standard-cell
+       watts, the sum and count of instances per top-level unit, the window,
+       the netlist and SPEF, and the ratio judged with its limit
+   * - ``sram_access.json``
+     - per workload the window in ns and each SRAM's reads, writes and mW, the
+       total mW, the read and write energy in pJ and the Liberty read
+
+The unit of an instance is its name up to the first part that begins with
+``u_`` (``u_capture``, ``lane[3].u_rotator_lane``). Cells that synthesis and
+the layout steps left without a hierarchical name are counted as top-level
+clock tree, repair buffers, synthesis cells or other. The unit sums must add
+up to the session's total within 0.1%, or the check fails.
+
+The access estimate counts every read and write (BIST ones too) of each SRAM
+in the window, times the energy of the ``A_CLK`` condition that a read or a
+write meets, plus the cell leakage. It leaves out the pin energy of the data
+and address inputs.
 
 Clock gating
 ------------
