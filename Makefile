@@ -287,6 +287,32 @@ SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-dir $(POWER_DIR) \
 	$(addprefix --workload ,$(POWER_WORKLOADS)) --out $(POWER_DIR)/sram_access.json
 
+# POWER REPORTS
+# One report per workload for the hand-off, from the figures that the power
+# check wrote on the same build. The bad case is a check output without its
+# macro group, and the writer must refuse it.
+POWER_REPORT_DIR := build/handoff/power
+POWER_REPORT_ARGUMENTS = --signoff-report $(CHECK_REPORT) $(addprefix --workload ,$(POWER_WORKLOADS)) --full full_load
+
+.PHONY: power-reports power-reports-bad
+
+power-reports:
+	python3 scripts/power_report.py --power-dir $(POWER_DIR) $(POWER_REPORT_ARGUMENTS) --out $(POWER_REPORT_DIR)
+
+power-reports-bad:
+	@mkdir -p $(BAD)/power
+	rm -rf $(BAD)/power_reports
+	cp tests/cases/power_without_macro.json $(BAD)/power/full_load.json
+	! python3 scripts/power_report.py --power-dir $(BAD)/power $(POWER_REPORT_ARGUMENTS) --out $(BAD)/power_reports \
+		> $(BAD)/power_without_macro.log 2>&1
+	grep -q "^error: $(BAD)/power/full_load.json has no groups_w.macro.internal$$" $(BAD)/power_without_macro.log
+	rm $(BAD)/power/full_load.json
+	! python3 scripts/power_report.py --power-dir $(BAD)/power $(POWER_REPORT_ARGUMENTS) --out $(BAD)/power_reports \
+		> $(BAD)/power_missing.log 2>&1
+	grep -q "^error: $(BAD)/power/full_load.json is missing; make check-power writes it$$" $(BAD)/power_missing.log
+	test ! -e $(BAD)/power_reports
+	@echo "the report writer refused both bad inputs"
+
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
 # case turns the netlist's first NAND into a NOR and must end in a proven

@@ -76,6 +76,14 @@ pointed elsewhere, for example::
 ``make checks-bad`` runs each check on its bad input in ``tests/cases/`` and
 expects each to fail for the reason given in the Makefile.
 
+``make power-reports`` writes one plain-text report per workload under
+``build/handoff/power/`` from the files that the power check leaves in
+``build/checks/power/``, so it follows ``make check-power`` on the same build
+and gives exactly its figures. The full-load report sets sign-off's own
+figures from ``report.json`` beside them. The writer fails on a missing file
+or field, and ``make power-reports-bad`` shows it refusing a check output
+without its macro group and a missing one.
+
 How each works
 ==============
 

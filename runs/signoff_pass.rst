@@ -97,4 +97,5 @@ What stays weak
   only approximately.
 * The SRAMs' Liberty power reads low at full load in the power check
   (4.2 mW counted, against about 26 mW from accesses times the Liberty
-  energy), so the BIST comparison errs on the safe side.
+  energy). BIST reads low by the same cause, so the BIST comparison does
+  not err on the safe side (*SRAM power in the full-load analysis*).

@@ -175,7 +175,7 @@ For the whole block, with the access-count figures of ``scripts/sram_power.py``
 BIST is low by the same cause. The clock runs on 11,135 of the window's
 14,137 cycles and ``A_BIST_MEN`` is high for 36% of it, so BIST is not
 counted nearly in full, as the checks document had said. With access counts
-the BIST comparison of the power check reads 44.0% of full load instead of
+the BIST comparison of the power check reads 44.1% of full load instead of
 31.6%, still far below its limit. The idle and partial-load ratios are taken
 on standard-cell power and do not move.
 
