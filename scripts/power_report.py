@@ -34,7 +34,7 @@ def field(data, path, keys, kind=(int, float)):
         if not isinstance(value, dict) or key not in value:
             raise InputError(f'{path} has no {".".join(keys)}')
         value = value[key]
-    if not isinstance(value, kind) or isinstance(value, bool) and kind != bool:
+    if isinstance(value, bool) or not isinstance(value, kind):
         raise InputError(f'{path} gives {".".join(keys)} as {value!r}')
     return value
 
@@ -240,7 +240,7 @@ def main():
         energy = {kind: field(access, access_path, ['energy_pj', kind]) for kind in ('read', 'write')}
         accesses = {}
         for name, figures in workloads.items():
-            entry = field(access, access_path, ['workloads', name], dict)
+            field(access, access_path, ['workloads', name], dict)
             window_ns = field(access, access_path, ['workloads', name, 'window_ns'])
             if abs(window_ns - figures['window_ns']) > 1e-6:
                 raise InputError(f'{access_path} counts {name} over {window_ns} ns, and {figures["path"]} '
@@ -253,7 +253,6 @@ def main():
                     field(access, access_path, ['workloads', name, 'srams', sram, key])
             accesses[name] = {'srams': srams, 'energy': energy,
                               'total_mw': field(access, access_path, ['workloads', name, 'total_mw'])}
-            del entry
 
         signoff_data = load_json(arguments.signoff_report, 'the sign-off run')
         signoff = {key: field(signoff_data, arguments.signoff_report, ['figures', key]) for key, _ in SIGNOFF}

@@ -119,7 +119,9 @@ def access_energies(path, cell_name):
     if 'capacitive_load_unit' not in library.attributes or 'voltage_unit' not in library.attributes:
         raise InputError(f'{path} gives no capacitive_load_unit or voltage_unit')
     capacitance, unit = library.attributes['capacitive_load_unit']
-    farads = float(capacitance) * UNITS[unit.lower()[0] if unit.lower() != 'ff' else 'f']
+    if not re.fullmatch(r'[fpnum]f', unit.lower()):
+        raise InputError(f'{path}: cannot read the capacitive load unit {unit!r}')
+    farads = float(capacitance) * UNITS[unit.lower()[0]]
     volts = unit_scale(library.attributes['voltage_unit'], 'V', path)
     picojoules = farads * volts * volts / 1e-12
 
