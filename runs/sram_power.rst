@@ -30,8 +30,8 @@ wrapper unchanged), which opens only on access cycles and the cycle after, so
 the SAIF gives ``A_CLK`` 2,930 toggles (1,465 rising edges) in 4,608 cycles.
 ``A_MEN`` is high on 1,424 cycles, ``A_WEN`` on 1,280 and ``A_REN`` on 144.
 
-The fault lies in how the analysis combines the two. OpenSTA charges half the
-rise plus fall energy per toggle of the related clock pin and weights it by
+The fault lies in how the analysis combines the two. OpenSTA charges the mean
+of the rise and fall energy on every toggle of ``A_CLK`` and weights it by
 the static probability of the ``when`` condition. That probability is the
 product of each pin's time-averaged duty, as if the pins were independent of
 each other and of the clock. The write condition therefore gets
@@ -57,7 +57,11 @@ A one-SRAM netlist (the macro with its pins on ports) was timed in OpenSTA
 ``pins.saif`` of the full-load window, set by ``set_power_activity -pins``
 with its density and duty, and ``report_power -instances`` on the macro. It
 gave 213.81 uW of internal power, equal to the check's own session on the
-whole design with the same SAIF. With ``sta::set_debug power 3`` the session
+whole design with the same SAIF. The one-SRAM netlist has no clock defined,
+because OpenSTA replaces a clock pin's own activity by two toggles per period
+when the clock is defined at that pin (505.6 uW). In the design ``A_CLK`` sits
+behind the clock gate, and the equal figures show that the SAIF's toggles
+were used. With ``sta::set_debug power 3`` the session
 prints each arc with its condition, activity, duty and power:
 
 .. code-block:: text
@@ -71,7 +75,7 @@ prints each arc with its condition, activity, duty and power:
 
 Moving one pin at a time shows what each pin's activity does to the ``A_CLK``
 term. The debug lines print three digits, so the figures below are computed
-from the activity, duty and energy that they show, at full precision.
+by the same rule from the SAIF's figures and the Liberty's energies.
 
 .. list-table::
    :header-rows: 1
