@@ -289,8 +289,8 @@ SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-di
 
 # POWER REPORTS
 # One report per workload for the hand-off, from the figures that the power
-# check wrote on the same build. The bad case is a check output without its
-# macro group, and the writer must refuse it.
+# check wrote on the same build. The writer must refuse a check output
+# without its macro group, and a missing one.
 POWER_REPORT_DIR := build/handoff/power
 POWER_REPORT_ARGUMENTS = --signoff-report $(CHECK_REPORT) $(addprefix --workload ,$(POWER_WORKLOADS)) --full full_load
 
