@@ -225,6 +225,8 @@ check-power:
 	$(call check,power,scripts/check_power.py $(CHECK_BENCH) --activity '$(CHECK_ACTIVITY)' \
 		--layout-command '$(CHECK_LAYOUT)' --netlist $(CHECK_NETLIST) --spef '$(CHECK_SPEF)' $(CHECK_LIBERTY) \
 		--limit idle=15 --limit partial_load=50 --limit bist=100)
+	@python3 scripts/sram_power.py $(SRAM_ACCESS_ARGUMENTS) > $(CHECKS_DIR)/sram_power.log 2>&1; status=$$?; \
+		cat $(CHECKS_DIR)/sram_power.log; exit $$status
 
 check-clock-gating:
 	$(call check,clock_gating,scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) --min-pct 90)
@@ -465,6 +467,41 @@ bench16-bad:
 	grep -q "^BENCH16 full_load FAIL exit 1" $(BENCH16_BAD)/bench16.log
 	grep -q "u_out_builder.writes_in_slot" $(BENCH16_BAD)/full_load.log
 	@echo "the bench at 16 lanes failed on the starved buffer writes"
+
+# SRAM POWER FROM ACCESSES
+# The power check's windows, with each SRAM's reads and writes times the
+# Liberty's access energy. The check writes it beside its own figures.
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_WORKLOADS := full_load partial_load idle bist
+SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-dir $(POWER_DIR) \
+	$(addprefix --workload ,$(POWER_WORKLOADS)) --out $(POWER_DIR)/sram_access.json
+
+# POWER REPORTS
+# One report per workload for the hand-off, from the figures that the power
+# check wrote on the same build. The writer must refuse a check output
+# without its macro group, and a missing one.
+POWER_REPORT_DIR := build/handoff/power
+POWER_REPORT_ARGUMENTS = --signoff-report $(CHECK_REPORT) $(addprefix --workload ,$(POWER_WORKLOADS)) --full full_load
+
+.PHONY: power-reports power-reports-bad
+
+power-reports:
+	python3 scripts/power_report.py --power-dir $(POWER_DIR) $(POWER_REPORT_ARGUMENTS) --out $(POWER_REPORT_DIR)
+
+power-reports-bad:
+	@mkdir -p $(BAD)/power
+	rm -rf $(BAD)/power_reports
+	cp tests/cases/power_without_macro.json $(BAD)/power/full_load.json
+	! python3 scripts/power_report.py --power-dir $(BAD)/power $(POWER_REPORT_ARGUMENTS) --out $(BAD)/power_reports \
+		> $(BAD)/power_without_macro.log 2>&1
+	grep -q "^error: $(BAD)/power/full_load.json has no groups_w.macro.internal$$" $(BAD)/power_without_macro.log
+	rm $(BAD)/power/full_load.json
+	! python3 scripts/power_report.py --power-dir $(BAD)/power $(POWER_REPORT_ARGUMENTS) --out $(BAD)/power_reports \
+		> $(BAD)/power_missing.log 2>&1
+	grep -q "^error: $(BAD)/power/full_load.json is missing; make check-power writes it$$" $(BAD)/power_missing.log
+	test ! -e $(BAD)/power_reports
+	@echo "the report writer refused both bad inputs"
 
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
