@@ -192,7 +192,7 @@ endef
 .NOTPARALLEL: checks checks-place
 
 checks: check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
-	check-power check-ir
+	check-power check-ir check-ir-sram
 
 checks-place: $(PLACED_NETLIST)
 	$(MAKE) -k check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
@@ -237,7 +237,7 @@ check-bist:
 
 # Every check must fail on its own bad input, each for the reason given.
 BAD := $(CHECKS_DIR)/bad
-checks-bad: $(PLACED_NETLIST)
+checks-bad: $(PLACED_NETLIST) check-ir-sram-bad
 	@mkdir -p $(BAD)
 	! python3 scripts/check_clock_gating.py --netlist tests/cases/half_gated.v $(CHECK_LIBERTY) --min-pct 90 \
 		> $(BAD)/half_gated.log 2>&1
@@ -275,6 +275,35 @@ checks-bad: $(PLACED_NETLIST)
 		--spef tests/cases/truncated.spef $(CHECK_LIBERTY) --limit idle=15 > $(BAD)/truncated_spef.log 2>&1
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
 	@echo "every check failed on its bad input"
+
+# IR DROP
+# Both rails solved on the routed grid, fed at the taps of the sign-off
+# configuration alone. The check draws each SRAM's power from its access
+# counts at its own supply pins, because the Liberty's SRAM power is low at
+# full load.
+IR_DATABASE ?= $(FLOW_DIR)/final.odb
+IR_POWER ?= $(CHECKS_DIR)/power/full_load.instances.tsv
+IR_SRAM_ACCESS ?= $(CHECKS_DIR)/power/sram_access.json
+IR_ARGUMENTS = --layout-command '$(CHECK_LAYOUT)' --database $(IR_DATABASE) --power $(IR_POWER) --voltage 1.08 \
+	--scale 1.25 --max-pct 2
+
+.PHONY: check-ir-sram check-ir-sram-bad
+
+check-ir-sram:
+	$(call check,ir_sram,scripts/check_ir_sram.py $(IR_ARGUMENTS) --config $(SIGNOFF_CONFIG) \
+		--sram-access $(IR_SRAM_ACCESS) --out $(CHECKS_DIR)/ir_sram)
+
+# The check must fail on an SRAM that draws half a watt and on a configuration
+# without taps.
+check-ir-sram-bad:
+	@mkdir -p $(BAD)
+	! python3 scripts/check_ir_sram.py $(IR_ARGUMENTS) --config $(SIGNOFF_CONFIG) \
+		--sram-access tests/cases/sram_access_hot.json --out $(BAD)/ir_sram_hot > $(BAD)/sram_access_hot.log 2>&1
+	grep -q "CHECK ir_sram FAIL estimate: VDD [0-9.]*%, VSS [0-9.]*% at 1.25 times" $(BAD)/sram_access_hot.log
+	! python3 scripts/check_ir_sram.py $(IR_ARGUMENTS) --config tests/cases/config_without_taps.toml \
+		--sram-access $(IR_SRAM_ACCESS) --out $(BAD)/ir_sram_taps > $(BAD)/config_without_taps.log 2>&1
+	grep -q "CHECK ir_sram FAIL error: .*config_without_taps.toml gives no power sources for VDD" \
+		$(BAD)/config_without_taps.log
 
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad

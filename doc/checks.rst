@@ -43,6 +43,10 @@ Checks
      - ``check-ir``
      - reads the sign-off report
      - at most 2% per rail at 1.25 times full-load power
+   * - IR drop with SRAM access power
+     - ``check-ir-sram``
+     - solves the routed grid in the layout tool
+     - at most 2% per rail at 1.25 times full-load power, as an estimate
    * - utilization
      - ``check-utilization``
      - reads the routed DEF
@@ -66,8 +70,10 @@ Running them
 
 ``make checks`` runs all of them on the final netlist and the slow-corner
 SPEF that sign-off writes under ``build/signoff/ddma_sep/``, on
-``build/flow/final.def`` and on sign-off's ``report.json``, so it follows a
-sign-off run. ``make checks-place`` runs all but the IR margin on a netlist
+``build/flow/final.def`` and ``final.odb`` and on sign-off's ``report.json``,
+so it follows a sign-off run. The IR drop with SRAM access power also reads
+the full-load instance power and the SRAM access figures that the power check
+writes under ``build/checks/power/``. ``make checks-place`` runs all but the IR margin on a netlist
 written from the placed DEF, without parasitics. Any one can be
 pointed elsewhere, for example::
 
@@ -154,6 +160,37 @@ drop is linear in the load current, so the drop at 1.25 times that power is
 1.25 times the reported drop. The script reads each rail's drop from
 ``report.json`` and fails when the power or IR results are missing or did not
 run.
+
+IR drop with SRAM access power
+------------------------------
+
+The SRAMs' Liberty power at full load is low (see above), and the sixteen
+spectrum SRAMs stand together in the west third, where their current does not
+spread like that of the cells. Scaling sign-off's drop cannot show that, so
+the script solves the routed grid with the layout tool's static solver:
+
+* the grid is fed only at the TopMetal2 taps of the ``[power]`` sources in
+  the sign-off configuration, and each tap must lie on a pin of its net in the
+  layout;
+* every instance draws the power of ``full_load.instances.tsv`` at its own
+  supply pins, and an instance of the layout without a figure fails the check
+  (fill, antenna and tap cells aside);
+* each SRAM draws the power from its access counts (``sram_access.json``) in
+  place of its Liberty power, at its own Metal4 supply pins (``VDD!``,
+  ``VDDARRAY!``, ``VSS!``);
+* every power is scaled by 1.25, and the worst pin of each rail is held to 2%
+  of 1.08 V.
+
+The layer and via resistances are set to the kit's technology LEF values
+before the solve. The flow's database holds the fitted wire values of its
+timing estimates instead, which put Metal1 at 1.37 ohm per square against the
+kit's 0.135 and the vias at 2 ohm a cut against 20. With those, the VDD drop
+of run 7 came out at 14.9 mV rather than 6.1 mV.
+
+A solver error, an unconnected shape or pin, an unread line of an input or a
+solved power other than the one given fails the check. The result is marked
+as an estimate, because the SRAM figures rest on the bench's access counts and
+the Liberty's access energy.
 
 Utilization
 -----------
