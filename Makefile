@@ -280,14 +280,14 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad
 # Both rails solved on the routed grid, fed at the taps of the sign-off
 # configuration alone. The check draws each SRAM's power from its access
 # counts at its own supply pins, because the Liberty's SRAM power is low at
-# full load.
+# full load. The reports give both cases at full load and at 1.25 times.
 IR_DATABASE ?= $(FLOW_DIR)/final.odb
 IR_POWER ?= $(CHECKS_DIR)/power/full_load.instances.tsv
 IR_SRAM_ACCESS ?= $(CHECKS_DIR)/power/sram_access.json
 IR_ARGUMENTS = --layout-command '$(CHECK_LAYOUT)' --database $(IR_DATABASE) --power $(IR_POWER) --voltage 1.08 \
 	--scale 1.25 --max-pct 2
 
-.PHONY: check-ir-sram check-ir-sram-bad
+.PHONY: check-ir-sram check-ir-sram-bad ir-reports
 
 check-ir-sram:
 	$(call check,ir_sram,scripts/check_ir_sram.py $(IR_ARGUMENTS) --config $(SIGNOFF_CONFIG) \
@@ -304,6 +304,10 @@ check-ir-sram-bad:
 		--sram-access $(IR_SRAM_ACCESS) --out $(BAD)/ir_sram_taps > $(BAD)/config_without_taps.log 2>&1
 	grep -q "CHECK ir_sram FAIL error: .*config_without_taps.toml gives no power sources for VDD" \
 		$(BAD)/config_without_taps.log
+
+ir-reports:
+	python3 scripts/ir_reports.py $(IR_ARGUMENTS) --config $(SIGNOFF_CONFIG) --sram-access $(IR_SRAM_ACCESS) \
+		--signoff-report $(CHECK_REPORT) --work build/ir --out $(HANDOFF_DIR)/ir
 
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad

@@ -192,6 +192,10 @@ solved power other than the one given fails the check. The result is marked
 as an estimate, because the SRAM figures rest on the bench's access counts and
 the Liberty's access energy.
 
+``make ir-reports`` runs the same solve for the hand-off reports, at full
+load and at 1.25 times, with the Liberty SRAM power and with the access
+figures (see the integration notes).
+
 Utilization
 -----------
 

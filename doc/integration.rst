@@ -213,3 +213,25 @@ synchronizer bounds name their pins, so the files hold for this netlist only.
 ``set_driving_cell`` names no library, so that each corner takes its own
 ``sg13g2_buf_2``. The BIST mode has the functional clocks, and the shift mode
 has the scan shift clocks of the table under Clocks and resets.
+
+IR reports
+----------
+
+``make ir-reports`` writes one report and one picture per rail into
+``build/handoff/ir/`` (``ddma_sep_VDD_ir.txt``, ``ddma_sep_VDD_ir.png`` and
+the same for ``VSS``). It solves the routed grid as the project's IR check
+does (*Project checks*, IR drop with SRAM access power), fed only at the six
+taps of each rail, at full load and at 1.25 times. It gives two cases:
+
+* every instance at the power of the full-load workload, the SRAMs at their
+  Liberty power;
+* the same with each SRAM at the power of its access counts, which is marked
+  as an estimate.
+
+Each report begins with the script and the database it came from, then gives
+sign-off's full-load figure beside its own and explains a difference of more
+than 10%. It lists the worst drop of each case with its place and the
+nearest SRAM, the current through each tap and the drop at each SRAM's pins.
+The picture shows the drop at every pin at 1.25 times over the die, both
+cases on one colour scale, with the SRAMs, the taps and the worst pin drawn
+in. The four solves take about 25 seconds once the inputs exist.
