@@ -455,12 +455,51 @@ handshake returns to idle on a reset of either side and never makes a request
 when a reset ends. A core reset alone discards the configuration, the
 counters, the freeze and every gate in flight.
 
+Constraints
+===========
+
+The constraints in ``constraints/`` are arranged by clock and interface, with
+one file per mode (``func``, ``shift`` and ``bist``) that sets the mode and
+reads the common file. Timing is signed off at the slow corner (1.08 V,
+125 C) for setup and at the slow, typical and fast (1.32 V, -40 C) corners
+for hold, with 5% on-chip variation on cells and wires, 190 ps of setup and
+50 ps of hold uncertainty. Port delays count from the mean clock arrival at
+the block's registers.
+
+The SRAM has no Liberty view at -40 C, so the fast corner times it with its
+``fast_1p32V_m55C`` view. Hold at the SRAM inputs at the fast corner rests on
+that view and is therefore an estimate. To keep the signed-off figure from
+hanging on the substitution, the ECO stage repairs hold at every SRAM input
+to at least 0.1 ns at the fast corner, where the rest of the block is
+repaired to 0.05 ns.
+
+Every path between two clocks is either synchronized or bounded:
+
+* A path into the first stage of a ``sync_2ff`` is bounded by the
+  destination period and has no hold check, since that stage may go
+  metastable. The same holds for the reset pins ``rst_n`` and ``trst_n``.
+* The data of a handshake is held still while its request crosses and is
+  taken only after the request has arrived. It gets the request's bound, and
+  no hold check, from the registers that launch it: the commit shadows, the
+  readback address and the register select (``hclk`` into ``clk``), the
+  readback response (``clk`` into ``hclk``) and the BIST fail bits (``clk``
+  into ``tck``). Every other path between the clocks is timed as usual.
+* A scan input reaches only the scan data pins, which pass nothing while
+  ``scan_en`` is low, so it is a false path in ``func`` and ``bist``.
+
+The table lists every exception with the endpoints it matches in each mode,
+as sign-off's timing audit counts them at the slow corner. A bound and its
+hold exception match the same endpoints.
+
+.. include:: exceptions.rst
+
 Floorplan
 =========
 
 The outline is a rectangle 1.4 times as wide as tall at 63% utilization
 (standard cells after scan, clock tree and repair, plus macros, over the
-core). The SRAM is 416.64 um wide and 118.78 um tall with all pins on one long
+core). It was fixed at RTL freeze: die 2641.92 x 1908.90 um, core
+2577.60 x 1840.86 um. The SRAM is 416.64 um wide and 118.78 um tall with all pins on one long
 edge.
 
 * West: the sixteen spectrum SRAMs in two columns of eight rows. Rows are
