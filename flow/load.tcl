@@ -4,25 +4,28 @@ set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 # Up to placement the slow corner of the functional mode is timed alone. From
 # the clock tree on, the fast corner and the shift mode come in too, so that
 # hold is repaired at both corners and on the scan paths, which the
-# functional mode holds constant.
+# functional mode holds constant. Reports add the typical corner.
 proc load_stage {database {scenes single}} {
+    set corners [dict create single {} all {slow fast} reports {slow typ fast}]
+    set corners [dict get $corners $scenes]
     foreach lib $::slow_libs { read_liberty $lib }
-    if {$scenes eq "all"} {
-        foreach lib $::fast_libs { read_liberty $lib }
+    foreach corner $corners {
+        if {$corner ne "slow"} { foreach lib [set ::${corner}_libs] { read_liberty $lib } }
     }
     read_db $database
-    if {$scenes eq "all"} {
+    if {[llength $corners]} {
         foreach mode [dict keys $::mode_sdc] {
             set_mode $mode
-            define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
-            define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+            foreach corner $corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+            }
         }
         read_constraints
     } else {
         read_sdc $::sdc
     }
     source $::platform/setRC.tcl
-    if {$scenes eq "all"} { spread_wire_rc }
+    if {[llength $corners]} { spread_wire_rc }
     set_thread_count $::threads
 }
 
@@ -48,7 +51,9 @@ proc spread_wire_rc {} {
 }
 
 proc corner_factor {scene} {
-    expr {[string match *_slow $scene] ? 1 + $::rc_spread : 1 - $::rc_spread}
+    if {[string match *_slow $scene]} { return [expr {1 + $::rc_spread}] }
+    if {[string match *_typ $scene]} { return 1.0 }
+    expr {1 - $::rc_spread}
 }
 
 proc read_constraints {} {

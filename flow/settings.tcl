@@ -9,6 +9,8 @@ set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_views/lib/${sram_master}_typ_1p20V_25C.lib]
 set site CoreSite
 set rcx_rules $platform/rcx_patterns.rules
 set rc_spread 0.12                     ;# sign-off's wire capacitance at the slow and fast corners

@@ -5,7 +5,7 @@ if {![info exists ::env(CLOCK_DB)]} { error "CLOCK_DB names no database" }
 set database $::env(CLOCK_DB)
 if {![file isfile $database]} { error "no database $database" }
 set ::clock_tree_built 1
-load_stage $database all
+load_stage $database reports
 
 # A routed database is extracted, a placed one estimated.
 set routed 0
@@ -47,7 +47,7 @@ proc group_of {pin} {
 set rows {}
 foreach clock {clk hclk tck} {
     set pins [lsort -unique [concat [all_registers -rise_clock $clock -clock_pins] [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::sram_master"] -filter "lib_pin_name == A_CLK"]]]
-    foreach corner {func_slow func_fast} {
+    foreach corner {func_slow func_typ func_fast} {
         set times [dict create sram {} port {} other {}]
         foreach pin $pins {
             set time [clock_arrival $pin $corner $clock]
