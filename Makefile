@@ -568,12 +568,15 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/ddma_sep,.gds .lef .v _pg.v) $(HANDO
 
 .PHONY: handoff
 
+# The power and IR reports read the outputs of the project's checks, so make
+# checks (or make signoff) must have run on the same layout first.
 handoff: $(HANDOFF_VIEWS)
 	@for view in $^; do test -s $$view || { echo "$$view is missing or empty"; exit 1; }; done
 	@HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_ENV) $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/check.log; exit 1; }
 	@grep '^ddma_sep' $(HANDOFF_DIR)/check.log
-	@ls -l $(filter-out %/ports.txt,$^)
+	$(MAKE) power-reports ir-reports
+	@ls -l $(filter-out %/ports.txt,$^) $(POWER_REPORT_DIR)/* $(HANDOFF_DIR)/ir/*
 
 $(HANDOFF_DIR)/ddma_sep.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
