@@ -110,16 +110,19 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        Liberty asks about 0.9 ns on ``A_DIN`` and ``A_ADDR``.
      - minor
      - Planned SRAM clock skew, hold repair at both corners, delay-cell area
-       counted in the outline.
+       counted in the outline. The ECO stage keeps 0.1 ns of hold at every
+       SRAM input at the fast corner, whose SRAM view is the -55 C one.
      - Sign-off hold slack at both corners; the placement run record gives
-       the hold-buffer count and area.
+       the hold-buffer count and area; the ECO log lists any SRAM input
+       under 0.1 ns.
    * - DR-10
      - BIST on all 20 SRAMs at once draws more than full load, and the IR
        check never runs that mode.
      - minor
      - BIST in two groups of ten.
      - ``make check-power`` runs the ``bist`` activity on the routed netlist
-       and shows it below full load.
+       and shows it below full load, with the SRAMs at their Liberty power
+       and, in its SRAM figures, at their access counts.
    * - DR-11
      - The plan counted one buffer read per output word and a fetch deadline
        of cycle 512 at any lane count.
