@@ -143,8 +143,10 @@ slack: $(FLOW_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out build/signoff_slack
 
 # The whole sign-off at the release bars, then the project's own checks on
-# its netlist and parasitics. SIGNOFF_FLAGS="--release --record" renews
-# runs/signoff.csv after a change that moves the main figures.
+# its netlist and parasitics. A release compares its figures with
+# runs/signoff.csv, which a run of its own with SIGNOFF_FLAGS=--record renews
+# after a change that moves them. That run is not at the release bars, so it
+# also runs the kit's extra DRC rules.
 SIGNOFF_FLAGS ?= --release
 signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \

@@ -17,6 +17,11 @@ Placement and pins
 * Clocks, resets, AHB-Lite, scan and TAP pins are on the north edge.
 * Signals use Metal1 to Metal5. Above the block only TopMetal1 and TopMetal2
   are free, and those carry the block's grid.
+* The west and east pins are on Metal3 and the north pins on Metal2, each
+  0.48 um wide on the cells' track grid.
+* The block holds no metal fill. Density on every layer is the chip's to
+  meet, with the chip's fill over and around the block, since the kit's
+  density rules only hold on the full chip.
 
 Power
 =====
@@ -24,9 +29,33 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with the SRAMs' array
 supply tied to ``VDD``. The chip's core straps must feed the block at its
 three TopMetal2 taps per rail on the north edge and three on the south edge.
-The block's static drop at 1.25 times full-load power is at most 2% with the
-feed at those points. Drop in the chip's own grid adds to it, so the chip must
-budget its share separately.
+Each tap is a 10 x 10 um square on the block's TopMetal2 bars, centred at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 461.76, 1320.96, 2180.16
+     - 1894.88 (north), 14.02 (south)
+   * - ``VSS``
+     - 461.76, 1320.96, 2180.16
+     - 1881.88 (north), 27.02 (south)
+
+The block's static drop was signed off with the supply fed at exactly these
+points. The specification allows 2% per rail at 1.25 times full-load power,
+and drop in the chip's grid adds to the block's, so the chip must keep its
+own drop from the bumps to the taps within the share that the block leaves.
+The block takes @@IR_SHARE@@ at 1.25 times (the project's estimate with the
+SRAMs at their access-count power, which is above sign-off's figure), which
+leaves @@IR_LEFT@@ of the 2% to the chip's grid if the chip holds the block's
+limit as its own.
+
+Full-load power is @@POWER_FULL@@ at the slow corner (sign-off). The power
+reports of the hand-off give every workload split by kind and by unit, and
+the SRAM power both as the analysis gives it and from the access counts.
 
 Clocks and resets
 =================
@@ -53,6 +82,28 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Every crossing inside the
 block is synchronized, so the chip needs no relation between them.
+
+The block's clock trees start at the clock pins. The insertion delay from
+the pin to the registers' clock pins is given below in ns (functional mode,
+extracted layout, from ``make clock-report`` on @@RUN@@). The chip's tree must
+balance the registers that talk to the block's ports against the mean
+arrival at the block's port registers, because the port budgets of the
+constraints count from that mean. The spread between the earliest and the
+latest register is the block's own skew, which its timing already covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - mean at port registers
+     - latest
+@@CLOCK_ROWS@@
+
+The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
+registers at the slow corner on purpose (useful skew for the read paths), so
+they are left out of the table.
 
 ``rst_n``, ``hresetn`` and ``trst_n`` are active low and may be asserted at
 any time. ``rst_n`` is synchronized inside the block. ``hresetn`` must be
@@ -111,14 +162,45 @@ Test
   during traffic; the gates that arrive during the run are dropped and
   counted.
 
+The BIST procedure through the TAP, with ``clk`` running and ``rst_n`` high:
+
+#. Reset the TAP with ``trst_n`` or five TCK cycles with TMS high. IDCODE
+   (0x1DD5A001) is then selected and can be read to check the scan path.
+#. Load the instruction MBIST_CTRL (``1000``), shift 1 into its single data
+   bit and pass Update-DR. This raises the start request. If ``rst_n`` is low
+   the start is refused and MBIST_STATUS bit 2 is set.
+#. Wait for the run. From the request to done it takes the time to drain
+   the gates in flight (at most one gate latency, 432 ``clk`` cycles at eight
+   lanes) and @@BIST_CYCLES@@ ``clk`` cycles of March test over the two
+   groups of ten SRAMs, @@BIST_US@@ at 160 MHz, plus two synchronizer delays
+   on each side.
+#. Load MBIST_STATUS (``1001``) and shift out its 24 bits, which Capture-DR
+   takes: bit 0 done, bit 1 busy, bit 2 refused, bit 3 pass, bits 23 to 4 the
+   fail bits of SRAMs 0 to 19. A passing run reads done and pass high and
+   every fail bit low (0x000009). Poll until done is high.
+#. Load MBIST_CTRL again and shift 0 to drop the request. Done and pass then
+   read 0, and the fail bits are kept until the next run starts.
+
+SRAM numbering and the register fields are in the interface document (TAP
+and memory BIST). The testbench's ``bist`` run follows these steps and passes
+on the final netlist (*Project checks*, BIST through the TAP).
+
 Hand-off views
 ==============
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
 database of the flow. It fails if any file is missing or empty, and it reads
 the abstract and the three timing views back in a new session to compare
-their pins with the block's ports. Once the layout is built it takes a little
-over a minute on four threads.
+their pins with the block's ports. It then writes the power and IR reports
+from the outputs of the project's checks, so ``make signoff`` (or ``make
+checks``) must have run on the same layout first. Once the layout is built it
+takes a few minutes on four threads.
+
+The abstract and the three timing views of the release are also committed
+under ``views/``, each naming the script that wrote it in its first line.
+Sign-off holds them to the views that ``make signoff`` builds again, so the
+committed copies are those of the signed-off layout. The GDS, the netlists
+and the SPEF files are only built.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +244,15 @@ over a minute on four threads.
    * - ``ddma_sep_clocks.txt``
      - period and waveform of each clock in each mode
      -
+   * - ``power/full_load.txt``, ``partial_load.txt``, ``idle.txt``,
+       ``bist.txt``
+     - power of each workload by kind and by unit, with the SRAMs by their
+       Liberty and by their access counts
+     - slow
+   * - ``ir/ddma_sep_VDD_ir.txt``, ``ir/ddma_sep_VSS_ir.txt`` and their
+       ``.png`` pictures
+     - static drop of each rail at full load and at 1.25 times
+     - slow
 
 Abstract
 --------
@@ -195,12 +286,14 @@ Parasitics
 ----------
 
 The typical SPEF is extracted from the routed database with the kit's
-reference rules. The slow and fast files differ from it only in their
-capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``). This scales every
-capacitance by the spread of the kit's max and min rule sets about its
-nominal set, which is how sign-off extracts its corners. Resistance is the
-nominal value in all three. A reader that ignores the unit gets the nominal
-capacitance.
+reference rules. The slow and fast files are the same extraction with every
+capacitance, to ground and coupling, multiplied by 1.12 and 0.88, the spread
+of the kit's max and min rule sets about its nominal set, which is how
+sign-off extracts its corners. The values themselves are scaled and all
+three files have ``*C_UNIT 1 PF``, so no reader depends on the unit's
+multiplier. Each scaled file is read back after it is written and its first
+net is compared with the typical file's. Resistance is the nominal value in
+all three.
 
 Constraints
 -----------
@@ -235,3 +328,25 @@ nearest SRAM, the current through each tap and the drop at each SRAM's pins.
 The picture shows the drop at every pin at 1.25 times over the die, both
 cases on one colour scale, with the SRAMs, the taps and the worst pin drawn
 in. The four solves take about 25 seconds once the inputs exist.
+
+Known limits of the release
+===========================
+
+* Six mutants survive within the sign-off bars (26 of 30 and 18 of 20
+  caught). No legal stimulus shows them at the ports with eight lanes. They
+  are listed with their reasons in the run record of the release.
+* The equivalence check of the flow proves the functional mode only, with
+  ``scan_en`` and ``scan_mode`` low. Glitches and the crossings are left to
+  sign-off's crossing check and to the testbench.
+* The kit's extra DRC rules are left out of a release at this size. They were
+  run on the same layout by a DRC run of their own (``make drc-extra``).
+* The SRAMs' power as the analysis reads their Liberty is about a sixth of
+  their access energy, because the analysis weights the access energy by
+  the product of the enable pins' duties over all cycles. Sign-off's power
+  and IR figures rest on it. The project's IR check with the SRAMs at their
+  access-count power stands in, and its figure is an estimate.
+* Hold at the SRAM inputs at the fast corner rests on the SRAM's -55 C view,
+  because the kit has none at -40 C. The ECO stage keeps at least 0.1 ns
+  there.
+* The timing views leave out the crossing bounds (see Timing views).
+* The block holds no metal fill (see Placement and pins).
