@@ -48,12 +48,13 @@ The block's static drop was signed off with the supply fed at exactly these
 points. The specification allows 2% per rail at 1.25 times full-load power,
 and drop in the chip's grid adds to the block's, so the chip must keep its
 own drop from the bumps to the taps within the share that the block leaves.
-The block takes @@IR_SHARE@@ at 1.25 times (the project's estimate with the
-SRAMs at their access-count power, which is above sign-off's figure), which
-leaves @@IR_LEFT@@ of the 2% to the chip's grid if the chip holds the block's
-limit as its own.
+The block takes 0.71% on VDD and 0.64% on VSS at 1.25 times (the project's
+estimate with the SRAMs at their access-count power, which is above
+sign-off's figure of 0.64% and 0.61%), which leaves 1.29% on VDD and 1.36%
+on VSS of the 2% to the chip's grid if the chip holds the block's limit as
+its own. Figures are from the release 1.0 build of commit ``b27b50d``.
 
-Full-load power is @@POWER_FULL@@ at the slow corner (sign-off). The power
+Full-load power is 142.4 mW at the slow corner (sign-off). The power
 reports of the hand-off give every workload split by kind and by unit, and
 the SRAM power both as the analysis gives it and from the access counts.
 
@@ -85,11 +86,15 @@ block is synchronized, so the chip needs no relation between them.
 
 The block's clock trees start at the clock pins. The insertion delay from
 the pin to the registers' clock pins is given below in ns (functional mode,
-extracted layout, from ``make clock-report`` on @@RUN@@). The chip's tree must
-balance the registers that talk to the block's ports against the mean
+extracted layout, from ``make clock-report`` on the release 1.0 build of
+commit ``b27b50d``). The chip's tree must balance the registers that talk to the block's ports against the mean
 arrival at the block's port registers, because the port budgets of the
 constraints count from that mean. The spread between the earliest and the
 latest register is the block's own skew, which its timing already covers.
+The block's port registers of ``clk`` spread by 0.510, 0.320 and 0.206 ns
+about their mean at the slow, typical and fast corners, and those of
+``hclk`` and ``tck`` by 0.055 and 0.030 ns at most; sign-off's port budgets
+include that spread, so the chip's tree balances to the mean only.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +104,51 @@ latest register is the block's own skew, which its timing already covers.
      - earliest
      - mean at port registers
      - latest
-@@CLOCK_ROWS@@
+   * - ``clk``
+     - slow
+     - 2.034
+     - 2.187
+     - 2.617
+   * - ``clk``
+     - typical
+     - 1.252
+     - 1.345
+     - 1.622
+   * - ``clk``
+     - fast
+     - 0.813
+     - 0.877
+     - 1.060
+   * - ``hclk``
+     - slow
+     - 0.743
+     - 0.751
+     - 0.798
+   * - ``hclk``
+     - typical
+     - 0.462
+     - 0.467
+     - 0.490
+   * - ``hclk``
+     - fast
+     - 0.300
+     - 0.303
+     - 0.312
+   * - ``tck``
+     - slow
+     - 1.047
+     - 1.057
+     - 1.083
+   * - ``tck``
+     - typical
+     - 0.652
+     - 0.658
+     - 0.681
+   * - ``tck``
+     - fast
+     - 0.428
+     - 0.432
+     - 0.449
 
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
 registers at the slow corner on purpose (useful skew for the read paths), so
@@ -171,9 +220,10 @@ The BIST procedure through the TAP, with ``clk`` running and ``rst_n`` high:
    the start is refused and MBIST_STATUS bit 2 is set.
 #. Wait for the run. From the request to done it takes the time to drain
    the gates in flight (at most one gate latency, 432 ``clk`` cycles at eight
-   lanes) and @@BIST_CYCLES@@ ``clk`` cycles of March test over the two
-   groups of ten SRAMs, @@BIST_US@@ at 160 MHz, plus two synchronizer delays
-   on each side.
+   lanes), the March test over the two groups of ten SRAMs, and two
+   synchronizer delays on each side. On the release build the SRAMs' first
+   to last BIST access spans 14,137 ``clk`` cycles, 88.4 us at 160 MHz (the
+   power check's BIST window of the testbench's ``bist`` run).
 #. Load MBIST_STATUS (``1001``) and shift out its 24 bits, which Capture-DR
    takes: bit 0 done, bit 1 busy, bit 2 refused, bit 3 pass, bits 23 to 4 the
    fail bits of SRAMs 0 to 19. A passing run reads done and pass high and
