@@ -489,7 +489,11 @@ Every path between two clocks is either synchronized or bounded:
 
 The table lists every exception with the endpoints it matches in each mode,
 as sign-off's timing audit counts them at the slow corner. A bound and its
-hold exception match the same endpoints.
+hold exception match the same endpoints. Sign-off counts the 17 lines as 19
+exceptions, and 8,086 excepted endpoints in all. The timed columns are the
+audit's timed endpoints of each mode at the slow corner; their sum, 111,516,
+is 410 above sign-off's own figure of 111,106 timed endpoints, a difference
+that was not traced.
 
 .. include:: exceptions.rst
 
