@@ -15,12 +15,14 @@ Inputs
 
 * ``build/flow/final.odb`` of run 7 (commit ``4548fca``).
 * The taps of the ``[power]`` sources in the sign-off configuration.
-* Instance power of the full-load workload: sign-off's own per-instance
-  power of run 7, cut to the two columns the check reads. It holds
-  138.19 mW, 3.40 mW of it in the SRAMs.
-* SRAM power from access counts: a stand-in, because the figures per SRAM were
-  not yet written. It spreads 26 mW as 1.5 mW on each of the 16 spectrum SRAMs
-  and 0.5 mW on each of the other four.
+* Instance power of the full-load workload. The first solves took sign-off's
+  own per-instance power of run 7, cut to the two columns the check reads
+  (138.19 mW, 3.40 mW of it in the SRAMs), and spread 26 mW of SRAM access
+  power as a stand-in, 1.5 mW on each spectrum SRAM and 0.5 mW on each of
+  the other four. The release 1.0 build (commit ``b27b50d``, below) takes
+  the power check's own file instead, ``build/checks/power/full_load.instances.tsv``
+  (129.95 mW, 4.19 mW of it in the SRAMs), and the access power of each SRAM
+  from ``build/checks/power/sram_access.json`` (25.93 mW in all).
 
 Resistance of the database
 ==========================
@@ -55,8 +57,8 @@ made no difference worth the name. With the database's values, the six taps
 as 10 um sources and the block's own supply pins gave the same drop, and
 sources of 400 um took only 2.4 mV off.
 
-Results
-=======
+Results on run 7
+================
 
 With the kit's resistances both rails agree with sign-off at sign-off's own
 worst pins within 1%. The worst VDD pin found here is another one,
@@ -111,30 +113,75 @@ third, but the worst pins stay where the cells draw most, at the east edge on
 VDD and in the middle of the block on VSS. The spectrum SRAMs' pins rise from
 at most 5.3 to at most 6.4 mV on VDD at 1.25 times.
 
-From ``make check-ir-sram`` (8 s) and ``build/handoff/ir/ddma_sep_VDD_ir.txt``
-of ``make ir-reports`` (23 s)::
+Release 1.0
+===========
 
-   CHECK ir_sram PASS estimate: VDD 0.75%, VSS 0.68% at 1.25 times full_load with the SRAMs
-         at their access-count power (26.0 mW) drawn at their own pins (at most 2% of 1.08 V)
+On the release 1.0 build of commit ``b27b50d`` (a clean build, the layout
+that passed ``signoff run --release``), with each SRAM at its own access
+power: 1.355 mW on each of spectrum SRAMs 0 to 7, 1.106 mW on 8 to 15,
+1.121 mW on 16 and 17, and 1.999 mW on 18 and 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - VDD (mV)
+     - VDD (%)
+     - VSS (mV)
+     - VSS (%)
+   * - sign-off, full load
+     - 5.52
+     - 0.511
+     - 5.31
+     - 0.492
+   * - Liberty SRAM power, full load
+     - 5.82
+     - 0.539
+     - 5.13
+     - 0.475
+   * - Liberty SRAM power, 1.25 times
+     - 7.28
+     - 0.674
+     - 6.41
+     - 0.593
+   * - access counts, full load (estimate)
+     - 6.15
+     - 0.570
+     - 5.50
+     - 0.509
+   * - access counts, 1.25 times (estimate)
+     - 7.69
+     - 0.712
+     - 6.87
+     - 0.636
+
+The worst VDD pin is ``rebuffer5742`` at (2607.91, 1201.76) on the east edge
+and the worst VSS pin ``clkbuf_0__000665_`` at (1799.76, 1008.87), in every
+case; the access power of the SRAMs does not move them. At 1.25 times the
+spectrum SRAMs' own pins reach at most 5.85 mV on VDD (``sram[3]``) with the
+access power, against 4.91 mV with the Liberty power. Sign-off's full-load
+figure is 5.5% below this analysis on VDD and 3.4% above it on VSS; at
+sign-off's own worst pins the two differ by 4.9% and 8.8%.
+
+From the release build's ``make checks`` and ``make handoff``::
+
+   CHECK ir_sram PASS estimate: VDD 0.71%, VSS 0.64% at 1.25 times full_load with the SRAMs
+         at their access-count power (25.9 mW) drawn at their own pins (at most 2% of 1.08 V)
 
    case                             times  power mW      mV       %
-   Liberty SRAM power                1.25    172.74    7.67   0.710
-   SRAM access counts, estimate      1.25    200.99    8.07   0.747
-
-   layer          x um     y um  liberty 1.25   access 1.25
-   TopMetal2    461.76    14.02         24.00         30.88
-   TopMetal2   1320.96    14.02         32.31         36.08
+   Liberty SRAM power                1.25    162.43    7.28   0.674
+   SRAM access counts, estimate      1.25    189.61    7.69   0.712
 
 ``make check-ir-sram-bad`` (7 s) fails the check on an SRAM at 500 mW (VDD
-7.99%, VSS 8.27%) and on a configuration without taps, as it should.
+7.99%, VSS 8.27%) and on a configuration without taps, as it should (run 7's
+database).
 
 Not checked
 ===========
 
-* The access-count figures are a stand-in. The check and the reports must run
-  again once the SRAM access file of the power check exists.
-* The instance power is sign-off's of run 7, not the file of the project's
-  power check, which counts 4.2 mW in the SRAMs instead of 3.40 mW.
+* The instance power is the power check's, averaged over its steady window
+  of whole gates (28.8 us), not sign-off's window (45.7 us, 142.4 mW in
+  all); the hand-off's power report gives both side by side.
 * The SRAM current is spread evenly over the Metal4 pin nodes of each SRAM.
   How it divides between ``VDD!`` and ``VDDARRAY!``, or over the macro, is not
   known from its views.
