@@ -154,3 +154,23 @@ settings that the next commit holds.
      - 63.7%, 122,217
      - 4548fca
      - *Whole sign-off of run 7*
+   * - 8
+     - GDS, whole sign-off (PASS) with the extra DRC rules
+     - 0.221 (0.240)
+     - 0
+     - 0.102 (0.097)
+     - 3
+     - 0
+     - 64.0%, 123,732
+     - ddf1bcd
+     - *Release 1.0*
+   * - R1.0
+     - GDS, sign-off ``--release`` (PASS), extra DRC rules, hand-off
+     - 0.221 (0.240)
+     - 0
+     - 0.102 (0.097)
+     - 3
+     - 0
+     - 64.0%, 123,732
+     - b27b50d
+     - *Release 1.0*
