@@ -206,13 +206,13 @@ define check
 	@python3 $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; cat $(CHECKS_DIR)/$(1).log; exit $$status
 endef
 
-.PHONY: checks checks-place checks-bad check-power check-clock-gating check-sram-enables check-ir
+.PHONY: checks checks-place checks-bad check-power check-sram-macro-power check-clock-gating check-sram-enables check-ir
 .PHONY: check-utilization check-reset-known check-scan check-bist
 # The simulation checks share their testbench runs under build/checks/runs.
 .NOTPARALLEL: checks checks-place
 
 checks: check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
-	check-power check-ir check-ir-sram
+	check-power check-sram-macro-power check-ir check-ir-sram
 
 checks-place: $(PLACED_NETLIST)
 	$(MAKE) -k check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
@@ -229,6 +229,12 @@ check-power:
 		--limit idle=15 --limit partial_load=50 --limit bist=100)
 	@python3 scripts/sram_power.py $(SRAM_ACCESS_ARGUMENTS) > $(CHECKS_DIR)/sram_power.log 2>&1; status=$$?; \
 		cat $(CHECKS_DIR)/sram_power.log; exit $$status
+
+# The SRAM figure that sign-off adds to each macro must be the one that this
+# build's full-load access counts give for the busiest SRAM.
+check-sram-macro-power:
+	$(call check,sram_macro_power,scripts/check_sram_macro_power.py --sram-access $(POWER_DIR)/sram_access.json \
+		--cell $(SRAM_CELL) --config $(SIGNOFF_CONFIG))
 
 check-clock-gating:
 	$(call check,clock_gating,scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) --min-pct 90)
@@ -296,6 +302,12 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad
 		--activity '$(CHECK_ACTIVITY)' --layout-command '$(CHECK_LAYOUT)' --netlist $(PLACED_NETLIST) \
 		--spef tests/cases/truncated.spef $(CHECK_LIBERTY) --limit idle=15 > $(BAD)/truncated_spef.log 2>&1
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
+	! python3 scripts/check_sram_macro_power.py --sram-access tests/cases/sram_access_hot.json --cell $(SRAM_CELL) \
+		--config $(SIGNOFF_CONFIG) > $(BAD)/sram_macro_power_hot.log 2>&1
+	grep -q "CHECK sram_macro_power FAIL macro_mw [0-9.]* mW per SRAM, derived 500.00 from" $(BAD)/sram_macro_power_hot.log
+	! python3 scripts/check_sram_macro_power.py --sram-access tests/cases/sram_access_hot.json --cell $(SRAM_CELL) \
+		--config tests/cases/config_without_taps.toml > $(BAD)/sram_macro_power_unset.log 2>&1
+	grep -q "CHECK sram_macro_power FAIL error: .* sets no \[power\] macro_mw" $(BAD)/sram_macro_power_unset.log
 	@echo "every check failed on its bad input"
 
 # UNIT TESTS

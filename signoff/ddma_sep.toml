@@ -14,6 +14,17 @@ sources.VDD = [["TopMetal2", 461.76, 1894.88], ["TopMetal2", 1320.96, 1894.88], 
 sources.VSS = [["TopMetal2", 461.76, 1881.88], ["TopMetal2", 1320.96, 1881.88], ["TopMetal2", 2180.16, 1881.88],
                ["TopMetal2", 461.76, 27.02], ["TopMetal2", 1320.96, 27.02], ["TopMetal2", 2180.16, 27.02]]
 
+# SRAM power
+# The analysis weights an SRAM's access energy by the product of its enable
+# duties over all cycles, while the bank clock gate passes edges only on access
+# cycles, so it reads the twenty SRAMs at 4.19 mW against 25.93 mW from their
+# access counts at full load. Every instance therefore gets the access power of
+# the busiest one on top of that reading: its reads and writes in the full-load
+# window times the Liberty's read and write energy, plus leakage. That is
+# 1.999 mW for each output buffer SRAM on release 1.0, rounded up to 10 uW.
+# make check-sram-macro-power derives the figure again on every build.
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 2.00
+
 # MODES
 [[mode]]
 name = "func"
