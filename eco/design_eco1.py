@@ -1,0 +1,29 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--base", required=True)
+parser.add_argument("--rtl-dir", required=True)
+parser.add_argument("--plusarg", required=True)
+parser.add_argument("--out", required=True)
+arguments = parser.parse_args()
+
+with open(arguments.base) as handle:
+    design = json.load(handle)
+
+# Patched sources
+files = []
+for path in design["files"]:
+    if not path.startswith("rtl/"):
+        raise SystemExit(f"error: {path} is not under rtl/, so the patch cannot reach it")
+    files.append(os.path.join(arguments.rtl_dir, os.path.basename(path)))
+design["files"] = files
+
+# Bench runs
+design["bench"]["plusargs"] = [f"{entry} {arguments.plusarg}" for entry in design["bench"]["plusargs"]]
+
+with open(arguments.out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
