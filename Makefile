@@ -387,7 +387,8 @@ unit: $(UNIT_RESULTS)
 
 # The runner must fail on a bench whose check fails, on one that prints its
 # failure and exits 0, on one that does not compile, on a missing bench and
-# on a bench that is not on its list, each for that reason.
+# on a bench that is not on its list, each for that reason. The late header
+# shows that the smoke bench exits 1 on its own failure.
 UNIT_BAD := build/unit_bad
 
 unit-bad:
@@ -396,15 +397,19 @@ unit-bad:
 	sed -f tests/cases/sync_2ff_one_edge.sed tests/unit/sync_2ff_tb.sv > $(UNIT_BAD)/src/sync_2ff_tb.sv
 	sed -f tests/cases/smoke_late_header.sed tests/unit/ddma_sep_smoke_tb.sv > $(UNIT_BAD)/src/ddma_sep_smoke_tb.sv
 	sed -f tests/cases/tap_unknown_module.sed tests/unit/tap_tb.sv > $(UNIT_BAD)/src/tap_tb.sv
-	for bench in sync_2ff ddma_sep_smoke tap; do \
+	sed -f tests/cases/angle_check_exits_zero.sed tests/unit/hypothesis_angle_tb.sv \
+		> $(UNIT_BAD)/src/hypothesis_angle_tb.sv
+	for bench in sync_2ff ddma_sep_smoke tap hypothesis_angle; do \
 		! cmp -s tests/unit/$${bench}_tb.sv $(UNIT_BAD)/src/$${bench}_tb.sv || exit 1; \
 	done
 	cp tests/unit/reset_sync_tb.sv $(UNIT_BAD)/src/
 	! $(MAKE) --no-print-directory unit UNIT_SOURCE=$(UNIT_BAD)/src UNIT_DIR=$(UNIT_BAD) \
-		UNIT_BENCHES="sync_2ff ddma_sep_smoke tap out_builder" > $(UNIT_BAD)/unit.log 2>&1
+		UNIT_BENCHES="sync_2ff ddma_sep_smoke tap hypothesis_angle out_builder" > $(UNIT_BAD)/unit.log 2>&1
 	grep -q "^UNIT sync_2ff FAIL exit 1: FAIL .*: level after two edges" $(UNIT_BAD)/unit.log
-	grep -q "^UNIT ddma_sep_smoke FAIL no pass line: SMOKE FAIL lanes 16" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT ddma_sep_smoke FAIL exit 1: SMOKE FAIL lanes 16" $(UNIT_BAD)/unit.log
 	grep -q "^UNIT tap FAIL does not compile: .*tap_controller" $(UNIT_BAD)/unit.log
+	grep -q "^UNIT hypothesis_angle FAIL no pass line: hypothesis_angle: 0 passed, [1-9][0-9]* failed" \
+		$(UNIT_BAD)/unit.log
 	grep -q "^UNIT out_builder FAIL missing" $(UNIT_BAD)/unit.log
 	grep -q "^UNIT reset_sync FAIL not in the list" $(UNIT_BAD)/unit.log
 	@echo "the unit test runner failed on every bad bench"

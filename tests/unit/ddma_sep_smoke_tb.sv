@@ -213,18 +213,18 @@ module ddma_sep_smoke_tb #(
       errors++;
     end
     $display("%0d words seen, %0d gate headers, latency %0d", seen, gate + 1, latency(LANES));
-    if (errors == 0) begin
-      $display("SMOKE PASS lanes %0d", LANES);
-    end else begin
+    if (errors != 0) begin
       $display("SMOKE FAIL lanes %0d, %0d errors", LANES, errors);
+      $fatal(1, "ddma_sep_smoke_tb failed");
     end
+    $display("SMOKE PASS lanes %0d", LANES);
     $finish;
   end
 
   initial begin
     #2ms;
     $display("SMOKE FAIL watchdog");
-    $finish;
+    $fatal(1, "ddma_sep_smoke_tb watchdog");
   end
 
 endmodule

@@ -156,11 +156,11 @@ module score_select_tb #(
       $display("%0d results, %0d writes", current, writes);
       errors++;
     end
-    if (errors == 0) begin
-      $display("PASS score_select lanes %0d", LANES);
-    end else begin
+    if (errors != 0) begin
       $display("FAIL score_select lanes %0d, %0d errors", LANES, errors);
+      $fatal(1, "score_select_tb failed");
     end
+    $display("PASS score_select lanes %0d", LANES);
     $finish;
   end
 
