@@ -391,6 +391,16 @@ unit: $(UNIT_RESULTS)
 # shows that the smoke bench exits 1 on its own failure.
 UNIT_BAD := build/unit_bad
 
+# Each RTL case runs one bench on a copy of one RTL file that a sed case
+# changes: bench, case, RTL file.
+define unit_rtl_case
+	@mkdir -p $(UNIT_BAD)/$(2)
+	sed -f tests/cases/$(2).sed $(3) > $(UNIT_BAD)/$(2)/$(notdir $(3))
+	! cmp -s $(3) $(UNIT_BAD)/$(2)/$(notdir $(3))
+	$(MAKE) --no-print-directory $(UNIT_BAD)/$(2)/$(1).result UNIT_DIR=$(UNIT_BAD)/$(2) \
+		UNIT_FILES_$(1)="$(filter-out $(3),$(UNIT_FILES_$(1))) $(UNIT_BAD)/$(2)/$(notdir $(3))" > /dev/null
+endef
+
 unit-bad:
 	@rm -rf $(UNIT_BAD)
 	@mkdir -p $(UNIT_BAD)/src
@@ -412,6 +422,12 @@ unit-bad:
 		$(UNIT_BAD)/unit.log
 	grep -q "^UNIT out_builder FAIL missing" $(UNIT_BAD)/unit.log
 	grep -q "^UNIT reset_sync FAIL not in the list" $(UNIT_BAD)/unit.log
+	$(call unit_rtl_case,score_select,candidate_tag_when_idle,rtl/score_select.sv)
+	grep -q "^UNIT score_select FAIL exit 1: FAIL case 1 write 0: candidate 0 .*, want 1" \
+		$(UNIT_BAD)/candidate_tag_when_idle/score_select.result
+	$(call unit_rtl_case,score_select,number_bit_15_inverted,rtl/score_select.sv)
+	grep -q "^UNIT score_select FAIL exit 1: FAIL case 0 write 0: 8007" \
+		$(UNIT_BAD)/number_bit_15_inverted/score_select.result
 	@echo "the unit test runner failed on every bad bench"
 
 # BENCH AT 16 LANES

@@ -59,16 +59,26 @@ module score_select_tb #(
   );
 
   // CASES
-  // Each case gives 16 scores, the best hypothesis and the runner-up.
+  // Each case gives 16 scores, the best hypothesis, the runner-up and the
+  // gate number of the candidate.
   typedef struct {
     logic [31:0] scores [16];
     int          best;
     logic [31:0] second;
+    logic [15:0] number;
   } case_t;
 
   case_t cases [4];
   int    errors = 0;
   int    writes = 0;
+
+  // Gate numbers with bit 15 set and clear, and of both parities.
+  initial begin
+    cases[0].number = 16'h0007;
+    cases[1].number = 16'h8002;
+    cases[2].number = 16'h7fff;
+    cases[3].number = 16'hfffe;
+  end
 
   initial begin
     for (int h = 0; h < 16; h++) begin
@@ -98,13 +108,22 @@ module score_select_tb #(
 
   always @(negedge clk) begin
     if (write_valid) begin
-      int h;
+      int          h;
+      logic [15:0] number;
       h = writes % 16;
-      if (write_addr != {1'b1, 3'(current), 4'(h)} || write_data[31:0] != cases[current].scores[h]
+      number = cases[current].number;
+      if (write_addr != {number[0], 3'(current), 4'(h)} || write_data[31:0] != cases[current].scores[h]
           || write_data[35:32] != 4'(h) || write_data[41:36] != 6'(current + 9)
-          || write_data[44:42] != 3'(current) || write_data[63:48] != 16'd7
+          || write_data[44:42] != 3'(current) || write_data[63:48] != number
           || write_last != (current == 3 && h == 15)) begin
-        $display("case %0d write %0d: %h at %h", current, h, write_data, write_addr);
+        $display("FAIL case %0d write %0d: %h at %h", current, h, write_data, write_addr);
+        errors++;
+      end
+
+      // the tags that the score store reads beside the word
+      if (write_candidate != 3'(current) || write_number != number) begin
+        $display("FAIL case %0d write %0d: candidate %0d number %h, want %0d and %h", current, h, write_candidate,
+                 write_number, current, number);
         errors++;
       end
       writes++;
@@ -112,7 +131,8 @@ module score_select_tb #(
     if (result_valid) begin
       if (result_hypothesis != 4'(cases[current].best) || result_best != cases[current].scores[cases[current].best][29:6]
           || result_second != cases[current].second[29:6] || result_bin != 6'(current + 9)) begin
-        $display("case %0d result: h %0d best %h second %h", current, result_hypothesis, result_best, result_second);
+        $display("FAIL case %0d result: h %0d best %h second %h", current, result_hypothesis, result_best,
+                 result_second);
         errors++;
       end
       current++;
@@ -121,7 +141,8 @@ module score_select_tb #(
 
   // STIMULUS
   // The strobe comes mid-broadcast and the scores some cycles later, as from
-  // the lanes.
+  // the lanes. The wait alternates between an even and an odd number of
+  // cycles, so that a tag register that changes while it waits shows.
   initial begin
     repeat (3) @(posedge clk);
     #1;
@@ -132,14 +153,14 @@ module score_select_tb #(
       job_strobe = 1'b1;
       job_candidate = 3'(c);
       job_bin = 6'(c + 9);
-      job_number = 16'd7;
+      job_number = cases[c].number;
       job_last = (c == 3);
       @(posedge clk);
       #1;
       job_strobe = 1'b0;
       job_bin = '0;
       for (int p = 0; p < PASSES; p++) begin
-        repeat (p == 0 ? 18 : 31) @(posedge clk);
+        repeat (p == 0 ? 18 + c % 2 : 31) @(posedge clk);
         #1;
         score_valid = 1'b1;
         for (int l = 0; l < LANES; l++) begin
@@ -153,7 +174,7 @@ module score_select_tb #(
     end
     repeat (10) @(posedge clk);
     if (current != 4 || writes != 64) begin
-      $display("%0d results, %0d writes", current, writes);
+      $display("FAIL %0d results, %0d writes", current, writes);
       errors++;
     end
     if (errors != 0) begin
