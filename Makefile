@@ -428,6 +428,9 @@ unit-bad:
 	$(call unit_rtl_case,score_select,number_bit_15_inverted,rtl/score_select.sv)
 	grep -q "^UNIT score_select FAIL exit 1: FAIL case 0 write 0: 8007" \
 		$(UNIT_BAD)/number_bit_15_inverted/score_select.result
+	$(call unit_rtl_case,ahb_regs,readback_address_every_edge,rtl/ahb_regs.sv)
+	grep -q "^UNIT ahb_regs FAIL exit 1: FAIL .*: score address 77 changed to 00 while its read is requested" \
+		$(UNIT_BAD)/readback_address_every_edge/ahb_regs.result
 	@echo "the unit test runner failed on every bad bench"
 
 # BENCH AT 16 LANES

@@ -124,6 +124,22 @@ module ahb_regs_tb;
     end
   end
 
+  // READBACK ADDRESS
+  // The core copies SCORE_ADDR once, on the edge that starts the read, and
+  // the copy must hold while the score store may still use it, even when
+  // hresetn clears SCORE_ADDR meanwhile.
+  logic [7:0] requested_address;
+  logic       requested = 1'b0;
+
+  always @(negedge clk) begin
+    if (score_read_request && requested && score_read_address !== requested_address) begin
+      check(1'b0, $sformatf("score address %h changed to %h while its read is requested", requested_address,
+                            score_read_address));
+    end
+    requested = score_read_request;
+    requested_address = score_read_address;
+  end
+
   // AHB MASTER
   // Signals change just after a rising edge. Slave outputs are read at the
   // falling edge, where they are stable.
