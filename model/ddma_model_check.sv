@@ -468,6 +468,49 @@ module ddma_model_check;
         $error("cut-short gate: SRAM %0d has %0d reads, %0d writes", m, reads[m], writes[m]);
   endtask
 
+  // ABOVE-THRESHOLD COUNT
+  // Header bits [28:22] of release 1.1 against the folds that the case sets. A fold equal to the threshold is not
+  // above it, and release 1.0 leaves the field at zero.
+  task automatic check_above_count();
+    int          fold_value [10] = '{5000, 4000, 3000, 3000, 3000, 2500, 2000, 2000, 1001, 1000};
+    logic [63:0] expected;
+
+    clear_spectrum();
+    random_calibration(37);
+    cfg.threshold = 21'd1000;
+    for (int n = 0; n < 10; n++)
+      add_fold(6 * n + 1, fold_value[n]);
+    gate_output(spectrum, 256, cfg, 40, 0, 16, words, scores, 2);
+    expected = {35'd0, 7'd9, 1'b0, 1'b0, 4'd8, 16'd40};
+    if (words[0].data !== expected)
+      $error("nine above threshold: header %h, expected %h", words[0].data, expected);
+    gate_output(spectrum, 256, cfg, 40, 0, 16, words, scores);
+    expected[28:22] = 7'd0;
+    if (words[0].data !== expected)
+      $error("nine above threshold, version 1: header %h, expected %h", words[0].data, expected);
+
+    // every base bin above, and none
+    clear_spectrum();
+    for (int b = 0; b < 64; b++)
+      add_fold(b, 1001 + 7 * b);
+    gate_output(spectrum, 256, cfg, 41, 1, 8, words, scores, 2);
+    expected = {35'd0, 7'd64, 1'b1, 1'b0, 4'd8, 16'd41};
+    if (words[0].data !== expected)
+      $error("all 64 above threshold: header %h, expected %h", words[0].data, expected);
+    cfg.threshold = 21'd1001 + 21'd7 * 21'd63;
+    gate_output(spectrum, 256, cfg, 41, 1, 8, words, scores, 2);
+    expected = {35'd0, 7'd0, 1'b1, 1'b0, 4'd0, 16'd41};
+    if (words[0].data !== expected)
+      $error("none above threshold: header %h, expected %h", words[0].data, expected);
+
+    // a gate cut short reports zero
+    cfg.threshold = 21'd1000;
+    gate_output(spectrum, 255, cfg, 42, 0, 16, words, scores, 2);
+    expected = {35'd0, 7'd0, 1'b0, 1'b1, 4'd0, 16'd42};
+    if (words.size() != 1 || words[0].data !== expected)
+      $error("cut short in version 2: header %h, expected %h", words[0].data, expected);
+  endtask
+
   // RUN
   initial begin
     worst_full_scale = 0.0;
@@ -488,6 +531,9 @@ module ddma_model_check;
 
     check_cut_short();
     $display("cut-short gate: error header only");
+
+    check_above_count();
+    $display("above-threshold count: nine, all, none and a cut-short gate as expected");
 
     $display("CHECK PASS");
     $finish;
