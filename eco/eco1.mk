@@ -51,3 +51,10 @@ $(ECO1_SYNTH_DIR)/ddma_sep.v: $(ECO1_SYNTH_DIR)/rtl.f $(ECO1_RTL_FILES) $(CONSTR
 	$(call stage,$^,$(SYNTHESIS) $(ECO1_SYNTH_DIR) $(ECO1_SYNTH_DIR)/rtl.f $(SDC) $(ECO1_THREADS),$(ECO1_SYNTH_DIR)/synth.log)
 
 eco1-synth: $(ECO1_SYNTH_DIR)/ddma_sep.v
+
+# BENCH
+# The testbench on the patched RTL, every run with +release=1.1.
+ECO1_BENCH_OUT ?= build/signoff_eco1_bench
+
+eco1-bench: $(ECO1_DIR)/rtl.done $(ECO1_DESIGN)
+	signoff run $(ECO1_CONFIG) -j $(ECO1_THREADS) --only lock,design,bench --out $(ECO1_BENCH_OUT)
