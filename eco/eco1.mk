@@ -58,3 +58,28 @@ ECO1_BENCH_OUT ?= build/signoff_eco1_bench
 
 eco1-bench: $(ECO1_DIR)/rtl.done $(ECO1_DESIGN)
 	signoff run $(ECO1_CONFIG) -j $(ECO1_THREADS) --only lock,design,bench --out $(ECO1_BENCH_OUT)
+
+# The header and ID checks of release 1.1 must fail on the released RTL, on the
+# field and on the ID. The bench must also catch the out_builder total under
+# the output root gate, which is off between gates, so a gate cut short after
+# a gate with nine does not report 0. A run that fails prints BENCH FAIL.
+ECO1_BAD := $(ECO1_DIR)/bad
+ECO1_BENCH_FILES = $(UNIT_CELLS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+eco1-bad: $(ECO1_DIR)/rtl.done
+	rm -rf $(ECO1_BAD)
+	mkdir -p $(ECO1_BAD)
+	-timeout 300 $(call SIMULATE_TOPS,ddma_sep_tb) $(ECO1_BENCH_FILES) $(ECO1_BASE_RTL) \
+		+test=gate_errors +release=1.1 > $(ECO1_BAD)/released_rtl.log 2>&1
+	grep -q "^BENCH FAIL$$" $(ECO1_BAD)/released_rtl.log
+	grep -q "ID: expected dd5a02xx, seen dd5a01" $(ECO1_BAD)/released_rtl.log
+	grep -q "above-threshold count in the header of gate 0: expected 9, seen 0$$" $(ECO1_BAD)/released_rtl.log
+	cp -r $(ECO1_RTL_DIR) $(ECO1_BAD)/rtl
+	patch -d $(ECO1_BAD) -p1 --batch --fuzz=0 < tests/cases/eco1_total_under_root_gate.patch
+	! cmp -s $(ECO1_RTL_DIR)/out_builder.sv $(ECO1_BAD)/rtl/out_builder.sv
+	-timeout 300 $(call SIMULATE_TOPS,ddma_sep_tb) $(ECO1_BENCH_FILES) $(subst $(ECO1_RTL_DIR)/,$(ECO1_BAD)/rtl/,$(ECO1_RTL_FILES)) \
+		+test=gate_errors +release=1.1 > $(ECO1_BAD)/total_under_root_gate.log 2>&1
+	grep -q "^BENCH FAIL$$" $(ECO1_BAD)/total_under_root_gate.log
+	grep -q "above-threshold count in the header of short gate 1: expected 0, seen" $(ECO1_BAD)/total_under_root_gate.log
+	@echo "the release 1.1 bench failed on the released RTL and on the total under the root gate"
