@@ -5,7 +5,9 @@ Design review record
 The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second round of cases (R2-1 to R2-3)
-came later from a reading of the plan and the requirements. The plan and the
+came later from a reading of the plan and the requirements. The change after
+release 1.0 (ECO 1, the above-threshold count in the gate header, which makes
+release 1.1) had the same review, in rows E1-1 to E1-5. The plan and the
 specification carry every fix below.
 
 Each row names the failing case, its severity, the fix, and the test or run
@@ -180,3 +182,60 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        configured.
      - ``reset_core``: gates sent before the new commit are dropped and
        counted, and the first gate after it is accepted and checked.
+   * - E1-1
+     - The plan put the new flops under their unit's root gate. In
+       ``out_builder``, ``gate_counts`` and ``stream_count`` are on the
+       free-running ``clk``, and the output root gate is off between gates
+       (about edges 258 to 270 of a gate at full load, when ``list_valid``
+       comes at 264), so the total is never loaded. A short gate after a gate
+       with nine then reports 9, and equivalence fails on the registers'
+       clocks.
+     - serious
+     - Each new register takes the clock and load condition of its
+       neighbour. In ``out_builder`` that is the free-running ``clk``, with
+       the register-level gate of its enable.
+     - ``gate_errors`` with ``+release=1.1`` (``make eco1-bench``): a gate
+       cut short right after a gate with nine base bins above threshold must
+       report 0. The patch with the ``out_builder`` total under the output
+       root gate fails there (``make eco1-bad``). ``equiv`` in the ECO's
+       sign-off and the gate-level runs of ``make checks`` for release 1.1.
+   * - E1-2
+     - Goals from a 28-flop estimate and repair of the touched paths only.
+       Leaf buffers (fanout 8), hold cells on new scan hops and buffers on
+       seven nets from mid-die to the south-east exceed the estimate, and
+       the router moves neighbouring wires and clock trunks, which then go
+       unrepaired against margins of +0.240 ns setup and +0.097 ns hold.
+     - serious
+     - Goals are set from a trial run of the ECO script. The whole design is
+       timed after the ECO route, and every endpoint under the ECO margins
+       is repaired.
+     - The ECO's sign-off: ``[frozen]`` figures against its goals, and slack
+       at every corner with ``--release``.
+   * - E1-3
+     - The hand-off, ``make checks`` and the IR input read the release 1.0
+       layout, so release 1.1 would ship 1.0's GDS, netlist, SPEF and
+       Liberty and measure the power and IR targets on 1.0. The committed
+       views are held to 1.0's build.
+     - serious
+     - The ECO writes a full result set into a folder of its own, and the
+       checks, IR and hand-off of release 1.1 read it. Each release's views
+       stand under their own names with their own ``[[rebuilt]]``.
+     - ``make checks`` and ``make handoff`` of release 1.1 on the ECO's
+       folder, and ``rebuilt`` in the ECO's sign-off.
+   * - E1-4
+     - The host cannot tell eight targets from thirty (STATUS has six free
+       bits), and software cannot tell release 1.1 from 1.0 because ID is
+       unchanged.
+     - minor
+     - The count is meant for the angle stage only. The ID version goes to
+       0x02.
+     - The ID read at the start of every bench run, 0x01 in ``make bench``
+       and 0x02 with ``+release=1.1`` in ``make eco1-bench``. The released
+       RTL fails on it with ``+release=1.1`` (``make eco1-bad``).
+   * - E1-5
+     - With the base design description, the ECO's sign-off would run the
+       testbench and the RTL check on the unpatched RTL.
+     - minor
+     - The ECO has a design description of its own (``design_eco1.json``),
+       pointing at the patched RTL, with ``+release=1.1`` on every run.
+     - ``bench``, ``rtl`` and ``equiv`` in the ECO's sign-off.

@@ -175,8 +175,9 @@ Register map
      - ID
      - R
      - hclk
-     - 0xDD5A01xx
-     - [31:16] 0xDD5A, [15:8] version 0x01, [7:0] ``LANES``
+     - 0xDD5A01xx, 0xDD5A02xx
+     - [31:16] 0xDD5A, [15:8] version (0x01 in release 1.0, 0x02 in release
+       1.1), [7:0] ``LANES``
    * - 0x004
      - THRESHOLD
      - RW
@@ -252,6 +253,13 @@ Register map
 
 Unused bits read as zero and are ignored on write. The counters are 32 bits
 and wrap.
+
+Release 1.1 differs from release 1.0 at the ports and registers in two places
+only. ID reads version 0x02, and bits [28:22] of every gate header on
+``dout_data`` carry the number of base bins of the gate above threshold, 0 to
+64, or 0 for a gate cut short (see *Output stream* in the specification).
+Release 1.0 reads version 0x01 and sends zero in those bits. The host sees the
+count only in the stream.
 
 .. list-table:: STATUS
    :header-rows: 1

@@ -204,8 +204,20 @@ short, still sends its gate header.
      - error: the gate was cut short and has no candidates
    * - [21]
      - index of the configuration set the gate used
-   * - [63:22]
+   * - [28:22]
+     - number of base bins above threshold, 0 to 64 (release 1.1, zero in
+       release 1.0)
+   * - [63:29]
      - zero
+
+In release 1.1 bits [28:22] count every base bin whose ``F(b)`` is strictly
+greater than the gate's threshold, whether or not it is among the eight
+candidates, so the angle stage can tell a gate with eight targets from one
+with thirty. A gate cut short reports 0, whatever the gate before it
+reported. Release 1.0 sends zero in these bits. Software tells the two
+releases apart by the version field of the ID register, which is 0x01 in
+release 1.0 and 0x02 in release 1.1. Nothing else at the ports, in the
+registers, in the output schedule or in the latency differs between them.
 
 .. list-table:: Candidate header
    :header-rows: 1
