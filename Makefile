@@ -495,7 +495,20 @@ bench16: $(BENCH16_RESULTS)
 # assertion that a candidate's writes end inside its slot.
 BENCH16_BAD := build/bench16_bad
 
+# The commit check of the testbench must fail on a copy of one RTL file that
+# a sed case changes, a commit that ends one cycle late. The run is the same
+# at 8 lanes. Arguments: case, RTL file, run.
+define bench16_bad_case
+	@mkdir -p $(BENCH16_BAD)/$(1)
+	sed -f tests/cases/$(1).sed $(2) > $(BENCH16_BAD)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(BENCH16_BAD)/$(1)/$(notdir $(2))
+	! $(MAKE) --no-print-directory bench16 BENCH16_DIR=$(BENCH16_BAD)/$(1) BENCH16_TESTS=$(3) \
+		BENCH16_RTL="$(filter-out $(2),$(RTL_FILES)) $(BENCH16_BAD)/$(1)/$(notdir $(2))" \
+		> $(BENCH16_BAD)/$(1)/bench16.log 2>&1
+endef
+
 bench16-bad:
+	@rm -rf $(BENCH16_BAD)
 	@mkdir -p $(BENCH16_BAD)
 	sed -f tests/cases/buffer_write_after_access.sed rtl/out_builder.sv > $(BENCH16_BAD)/out_builder.sv
 	! cmp -s rtl/out_builder.sv $(BENCH16_BAD)/out_builder.sv
@@ -504,7 +517,10 @@ bench16-bad:
 		> $(BENCH16_BAD)/bench16.log 2>&1
 	grep -q "^BENCH16 full_load FAIL exit 1" $(BENCH16_BAD)/bench16.log
 	grep -q "u_out_builder.writes_in_slot" $(BENCH16_BAD)/full_load.log
-	@echo "the bench at 16 lanes failed on the starved buffer writes"
+	$(call bench16_bad_case,commit_ready_one_cycle_late,rtl/ahb_regs.sv,commit)
+	grep -q "^BENCH16 commit FAIL no pass line: FAIL cycle [0-9]*: wait of a write of 1 to COMMIT: expected 5 cycles" \
+		$(BENCH16_BAD)/commit_ready_one_cycle_late/bench16.log
+	@echo "the bench at 16 lanes failed on the starved buffer writes and on the late commit"
 
 # SRAM POWER FROM ACCESSES
 # The power check's windows, with each SRAM's reads and writes times the

@@ -323,12 +323,55 @@ guaranteed to hold one gate's scores.
 Waits
 -----
 
-* Writes to THRESHOLD, STAGGER, CAL and COMMIT wait while a commit is in
-  flight, until its acknowledge returns.
+* Writes to THRESHOLD, STAGGER and CAL wait while a commit is in flight.
+* A write of 1 to COMMIT waits for the commit handshake, as derived below. A
+  write of 0 waits exactly one cycle, in which the slave reads ``hwdata``.
 * Reads of core registers wait for the readback handshake.
 * After ``hresetn`` rises, the first transfer waits until the slave has
   cleared its shadows, which takes at most 8 ``hclk`` cycles (see Resets).
   Every transfer waits, ID reads and malformed ones included.
+
+The commit request rises on the ``hclk`` edge after the address phase. The
+``clk`` synchronizer takes it on the first ``clk`` edge after that edge, a
+time ``d`` later (0 < ``d`` <= ``T_clk``). A first stage that resolves late
+takes it one edge later, which is possible only when that edge follows
+within the flop's setup time, so ``d`` stays at about ``T_clk``. The core
+copies the shadows and raises the acknowledge two ``clk`` edges later,
+unless a gate takes the pending set on that edge. The copy then waits while
+the set is taken and loaded, one ``clk`` edge each (``b`` = 0, 1 or 2 edges
+held back). The acknowledge crosses back through two ``hclk`` stages, and
+``hreadyout`` rises one edge after the slave sees it. With
+``t_ack = d + (2 + b) T_clk`` the data phase waits
+
+``W = 4 + floor(t_ack / T_hclk)`` ``hclk`` cycles.
+
+At 160 and 80 MHz this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy held back
+     - ``t_ack``
+     - wait
+   * - no edge
+     - 12.5 to 18.75 ns
+     - 5 cycles, or 4 if ``clk`` runs slightly faster than twice ``hclk``
+   * - one edge
+     - 18.75 to 25 ns
+     - 5 cycles, 6 with ``t_ack`` at 25 ns
+   * - two edges
+     - 25 to 31.25 ns
+     - 6 cycles
+
+The synchronizers therefore allow 4 to 6 wait cycles, and 4 to 5 for a
+commit that meets no gate taking the pending set. In the testbench ``hclk``
+rises 1.425 ns before a ``clk`` edge, so ``t_ack`` is 13.925, 20.175 or
+26.425 ns and every commit waits exactly 5, 5 or 6 cycles.
+
+A write of 1 to COMMIT that finds another commit in flight raises its
+request only on the third ``hclk`` edge after the edge that completed the
+earlier write, and waits the cycles up to that edge in addition. Directly
+behind the earlier write it waits 7 cycles.
 
 Errors
 ------
