@@ -495,9 +495,11 @@ bench16: $(BENCH16_RESULTS)
 # assertion that a candidate's writes end inside its slot.
 BENCH16_BAD := build/bench16_bad
 
-# The commit check of the testbench must fail on a copy of one RTL file that
-# a sed case changes, a commit that ends one cycle late. The run is the same
-# at 8 lanes. Arguments: case, RTL file, run.
+# The reset, TAP and commit checks of the testbench must each fail on a copy
+# of one RTL file that a sed case changes: an input register that loads in
+# reset, March counters that keep their place through a core reset, a TAP
+# controller that follows TMS under trst_n, and a commit that ends one cycle
+# late. The runs are the same at 8 lanes. Arguments: case, RTL file, run.
 define bench16_bad_case
 	@mkdir -p $(BENCH16_BAD)/$(1)
 	sed -f tests/cases/$(1).sed $(2) > $(BENCH16_BAD)/$(1)/$(notdir $(2))
@@ -517,10 +519,19 @@ bench16-bad:
 		> $(BENCH16_BAD)/bench16.log 2>&1
 	grep -q "^BENCH16 full_load FAIL exit 1" $(BENCH16_BAD)/bench16.log
 	grep -q "u_out_builder.writes_in_slot" $(BENCH16_BAD)/full_load.log
+	$(call bench16_bad_case,capture_input_in_reset,rtl/capture.sv,reset_core)
+	grep -q "^BENCH16 reset_core FAIL no pass line: FAIL cycle [0-9]*: register 0x028: expected" \
+		$(BENCH16_BAD)/capture_input_in_reset/bench16.log
+	$(call bench16_bad_case,march_counters_kept_in_reset,rtl/mbist.sv,reset_core)
+	grep -q "^BENCH16 reset_core FAIL no pass line: FAIL cycle [0-9]*: MBIST_STATUS after a run cut by a core reset" \
+		$(BENCH16_BAD)/march_counters_kept_in_reset/bench16.log
+	$(call bench16_bad_case,tap_state_free_in_reset,rtl/tap.sv,reset_tap)
+	grep -q "^BENCH16 reset_tap FAIL no pass line: FAIL cycle [0-9]*: IDCODE after a scan during trst_n" \
+		$(BENCH16_BAD)/tap_state_free_in_reset/bench16.log
 	$(call bench16_bad_case,commit_ready_one_cycle_late,rtl/ahb_regs.sv,commit)
 	grep -q "^BENCH16 commit FAIL no pass line: FAIL cycle [0-9]*: wait of a write of 1 to COMMIT: expected 5 cycles" \
 		$(BENCH16_BAD)/commit_ready_one_cycle_late/bench16.log
-	@echo "the bench at 16 lanes failed on the starved buffer writes and on the late commit"
+	@echo "the bench at 16 lanes failed on the starved buffer writes and on every bad reset, TAP and commit case"
 
 # SRAM POWER FROM ACCESSES
 # The power check's windows, with each SRAM's reads and writes times the

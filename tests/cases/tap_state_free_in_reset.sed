@@ -1,0 +1,1 @@
+s/^      state <= TEST_LOGIC_RESET;$/      state <= state_next;/
