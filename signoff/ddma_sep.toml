@@ -100,9 +100,9 @@ reason = "the IEEE 1149.1 reset reaches the TAP flops directly; it is released w
 # The abstract and the timing views of the release are committed; make
 # signoff builds them again from the routed layout before this run.
 [[rebuilt]]
-committed = "views/ddma_sep.lef"
+committed = "views/release_1_0/ddma_sep.lef"
 built = "build/handoff/ddma_sep.lef"
 
 [[rebuilt]]
-committed = "views/ddma_sep_*.lib"
+committed = "views/release_1_0/ddma_sep_*.lib"
 built = "build/handoff/ddma_sep_*.lib"
