@@ -187,6 +187,7 @@ CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DEF ?= $(FLOW_DIR)/final.def
 CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
+CHECK_ID_VERSION ?= 1
 PLACED_NETLIST := $(CHECKS_DIR)/netlist/4_place.v
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -253,7 +254,7 @@ check-utilization:
 check-reset-known:
 	$(call check,reset_known,scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
 		--netlist $(CHECK_NETLIST) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/reset_known_tb.sv --lanes 8 --out $(CHECKS_DIR)/reset_known)
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) --out $(CHECKS_DIR)/reset_known)
 
 check-scan:
 	$(call check,scan_shift,scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
@@ -283,7 +284,8 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad
 	sed -f tests/cases/dout_valid_unknown.sed $(PLACED_NETLIST) > $(BAD)/dout_valid_unknown.v
 	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
 		--netlist $(BAD)/dout_valid_unknown.v $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/reset_known_tb.sv --lanes 8 --out $(BAD)/reset_known > $(BAD)/dout_valid_unknown.log 2>&1
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) --out $(BAD)/reset_known \
+		> $(BAD)/dout_valid_unknown.log 2>&1
 	grep -q "^netlist: UNKNOWN dout_valid" $(BAD)/dout_valid_unknown.log
 	sed -f tests/cases/scan_enable_low.sed $(PLACED_NETLIST) > $(BAD)/scan_enable_low.v
 	! python3 scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(BAD)/scan_enable_low.v \
@@ -547,7 +549,8 @@ SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-di
 # check wrote on the same build. The writer must refuse a check output
 # without its macro group, and a missing one.
 POWER_REPORT_DIR := build/handoff/power
-POWER_REPORT_ARGUMENTS = --signoff-report $(CHECK_REPORT) $(addprefix --workload ,$(POWER_WORKLOADS)) --full full_load
+POWER_REPORT_ARGUMENTS = --signoff-report $(CHECK_REPORT) --config $(SIGNOFF_CONFIG) --cell $(SRAM_CELL) \
+	$(addprefix --workload ,$(POWER_WORKLOADS)) --full full_load
 
 .PHONY: power-reports power-reports-bad
 
@@ -693,3 +696,5 @@ $(HANDOFF_DIR)/work/model/ddma_sep_func.sdc: constraints/ddma_sep.sdc constraint
 $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/work/model/ddma_sep_func.sdc $(CONSTRAINTS) \
 		flow/handoff_timing.tcl flow/settings.tcl
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
+
+include eco/eco1.mk

@@ -15,6 +15,7 @@ def main():
     parser.add_argument('--model', action='append', required=True, help='cell and macro models')
     parser.add_argument('--bench', required=True)
     parser.add_argument('--lanes', type=int, required=True, help='as the identification register gives it')
+    parser.add_argument('--version', type=int, required=True, help='release field of the identification register')
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=1800)
     arguments = parser.parse_args()
@@ -30,7 +31,7 @@ def main():
         result = re.findall(r'^KNOWN samples (\d+) unknown (\d+)$', output, re.M)
         if len(result) != 1 or not identification or not idcode:
             raise checklib.CheckError(f'the {name} run ended without its result lines')
-        if identification[0] != (f'dd5a01{arguments.lanes:02x}', '0') or idcode[0] != '1dd5a001':
+        if identification[0] != (f'dd5a{arguments.version:02x}{arguments.lanes:02x}', '0') or idcode[0] != '1dd5a001':
             raise checklib.CheckError(f'the {name} run read ID {identification[0][0]} and IDCODE {idcode[0]}, '
                                       'so it never reached the registers')
         samples, unknown = map(int, result[0])

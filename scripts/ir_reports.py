@@ -10,12 +10,13 @@ import re
 import subprocess
 import sys
 import textwrap
+import tomllib
 
 import checklib
 import ir_grid
 import ir_picture
 
-CASES = (('liberty', 'Liberty SRAM power'), ('access', 'SRAM access counts, estimate'))
+CASES = (('signoff', 'sign-off SRAM power'), ('access', 'SRAM access counts, estimate'))
 
 
 def signoff_drops(path):
@@ -43,6 +44,18 @@ def signoff_drops(path):
     if not isinstance(figure, (int, float)):
         raise checklib.CheckError('the sign-off report gives no ir_drop_pct')
     return drops, float(figure)
+
+
+def macro_milliwatts(config):
+    """The one [power] macro_mw figure of a sign-off configuration, which it adds to each SRAM."""
+    try:
+        with open(config, 'rb') as handle:
+            figures = (tomllib.load(handle).get('power') or {}).get('macro_mw') or {}
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise checklib.CheckError(f'cannot read {config}: {error}')
+    if len(figures) != 1 or not all(isinstance(value, (int, float)) for value in figures.values()):
+        raise checklib.CheckError(f'{config} must set one [power] macro_mw figure, not {figures!r}')
+    return next(iter(figures.items()))
 
 
 def drop_at(path, instance, supply):
@@ -99,7 +112,10 @@ def write_reports(arguments):
     powers = ir_grid.read_instance_power(arguments.power)
     milliwatts = ir_grid.read_sram_access(arguments.sram_access, arguments.workload)
     signoff, signoff_figure = signoff_drops(arguments.signoff_report)
-    loads = {'liberty': powers, 'access': ir_grid.with_sram_access(powers, milliwatts)}
+    cell, added_mw = macro_milliwatts(arguments.config)
+    counted = {name: powers.get(name, 0.0) * 1e3 + added_mw for name in milliwatts}
+    loads = {'signoff': ir_grid.with_sram_access(powers, counted),
+             'access': ir_grid.with_sram_access(powers, milliwatts)}
     scales = (1.0, arguments.scale)
 
     # SOLVES
@@ -110,7 +126,7 @@ def write_reports(arguments):
             results[case, scale] = ir_grid.solve(arguments.layout_command, arguments.database,
                                                  ir_grid.scaled(loads[case], scale), taps, arguments.voltage, work)
             ir_grid.check_sram_names(milliwatts, results[case, scale]['srams'])
-    first = results['liberty', 1.0]
+    first = results['signoff', 1.0]
     srams = first['srams']
     written_from = origin(arguments.database)
     liberty_sram_mw = sum(powers[name] for name in srams) * 1e3
@@ -124,7 +140,7 @@ def write_reports(arguments):
         base = first['rails'][rail]
         ours_pct = 100.0 * base['drop_v'] / arguments.voltage
         signoff_pct, signoff_mv, signoff_instance, signoff_x, signoff_y = signoff[rail]
-        same_place = drop_at(os.path.join(arguments.work, 'liberty_1.00', f'{rail}.voltage.csv'),
+        same_place = drop_at(os.path.join(arguments.work, 'signoff_1.00', f'{rail}.voltage.csv'),
                              signoff_instance, supply)
         difference = 100.0 * (base['drop_v'] * 1e3 - signoff_mv) / signoff_mv
         if same_place is None:
@@ -133,7 +149,7 @@ def write_reports(arguments):
         comparison = (f'Sign-off gives {signoff_pct:.3f}% ({signoff_mv:.2f} mV) at full load, at {signoff_instance} '
                       f'({signoff_x:.2f}, {signoff_y:.2f}), and {signoff_figure:.3f}% on its worst rail '
                       f'(ir_drop_pct). This analysis gives {ours_pct:.3f}% ({base["drop_v"] * 1e3:.2f} mV) with the '
-                      f'Liberty SRAM power, {difference:+.1f}% against sign-off, and {same_place * 1e3:.2f} mV '
+                      f'SRAMs counted as sign-off counts them, {difference:+.1f}% against sign-off, and {same_place * 1e3:.2f} mV '
                       f'({at_same:+.1f}%) at {signoff_instance}.')
         if abs(difference) > 10.0 and abs(at_same) <= 3.0:
             distance = math.hypot(base['x'] - signoff_x, base['y'] - signoff_y)
@@ -148,9 +164,11 @@ def write_reports(arguments):
             f'Static IR drop of {rail}, ddma_sep, slow corner at {arguments.voltage:g} V',
             f'The grid is fed only at the {len(taps[rail])} TopMetal2 taps of {rail} in the [power] sources of '
             f'{arguments.config}. Every instance draws the power of {arguments.power} at its own supply pins, the '
-            f'SRAMs at their Metal4 pins. The case marked estimate replaces the Liberty power of the SRAMs '
-            f'({liberty_sram_mw:.2f} mW in {len(srams)} SRAMs) by the power from their access counts '
-            f'({access_sram_mw:.2f} mW, {arguments.sram_access}).',
+            f'SRAMs at their Metal4 pins. The first case counts each SRAM as sign-off does, at the analysis\' '
+            f'Liberty reading plus the [power] macro_mw of {added_mw:.2f} mW that the configuration adds to each '
+            f'{cell} ({liberty_sram_mw + added_mw * len(srams):.2f} mW in {len(srams)} SRAMs, of which '
+            f'{liberty_sram_mw:.2f} mW is the Liberty reading). The case marked estimate puts each SRAM at the '
+            f'power from its own access counts instead ({access_sram_mw:.2f} mW, {arguments.sram_access}).',
             comparison,
             f'The layer and via resistances are those of the kit\'s technology LEF. The flow\'s database holds the '
             f'fitted values of its timing estimates instead, which put {rail_ratio:.1f} times the kit\'s resistance '
@@ -193,10 +211,10 @@ def write_reports(arguments):
 
         # SRAMS
         lines += ['', f'Drop at the SRAMs\' own pins at {arguments.scale:g} times, in mV', '',
-                  f'    {"SRAM":<26} {"Liberty mW":>10} {"access mW":>10} {"Liberty":>8} {"estimate":>9}']
+                  f'    {"SRAM":<26} {"sign-off mW":>11} {"access mW":>10} {"sign-off":>8} {"estimate":>9}']
         for name in sorted(srams, key=lambda key: int(re.search(r'\d+', key).group())):
-            lines.append(f'    {name:<26} {powers[name] * 1e3:>10.3f} {milliwatts[name]:>10.3f} '
-                         f'{results["liberty", arguments.scale]["rails"][rail]["sram_drop_v"][name] * 1e3:>8.2f} '
+            lines.append(f'    {name:<26} {counted[name]:>11.3f} {milliwatts[name]:>10.3f} '
+                         f'{results["signoff", arguments.scale]["rails"][rail]["sram_drop_v"][name] * 1e3:>8.2f} '
                          f'{results["access", arguments.scale]["rails"][rail]["sram_drop_v"][name] * 1e3:>9.2f}')
 
         # PICTURE
@@ -212,7 +230,7 @@ def write_reports(arguments):
                             f'{100.0 * found["drop_v"] / arguments.voltage:.2f}%'], image))
         ir_picture.picture(os.path.join(arguments.out, picture),
                            f'{rail} STATIC DROP AT {arguments.scale:g}X FULL LOAD', panels, top_mv)
-        lines += ['', f'Picture: {picture}, the drop at every pin at {arguments.scale:g} times, Liberty SRAM power '
+        lines += ['', f'Picture: {picture}, the drop at every pin at {arguments.scale:g} times, sign-off\'s SRAM power '
                       f'on the left and the estimate on the right, on one scale. SRAMs are outlined and filled with '
                       f'the drop at their pins, taps are white squares and the worst pin is boxed.']
 

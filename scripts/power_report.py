@@ -4,12 +4,13 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 GROUPS = [('clock', 'clock network'), ('sequential', 'sequential'), ('combinational', 'combinational'),
           ('macro', 'macro (SRAM Liberty)'), ('pad', 'pad'), ('total', 'total')]
 PARTS = ['internal', 'switching', 'leakage', 'total']
 SIGNOFF = [('power_mw', 'total'), ('clock_power_mw', 'clock network'), ('sequential_power_mw', 'sequential'),
-           ('combinational_power_mw', 'combinational'), ('macro_power_mw', 'macro (SRAM Liberty)'),
+           ('combinational_power_mw', 'combinational'), ('macro_power_mw', 'macro (SRAM)'),
            ('leakage_power_mw', 'leakage')]
 
 
@@ -104,7 +105,37 @@ def sram_liberty_power(path, names):
     return found
 
 
-def report(workload, figures, full, access, full_access, access_path, signoff, signoff_path, power_dir):
+def signoff_section(figures, total_w, signoff, signoff_path, macro):
+    check = {'total': total_w, 'clock network': figures['groups']['clock']['total'],
+             'sequential': figures['groups']['sequential']['total'],
+             'combinational': figures['groups']['combinational']['total'],
+             'macro (SRAM)': figures['groups']['macro']['total'],
+             'leakage': figures['groups']['total']['leakage']}
+    rows = [[label, f'{check[label] * 1e3:.3f}', f'{signoff[key]:.3f}'] for key, label in SIGNOFF]
+    workload_ns = signoff.get('workload_ns')
+    span = f'{workload_ns:.1f} ns' if isinstance(workload_ns, (int, float)) else 'a span its report does not give'
+    cell, milliwatts, count = macro
+    lines = ['SIGN-OFF', '',
+             f'Full-load power at sign-off: {signoff["power_mw"]:.2f} mW, SRAMs {signoff["macro_power_mw"]:.2f} mW.',
+             '']
+    lines += table(['figure', 'power check mW', 'sign-off mW'], rows, 'lrr')
+    lines += ['',
+              f'power check: {figures["path"]}, the steady window of whole gates',
+              f'             ({figures["described"]}, {figures["window_ns"]:.1f} ns) of its own run on the netlist',
+              f'sign-off:    {signoff_path}, figures.*_mw, averaged over its own full-load window ({span})',
+              '',
+              f'Sign-off counts each of the {count} SRAMs at the analysis\' Liberty reading plus the [power]',
+              f'macro_mw of its configuration, {milliwatts:.2f} mW for {cell}, which is the full-load access',
+              f'power of the busiest SRAM, so its macro figure holds {count * milliwatts:.2f} mW more than the',
+              'Liberty reading. The power check\'s macro figure is the Liberty reading alone, which is low',
+              '(see SRAMS below). The other figures differ because each averages the activity of its own',
+              'simulation over its own window: the check takes only whole gates at the steady rate, without',
+              'those that fill and drain the pipeline.',
+              '']
+    return lines
+
+
+def report(workload, figures, full, access, full_access, access_path, signoff, signoff_path, power_dir, macro):
     lines = [f'scripts/power_report.py wrote this report from the run folder {power_dir}',
              '',
              f'Power of ddma_sep, workload {workload}, slow corner (slow_1p08V_125C)',
@@ -115,8 +146,12 @@ def report(workload, figures, full, access, full_access, access_path, signoff, s
              f'source       {figures["path"]}, {figures["instances"]}',
              '']
 
-    # TOTALS
+    # SIGN-OFF
     total_w = figures['groups']['total']['total']
+    if workload == full['workload']:
+        lines += signoff_section(figures, total_w, signoff, signoff_path, macro)
+
+    # TOTALS
     rows = []
     for group, label in GROUPS:
         values = figures['groups'][group]
@@ -188,28 +223,6 @@ def report(workload, figures, full, access, full_access, access_path, signoff, s
     lines += ['', 'Units include their SRAMs at the Liberty figure. Cells without a hierarchical name are',
               'counted as top-level clock tree, repair buffers, synthesis cells or other.', '']
 
-    # SIGN-OFF
-    if workload == full['workload'] and signoff is not None:
-        check = {'total': total_w, 'clock network': figures['groups']['clock']['total'],
-                 'sequential': figures['groups']['sequential']['total'],
-                 'combinational': figures['groups']['combinational']['total'],
-                 'macro (SRAM Liberty)': figures['groups']['macro']['total'],
-                 'leakage': figures['groups']['total']['leakage']}
-        rows = [[label, f'{check[label] * 1e3:.3f}', f'{signoff[key]:.3f}'] for key, label in SIGNOFF]
-        workload_ns = signoff.get('workload_ns')
-        span = f'{workload_ns:.1f} ns' if isinstance(workload_ns, (int, float)) else 'a span its report does not give'
-        lines += ['SIGN-OFF', '']
-        lines += table(['figure', 'power check mW', 'sign-off mW'], rows, 'lrr')
-        lines += ['',
-                  f'power check: {figures["path"]}, the steady window of whole gates',
-                  f'             ({figures["described"]}, {figures["window_ns"]:.1f} ns) of its own run on the netlist',
-                  f'sign-off:    {signoff_path}, figures.*_mw, averaged over its own {workload} window ({span})',
-                  '',
-                  'The two differ because each averages the activity of its own simulation over its own window.',
-                  'The check takes only whole gates at the steady rate, without those that fill and drain the',
-                  'pipeline. Sign-off averages the window of its own workload run, given above. Both take the',
-                  'SRAMs from the Liberty, so both read them low in the same way.',
-                  '']
     return '\n'.join(lines)
 
 
@@ -217,6 +230,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--power-dir', required=True, help='the power check\'s breakdown folder')
     parser.add_argument('--signoff-report', required=True)
+    parser.add_argument('--config', required=True, help='the sign-off configuration, for its SRAM figure')
+    parser.add_argument('--cell', required=True, help='the SRAM master')
     parser.add_argument('--workload', action='append', required=True)
     parser.add_argument('--full', default='full_load')
     parser.add_argument('--out', required=True)
@@ -260,8 +275,18 @@ def main():
         if workload_ns is not None:
             signoff['workload_ns'] = workload_ns
 
-        texts = {name: report(name, figures, full, accesses[name], accesses[arguments.full], access_path, signoff, arguments.signoff_report,
-                              arguments.power_dir)
+        try:
+            with open(arguments.config, 'rb') as handle:
+                config = tomllib.load(handle)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            raise InputError(f'cannot read {arguments.config}: {error}')
+        milliwatts = ((config.get('power') or {}).get('macro_mw') or {}).get(arguments.cell)
+        if not isinstance(milliwatts, (int, float)):
+            raise InputError(f'{arguments.config} sets no [power] macro_mw.{arguments.cell}')
+        macro = (arguments.cell, float(milliwatts), len(accesses[arguments.full]['srams']))
+
+        texts = {name: report(name, figures, full, accesses[name], accesses[arguments.full], access_path, signoff,
+                              arguments.signoff_report, arguments.power_dir, macro)
                  for name, figures in workloads.items()}
     except InputError as error:
         print(f'error: {error}', file=sys.stderr)
