@@ -12,7 +12,7 @@ ddma_sep,gate_throughput,4096
 ddma_sep,hold_slack_ns,0.096995
 ddma_sep,max_delays_ns,108.75
 ddma_sep,period_ns,6.25
-ddma_sep,power_mw,142.438
+ddma_sep,power_mw,182.438
 ddma_sep,setup_slack_ns,0.239516
 ddma_sep,synth_cells,103363
 ddma_sep,timed_endpoints,111106
