@@ -19,12 +19,16 @@ def read_audit(path):
     if not os.path.isfile(path):
         raise TableError(f'no timing audit at {path}')
     covers = {}
-    timed = 0
+    timed = set()
     with open(path) as audit:
         for number, text in enumerate(audit, 1):
             fields = text.rstrip('\n').split('\t')
             if fields[0] == 'timed':
-                timed += 1
+                # An endpoint reached both by a bounded path and by a plain one
+                # is listed once for each, and counts once.
+                if len(fields) != 2 or not fields[1]:
+                    raise TableError(f'{path} line {number}: cannot read {text.strip()!r}')
+                timed.add(fields[1])
             elif fields[0] == 'covers':
                 match = re.fullmatch(r'(.*\.sdc):(\d+)', fields[2]) if len(fields) == 4 else None
                 if not match or not fields[3].isdigit():
@@ -33,7 +37,7 @@ def read_audit(path):
                 covers[site] = (fields[1], int(fields[3]))
     if not timed:
         raise TableError(f'{path} lists no timed endpoint')
-    return covers, timed
+    return covers, len(timed)
 
 
 def describe(constraints, name, line):
