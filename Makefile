@@ -698,3 +698,4 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
 include eco/eco1.mk
+include eco/eco1_layout.mk
