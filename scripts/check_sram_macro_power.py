@@ -3,7 +3,6 @@ import argparse
 import json
 import math
 import sys
-import tomllib
 
 import checklib
 
@@ -31,11 +30,7 @@ def busiest(path, workload):
 
 def configured(path, cell):
     """The [power] macro_mw of the SRAM master in a sign-off configuration."""
-    try:
-        with open(path, 'rb') as handle:
-            config = tomllib.load(handle)
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise checklib.CheckError(f'cannot read {path}: {error}')
+    config = checklib.read_config(path)
     value = ((config.get('power') or {}).get('macro_mw') or {}).get(cell)
     if not isinstance(value, (int, float)):
         raise checklib.CheckError(f'{path} sets no [power] macro_mw.{cell}')

@@ -66,3 +66,32 @@ def simulate(command, top, files, plusargs=(), extra='', timeout=1800, log=None)
     started = time.time()
     output = tool(' '.join(word for word in words if word), timeout=timeout, log=log)
     return output, time.time() - started
+
+
+def read_config(path):
+    """A sign-off configuration with the files that it includes merged in.
+
+    Included paths count from the project's root, as sign-off reads them.
+    """
+    import tomllib
+
+    def merge(into, table):
+        for key, value in table.items():
+            if isinstance(value, dict) and isinstance(into.get(key), dict):
+                merge(into[key], value)
+            elif isinstance(value, list) and isinstance(into.get(key), list):
+                into[key] = into[key] + value
+            else:
+                into[key] = value
+
+    try:
+        with open(path, 'rb') as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise CheckError(f'cannot read {path}: {error}')
+    included = config.pop('include', [])
+    merged = {}
+    for name in [included] if isinstance(included, str) else included:
+        merge(merged, read_config(name))
+    merge(merged, config)
+    return merged

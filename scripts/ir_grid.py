@@ -3,7 +3,6 @@ import json
 import math
 import os
 import re
-import tomllib
 
 import checklib
 
@@ -12,11 +11,7 @@ RAILS = ('VDD', 'VSS')
 
 def read_taps(config):
     """The supply taps of each rail from the [power] table of a sign-off configuration."""
-    try:
-        with open(config, 'rb') as handle:
-            sources = (tomllib.load(handle).get('power') or {}).get('sources') or {}
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise checklib.CheckError(f'cannot read {config}: {error}')
+    sources = (checklib.read_config(config).get('power') or {}).get('sources') or {}
     taps = {}
     for rail in RAILS:
         points = sources.get(rail)

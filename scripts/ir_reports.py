@@ -10,7 +10,6 @@ import re
 import subprocess
 import sys
 import textwrap
-import tomllib
 
 import checklib
 import ir_grid
@@ -48,11 +47,7 @@ def signoff_drops(path):
 
 def macro_milliwatts(config):
     """The one [power] macro_mw figure of a sign-off configuration, which it adds to each SRAM."""
-    try:
-        with open(config, 'rb') as handle:
-            figures = (tomllib.load(handle).get('power') or {}).get('macro_mw') or {}
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise checklib.CheckError(f'cannot read {config}: {error}')
+    figures = (checklib.read_config(config).get('power') or {}).get('macro_mw') or {}
     if len(figures) != 1 or not all(isinstance(value, (int, float)) for value in figures.values()):
         raise checklib.CheckError(f'{config} must set one [power] macro_mw figure, not {figures!r}')
     return next(iter(figures.items()))

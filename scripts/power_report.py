@@ -4,7 +4,8 @@ import json
 import os
 import re
 import sys
-import tomllib
+
+import checklib
 
 GROUPS = [('clock', 'clock network'), ('sequential', 'sequential'), ('combinational', 'combinational'),
           ('macro', 'macro (SRAM Liberty)'), ('pad', 'pad'), ('total', 'total')]
@@ -276,10 +277,9 @@ def main():
             signoff['workload_ns'] = workload_ns
 
         try:
-            with open(arguments.config, 'rb') as handle:
-                config = tomllib.load(handle)
-        except (OSError, tomllib.TOMLDecodeError) as error:
-            raise InputError(f'cannot read {arguments.config}: {error}')
+            config = checklib.read_config(arguments.config)
+        except checklib.CheckError as error:
+            raise InputError(str(error))
         milliwatts = ((config.get('power') or {}).get('macro_mw') or {}).get(arguments.cell)
         if not isinstance(milliwatts, (int, float)):
             raise InputError(f'{arguments.config} sets no [power] macro_mw.{arguments.cell}')
