@@ -245,7 +245,8 @@ dict for {leaf flops} $leaves {
         set name eco1_clock_leaf_$leaf_buffers
         incr leaf_buffers
         set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-        set net [odb::dbNet_create $block $name]
+        # The netlist readers of sign-off refuse a net that shares a cell's name.
+        set net [odb::dbNet_create $block ${name}_out]
         $net setSigType CLOCK
         if {[$leaf getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$leaf getNonDefaultRule] }
         [$buffer findITerm A] connect $parent
