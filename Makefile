@@ -146,11 +146,13 @@ slack: $(FLOW_DIR)/final.def
 # its netlist and parasitics. A release compares its figures with
 # runs/signoff.csv, which a run of its own with SIGNOFF_FLAGS=--record renews
 # after a change that moves them. That run is not at the release bars, so it
-# also runs the kit's extra DRC rules.
+# also runs the kit's extra DRC rules. Release 1.1's sign-off and checks on the
+# ECO'd layout follow (eco/release_1_1.mk).
 SIGNOFF_FLAGS ?= --release
 signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-		$(MAKE) checks || status=1; exit $$status
+		$(MAKE) checks || status=1; \
+		test -n "$(ECO1_NESTED)" || $(MAKE) eco1-signoff || status=1; exit $$status
 
 # The exception table of the specification, from the timing audit of the
 # last whole sign-off. EXCEPTION_RUN names that run in the table.
@@ -548,7 +550,7 @@ SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-di
 # One report per workload for the hand-off, from the figures that the power
 # check wrote on the same build. The writer must refuse a check output
 # without its macro group, and a missing one.
-POWER_REPORT_DIR := build/handoff/power
+POWER_REPORT_DIR = $(HANDOFF_DIR)/power
 POWER_REPORT_ARGUMENTS = --signoff-report $(CHECK_REPORT) --config $(SIGNOFF_CONFIG) --cell $(SRAM_CELL) \
 	$(addprefix --workload ,$(POWER_WORKLOADS)) --full full_load
 
@@ -577,6 +579,7 @@ power-reports-bad:
 # counts at its own supply pins, because the Liberty's SRAM power is low at
 # full load. The reports give both cases at full load and at 1.25 times.
 IR_DATABASE ?= $(FLOW_DIR)/final.odb
+IR_WORK ?= build/ir
 IR_POWER ?= $(CHECKS_DIR)/power/full_load.instances.tsv
 IR_SRAM_ACCESS ?= $(CHECKS_DIR)/power/sram_access.json
 IR_ARGUMENTS = --layout-command '$(CHECK_LAYOUT)' --database $(IR_DATABASE) --power $(IR_POWER) --voltage 1.08 \
@@ -602,7 +605,7 @@ check-ir-sram-bad:
 
 ir-reports:
 	python3 scripts/ir_reports.py $(IR_ARGUMENTS) --config $(SIGNOFF_CONFIG) --sram-access $(IR_SRAM_ACCESS) \
-		--signoff-report $(CHECK_REPORT) --work build/ir --out $(HANDOFF_DIR)/ir
+		--signoff-report $(CHECK_REPORT) --work $(IR_WORK) --out $(HANDOFF_DIR)/ir
 
 # EQUIVALENCE
 # The final netlist against the RTL in functional mode, scan held off. The bad
@@ -699,3 +702,4 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 
 include eco/eco1.mk
 include eco/eco1_layout.mk
+include eco/release_1_1.mk

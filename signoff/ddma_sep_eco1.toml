@@ -1,4 +1,4 @@
-include = "signoff/ddma_sep.limits.toml"
+include = ["signoff/ddma_sep.limits.toml", "signoff/ddma_sep_common.toml"]
 design = "design_eco1.json"
 
 [files]
@@ -6,92 +6,58 @@ synth = "build/eco1/synth/ddma_sep.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
-# SUPPLY TAPS
-# Three TopMetal2 taps per rail on each of the north and south bars.
-[power]
-sources.VDD = [["TopMetal2", 461.76, 1894.88], ["TopMetal2", 1320.96, 1894.88], ["TopMetal2", 2180.16, 1894.88],
-               ["TopMetal2", 461.76, 14.02], ["TopMetal2", 1320.96, 14.02], ["TopMetal2", 2180.16, 14.02]]
-sources.VSS = [["TopMetal2", 461.76, 1881.88], ["TopMetal2", 1320.96, 1881.88], ["TopMetal2", 2180.16, 1881.88],
-               ["TopMetal2", 461.76, 27.02], ["TopMetal2", 1320.96, 27.02], ["TopMetal2", 2180.16, 27.02]]
-
-# SRAM power
-# The analysis weights an SRAM's access energy by the product of its enable
-# duties over all cycles, while the bank clock gate passes edges only on access
-# cycles, so it reads the twenty SRAMs at 4.19 mW against 25.93 mW from their
-# access counts at full load. Every instance therefore gets the access power of
-# the busiest one on top of that reading: its reads and writes in the full-load
-# window times the Liberty's read and write energy, plus leakage. That is
-# 1.999 mW for each output buffer SRAM on release 1.0, rounded up to 10 uW.
-# make check-sram-macro-power derives the figure again on every build.
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 2.00
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/ddma_sep_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ddma_sep_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/ddma_sep_bist.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are swapped in and stitched after the floorplan"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "a transfer is taken on htrans[1] alone, and no register is wider than 21 bits"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.freeze_shadow", "u_ahb_regs.commit_ack", "u_ahb_regs.read_ack", "u_ahb_regs.core_alive", "u_tap.bist_request", "u_mbist.core_alive", "u_mbist.bist_done", "u_mbist.fence"]
-reason = "request, acknowledge and status levels of the commit, readback and BIST handshakes, each through sync_2ff"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "the core reset is released through reset_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.threshold_shadow", "u_ahb_regs.stagger_shadow", "u_ahb_regs.cal_shadow"]
-reason = "the shadows hold still while the commit request is high, and the core copies them on the edge that sees the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.score_address", "u_ahb_regs.read_select"]
-reason = "the readback address and register select hold still while the read request is high, and the core uses them only once it sees the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.response_data", "u_ahb_regs.response_error"]
-reason = "the core holds the read response while its acknowledge is high, and the slave takes it on the edge that sees the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.bist_fail"]
-reason = "the fail bits hold still while done is high, and the TAP captures them only when it sees the synchronized done"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "the IEEE 1149.1 reset reaches the TAP flops directly; it is released while TMS is high, so the controller stays in Test-Logic-Reset on the edges after the release"
-
 # DECKS
-# The kit's extra rules run on one core and take about 41 minutes at this
+# The kit's extra rules run on one core and take 80 minutes or more at this
 # size. A release leaves them out above 10,000 cells, so they are run on the
-# release layout by a DRC run of their own (make drc-extra).
+# ECO'd layout by a DRC run of their own (make eco1-drc-extra).
+
+# FROZEN LAYOUT
+# Release 1.1 is a functional ECO on release 1.0's routed layout. Ports, pin
+# shapes and order, the outline and every cell that release 1.0 placed stay
+# where they are, except the cells that the patch removes: the old D logic of
+# the two ID version bits and of the seven gate header bits that release 1.0
+# sent as zero.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_089066_", "_089090_", "_089091_", "_089092_", "_089093_", "_089094_", "_089117_", "_089119_",
+          "_089120_", "_089121_", "_089122_", "_111098_", "_111099_", "_111100_", "_111101_", "_111102_",
+          "_148300_", "_148305_", "_148382_", "_148383_", "_148384_", "_148385_", "_148386_", "_148387_",
+          "_148388_", "_148389_", "_148390_", "_148391_", "_148392_", "_148393_", "_148394_", "_148395_"]
+reason = "old D logic of u_ahb_regs.hrdata[8] and hrdata[9] (ID version) and of u_out_builder.dout_data[22] to dout_data[28] (gate header count), which the patch replaces"
+
+# HAND-OFF VIEWS
+# Release 1.1's abstract and timing views are committed beside release 1.0's,
+# and make eco1-signoff builds them again from the ECO'd layout before the run.
+[[rebuilt]]
+committed = "views/release_1_1/ddma_sep.lef"
+built = "build/eco1/handoff/ddma_sep.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/ddma_sep_*.lib"
+built = "build/eco1/handoff/ddma_sep_*.lib"
+
+# ECO GOALS
+# From the trial run of flow/eco1.tcl (run record ECO 1 and release 1.1): 162
+# cells of the patch, 4 clock leaf buffers, 14 fanout buffers and 11 SRAM
+# hold cells added, 32 cells removed, and the nets of 191 new cells, 32
+# removed ones and 218 rewired or rerouted ones. Not to be raised.
+[[goal]]
+figure = "cells_added"
+max = 191
+
+[[goal]]
+figure = "cells_removed"
+max = 32
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 440
