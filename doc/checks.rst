@@ -39,6 +39,12 @@ Checks
      - the same four bench runs on the netlist
      - no ``A_MEN`` or ``A_BIST_MEN`` high on a clock edge without a read or a
        write; accesses per run as in the specification's SRAM accesses table
+   * - SRAM figure of sign-off
+     - ``check-sram-macro-power``
+     - reads the SRAM access power that ``check-power`` writes, and the
+       sign-off configuration
+     - ``[power] macro_mw`` equals the full-load access power of the busiest
+       SRAM, rounded up to 10 uW
    * - IR drop margin
      - ``check-ir``
      - reads the sign-off report
@@ -79,6 +85,10 @@ pointed elsewhere, for example::
 
    make check-power CHECK_NETLIST=build/x.v CHECK_SPEF=build/x.spef
 
+``make eco1-checks`` runs the same checks on release 1.1, reading the ECO's
+folder ``build/eco1/`` and the sign-off output of its configuration, with the
+ID version 0x02 in the known-outputs check.
+
 ``make checks-bad`` runs each check on its bad input in ``tests/cases/`` and
 expects each to fail for the reason given in the Makefile.
 
@@ -86,7 +96,8 @@ expects each to fail for the reason given in the Makefile.
 ``build/handoff/power/`` from the files that the power check leaves in
 ``build/checks/power/``, so it follows ``make check-power`` on the same build
 and gives exactly its figures. The full-load report sets sign-off's own
-figures from ``report.json`` beside them. The writer fails on a missing file
+figures from ``report.json`` first, with the SRAM figure that the
+configuration adds, and the check's own beside them. The writer fails on a missing file
 or field, and ``make power-reports-bad`` shows it refusing a check output
 without its macro group and a missing one.
 
@@ -137,6 +148,17 @@ access energy at full load and a quarter in BIST (*SRAM power in the
 full-load analysis*). The check therefore also writes an estimate from the
 accesses, and both SRAM figures are estimates. With the estimate the BIST
 ratio is higher, so the Liberty figure does not err on the safe side there.
+
+Sign-off uses the same analysis, so its configuration adds ``[power]
+macro_mw`` to every SRAM instance on top of the Liberty reading. The figure is
+the same for all twenty and comes from the busiest: its reads and writes in
+the full-load window times the Liberty's read and write energy, plus leakage,
+rounded up to 10 uW (2.00 mW, from 1.999 mW for each output buffer SRAM). No
+SRAM is then counted below its own access power, and sign-off's full-load
+power and drop include the SRAMs at that figure. ``check-sram-macro-power``
+derives it again from each build and fails when the configuration differs.
+``make checks-bad`` shows it failing on an SRAM that draws half a watt and on
+a configuration without the setting.
 
 Each power session also writes its breakdown under ``build/checks/power/``:
 
@@ -236,8 +258,9 @@ as an estimate, because the SRAM figures rest on the bench's access counts and
 the Liberty's access energy.
 
 ``make ir-reports`` runs the same solve for the hand-off reports, at full
-load and at 1.25 times, with the Liberty SRAM power and with the access
-figures (see the integration notes).
+load and at 1.25 times, once with the SRAMs counted as sign-off counts them
+(Liberty reading plus ``macro_mw``) and once with the access figures (see the
+integration notes).
 
 Utilization
 -----------
