@@ -183,6 +183,47 @@ the BIST comparison of the power check reads 44.1% of full load instead of
 31.6%, still far below its limit. The idle and partial-load ratios are taken
 on standard-cell power and do not move.
 
+SRAM figure in sign-off
+=======================
+
+Sign-off's ``[power] macro_mw`` adds one figure to every instance of a
+macro, on top of the analysis' own reading. We set it for the SRAM master to
+the full-load access power of the busiest SRAM, rounded up to 10 uW, so that
+no SRAM is counted below its access power: 2.00 mW, from 1.999 mW on each
+output buffer SRAM (``sram[18]`` and ``sram[19]``). The spectrum SRAMs draw
+1.355 mW and 1.106 mW, the score SRAMs 1.121 mW, so the twenty SRAMs are
+counted at 40.00 mW above the Liberty reading, against 21.74 mW that their
+access counts add. ``make check-sram-macro-power`` derives the figure again
+on every build.
+
+The whole sign-off run with ``--record`` on commit ``18aae71`` (release 1.0's
+layout) gave:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   power_mw=182.44 macro_power_mw=43.40 ir_drop_pct=0.600 (6.48 mV, VDD; VSS 0.554%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - with ``macro_mw``
+   * - full-load power
+     - 142.44 mW
+     - 182.44 mW
+   * - SRAM power
+     - 3.40 mW
+     - 43.40 mW
+   * - drop at full load, VDD
+     - 0.511%
+     - 0.600%
+   * - drop at 1.25 times, VDD and VSS (``check-ir``)
+     - 0.64%, 0.61%
+     - 0.75%, 0.69%
+
 What was not checked
 ====================
 
@@ -195,5 +236,5 @@ What was not checked
 * Only the slow corner was looked at.
 * The static IR drop was not analysed again. The access count adds about
   22 mW at full load, mostly in the spectrum SRAMs on the west side.
-* The power check still judges on the analysis figure, and sign-off's power
-  (3.40 mW in the SRAMs) has the same cause.
+* The power check still judges its ratios on the analysis figure. Idle and
+  partial load are taken on standard-cell power and do not depend on it.
