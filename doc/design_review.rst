@@ -194,7 +194,7 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Each new register takes the clock and load condition of its
        neighbour. In ``out_builder`` that is the free-running ``clk``, with
        the register-level gate of its enable.
-     - ``gate_errors`` with ``+release=1.1`` (``make eco1-bench``): a gate
+     - ``gate_errors`` of release 1.1 (``make eco1-bench``): a gate
        cut short right after a gate with nine base bins above threshold must
        report 0. The patch with the ``out_builder`` total under the output
        root gate fails there (``make eco1-bad``). ``equiv`` in the ECO's
@@ -230,12 +230,12 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - The count is meant for the angle stage only. The ID version goes to
        0x02.
      - The ID read at the start of every bench run, 0x01 in ``make bench``
-       and 0x02 with ``+release=1.1`` in ``make eco1-bench``. The released
-       RTL fails on it with ``+release=1.1`` (``make eco1-bad``).
+       and 0x02 in ``make eco1-bench``, whose bench takes the release 1.1
+       package. The released RTL fails on it there (``make eco1-bad``).
    * - E1-5
      - With the base design description, the ECO's sign-off would run the
        testbench and the RTL check on the unpatched RTL.
      - minor
      - The ECO has a design description of its own (``design_eco1.json``),
-       pointing at the patched RTL, with ``+release=1.1`` on every run.
+       pointing at the patched RTL and at the bench's release 1.1 package.
      - ``bench``, ``rtl`` and ``equiv`` in the ECO's sign-off.

@@ -6,7 +6,7 @@ import os
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--base", required=True)
 parser.add_argument("--rtl-dir", required=True)
-parser.add_argument("--plusarg", required=True)
+parser.add_argument("--release-file", required=True, help="bench file that names the release")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -21,8 +21,12 @@ for path in design["files"]:
     files.append(os.path.join(arguments.rtl_dir, os.path.basename(path)))
 design["files"] = files
 
-# Bench runs
-design["bench"]["plusargs"] = [f"{entry} {arguments.plusarg}" for entry in design["bench"]["plusargs"]]
+# Release package of the bench
+bench_files = design["bench"]["files"]
+released = [path for path in bench_files if os.path.basename(path).startswith("release_")]
+if len(released) != 1:
+    raise SystemExit(f"error: the bench names {len(released)} release files, and exactly one is replaced")
+bench_files[bench_files.index(released[0])] = arguments.release_file
 
 with open(arguments.out, "w") as handle:
     json.dump(design, handle, indent=2)

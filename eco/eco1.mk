@@ -35,9 +35,10 @@ eco1-rtl: $(ECO1_DIR)/rtl.done
 
 # DESIGN DESCRIPTION
 # design_eco1.json is generated from design.json and committed, because the
-# sign-off configuration of the ECO reads it. Every bench run gets +release=1.1.
+# sign-off configuration of the ECO reads it. The bench takes the release 1.1
+# package, so every run keeps its name and the locked power workload matches.
 $(ECO1_DESIGN): design.json eco/design_eco1.py
-	python3 eco/design_eco1.py --base design.json --rtl-dir $(ECO1_RTL_DIR) --plusarg +release=1.1 --out $@
+	python3 eco/design_eco1.py --base design.json --rtl-dir $(ECO1_RTL_DIR) --release-file tb/release_1_1.sv --out $@
 
 eco1-design: $(ECO1_DESIGN)
 
@@ -53,7 +54,7 @@ $(ECO1_SYNTH_DIR)/ddma_sep.v: $(ECO1_SYNTH_DIR)/rtl.f $(ECO1_RTL_FILES) $(CONSTR
 eco1-synth: $(ECO1_SYNTH_DIR)/ddma_sep.v
 
 # BENCH
-# The testbench on the patched RTL, every run with +release=1.1.
+# The testbench on the patched RTL, with the release 1.1 package.
 ECO1_BENCH_OUT ?= build/signoff_eco1_bench
 
 eco1-bench: $(ECO1_DIR)/rtl.done $(ECO1_DESIGN)
@@ -65,13 +66,13 @@ eco1-bench: $(ECO1_DIR)/rtl.done $(ECO1_DESIGN)
 # a gate with nine does not report 0. A run that fails prints BENCH FAIL.
 ECO1_BAD := $(ECO1_DIR)/bad
 ECO1_BENCH_FILES = $(UNIT_CELLS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["bench"]["files"]))')
 
-eco1-bad: $(ECO1_DIR)/rtl.done
+eco1-bad: $(ECO1_DIR)/rtl.done $(ECO1_DESIGN)
 	rm -rf $(ECO1_BAD)
 	mkdir -p $(ECO1_BAD)
 	-timeout 300 $(call SIMULATE_TOPS,ddma_sep_tb) $(ECO1_BENCH_FILES) $(ECO1_BASE_RTL) \
-		+test=gate_errors +release=1.1 > $(ECO1_BAD)/released_rtl.log 2>&1
+		+test=gate_errors > $(ECO1_BAD)/released_rtl.log 2>&1
 	grep -q "^BENCH FAIL$$" $(ECO1_BAD)/released_rtl.log
 	grep -q "ID: expected dd5a02xx, seen dd5a01" $(ECO1_BAD)/released_rtl.log
 	grep -q "above-threshold count in the header of gate 0: expected 9, seen 0$$" $(ECO1_BAD)/released_rtl.log
@@ -79,7 +80,7 @@ eco1-bad: $(ECO1_DIR)/rtl.done
 	patch -d $(ECO1_BAD) -p1 --batch --fuzz=0 < tests/cases/eco1_total_under_root_gate.patch
 	! cmp -s $(ECO1_RTL_DIR)/out_builder.sv $(ECO1_BAD)/rtl/out_builder.sv
 	-timeout 300 $(call SIMULATE_TOPS,ddma_sep_tb) $(ECO1_BENCH_FILES) $(subst $(ECO1_RTL_DIR)/,$(ECO1_BAD)/rtl/,$(ECO1_RTL_FILES)) \
-		+test=gate_errors +release=1.1 > $(ECO1_BAD)/total_under_root_gate.log 2>&1
+		+test=gate_errors > $(ECO1_BAD)/total_under_root_gate.log 2>&1
 	grep -q "^BENCH FAIL$$" $(ECO1_BAD)/total_under_root_gate.log
 	grep -q "above-threshold count in the header of short gate 1: expected 0, seen" $(ECO1_BAD)/total_under_root_gate.log
 	@echo "the release 1.1 bench failed on the released RTL and on the total under the root gate"
