@@ -17,3 +17,21 @@ ddma_sep,setup_slack_ns,0.239516
 ddma_sep,synth_cells,103363
 ddma_sep,timed_endpoints,111106
 ddma_sep,wire_length_um,6.38661e+06
+ddma_sep_eco1,bench_gate_cycles,512
+ddma_sep_eco1,bench_lanes,8
+ddma_sep_eco1,bench_latency_cycles,432
+ddma_sep_eco1,cell_area_um2,2.04926e+06
+ddma_sep_eco1,core_area_um2,4.745e+06
+ddma_sep_eco1,die_area_um2,5.04316e+06
+ddma_sep_eco1,excepted_endpoints,8100
+ddma_sep_eco1,exceptions,19
+ddma_sep_eco1,gate_latency_excess,-80
+ddma_sep_eco1,gate_throughput,4096
+ddma_sep_eco1,hold_slack_ns,0.075157
+ddma_sep_eco1,max_delays_ns,108.75
+ddma_sep_eco1,period_ns,6.25
+ddma_sep_eco1,power_mw,182.65
+ddma_sep_eco1,setup_slack_ns,0.239515
+ddma_sep_eco1,synth_cells,103581
+ddma_sep_eco1,timed_endpoints,111295
+ddma_sep_eco1,wire_length_um,6.41522e+06
