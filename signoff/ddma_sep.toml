@@ -7,8 +7,8 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # DECKS
-# The kit's extra rules run on one core and take 80 minutes or more at this
-# size. A release leaves them out above 10,000 cells, so they are run on the
+# The kit's extra rules take about 5.3 core-hours at this size, in six parts
+# of one core each with 8 threads, the longest 110 minutes (run 9). A release leaves them out above 10,000 cells, so they are run on the
 # release layout by a DRC run of their own (make drc-extra).
 
 # HAND-OFF VIEWS
