@@ -7,6 +7,14 @@ Liberty views for the slow, typical and fast corners, the final netlist, SPEF
 and the SDC of each mode. This page lists what the chip level must provide and
 what it can rely on.
 
+Two releases exist. Release 1.1 is release 1.0's routed layout with a
+functional ECO that puts the count of base bins above threshold into gate
+header bits [28:22] and raises the ID version to 0x02. Its abstract equals
+release 1.0's, so pins, outline, blockages and taps are unchanged and a chip
+built around release 1.0 takes release 1.1 without a floorplan change. Its
+timing views differ slightly and must be used with its netlist and GDS.
+Figures below are from release 1.1 unless a release is named.
+
 Placement and pins
 ==================
 
@@ -48,15 +56,18 @@ The block's static drop was signed off with the supply fed at exactly these
 points. The specification allows 2% per rail at 1.25 times full-load power,
 and drop in the chip's grid adds to the block's, so the chip must keep its
 own drop from the bumps to the taps within the share that the block leaves.
-The block takes 0.71% on VDD and 0.64% on VSS at 1.25 times (the project's
-estimate with the SRAMs at their access-count power, which is above
-sign-off's figure of 0.64% and 0.61%), which leaves 1.29% on VDD and 1.36%
-on VSS of the 2% to the chip's grid if the chip holds the block's limit as
-its own. Figures are from the release 1.0 build of commit ``b27b50d``.
+Sign-off gives 0.601% on VDD and 0.554% on VSS at full load, so
+0.75% and 0.69% at 1.25 times, which leaves 1.25% on VDD
+and 1.31% on VSS of the 2% to the chip's grid if the chip holds the
+block's limit as its own. Sign-off counts every SRAM at the access power of
+the busiest one (2.00 mW on top of the analysis' reading, see the power
+reports), which is above each SRAM's own access power, so the figures err on
+the safe side. Figures are from release 1.1's sign-off (``--release`` on commit ``86ac4ac``).
 
-Full-load power is 142.4 mW at the slow corner (sign-off). The power
-reports of the hand-off give every workload split by kind and by unit, and
-the SRAM power both as the analysis gives it and from the access counts.
+Full-load power is 182.65 mW at the slow corner (sign-off, of which
+43.40 mW is in the SRAMs). The power reports of the hand-off give sign-off's
+figures first, then every workload split by kind and by unit, with the SRAM
+power as the analysis gives it and from the access counts.
 
 Clocks and resets
 =================
@@ -87,7 +98,9 @@ block is synchronized, so the chip needs no relation between them.
 The block's clock trees start at the clock pins. The insertion delay from
 the pin to the registers' clock pins is given below in ns (functional mode,
 extracted layout, from ``make clock-report`` on the release 1.0 build of
-commit ``b27b50d``). The chip's tree must balance the registers that talk to the block's ports against the mean
+commit ``b27b50d``). Release 1.1 adds four leaf buffers below existing tree
+nodes for its 28 new flops, whose arrival at the slow corner (2.229 to 2.236
+ns) lies within the spread below, so the table holds for both releases. The chip's tree must balance the registers that talk to the block's ports against the mean
 arrival at the block's port registers, because the port budgets of the
 constraints count from that mean. The spread between the earliest and the
 latest register is the block's own skew, which its timing already covers.
@@ -246,11 +259,16 @@ from the outputs of the project's checks, so ``make signoff`` (or ``make
 checks``) must have run on the same layout first. Once the layout is built it
 takes a few minutes on four threads.
 
-The abstract and the three timing views of the release are also committed
-under ``views/``, each naming the script that wrote it in its first line.
-Sign-off holds them to the views that ``make signoff`` builds again, so the
-committed copies are those of the signed-off layout. The GDS, the netlists
-and the SPEF files are only built.
+``make eco1-handoff`` writes release 1.1's views the same way into
+``build/eco1/handoff/``, from the ECO's own folder ``build/eco1/flow/`` and
+the checks run on it.
+
+The abstract and the three timing views of each release are also committed,
+under ``views/release_1_0/`` and ``views/release_1_1/``, each naming the
+script that wrote it in its first line. Each release's sign-off configuration
+holds them to the views that ``make signoff`` builds again, so the committed
+copies are those of the signed-off layouts. The GDS, the netlists and the
+SPEF files are only built.
 
 .. list-table::
    :header-rows: 1
@@ -296,12 +314,13 @@ and the SPEF files are only built.
      -
    * - ``power/full_load.txt``, ``partial_load.txt``, ``idle.txt``,
        ``bist.txt``
-     - power of each workload by kind and by unit, with the SRAMs by their
-       Liberty and by their access counts
+     - sign-off's full-load figures, and the power of each workload by kind
+       and by unit, with the SRAMs by their Liberty and by their access counts
      - slow
    * - ``ir/ddma_sep_VDD_ir.txt``, ``ir/ddma_sep_VSS_ir.txt`` and their
        ``.png`` pictures
-     - static drop of each rail at full load and at 1.25 times
+     - static drop of each rail at full load and at 1.25 times, with the
+       SRAMs as sign-off counts them and at their access power
      - slow
 
 Abstract

@@ -174,3 +174,37 @@ settings that the next commit holds.
      - 64.0%, 123,732
      - b27b50d
      - *Release 1.0*
+   * - 9
+     - whole sign-off (PASS) with the extra DRC rules and ``--record``, SRAMs
+       at ``macro_mw``, on release 1.0's layout
+     - 0.221 (0.240)
+     - 0
+     - 0.102 (0.097)
+     - 3
+     - 0
+     - 64.0%, 123,732
+     - 18aae71
+     - *SRAM power in the full-load analysis*
+   * - E1
+     - functional ECO 1 on release 1.0's routed database, sign-off with
+       ``--record`` (all but DRC, LVS, mutants, coverage, gate-level runs,
+       equivalence)
+     - 0.221 (0.240)
+     - 0
+     - 0.103 (0.075)
+     - incremental
+     - 0
+     - 64.0%, 123,891
+     - b2c5f4f
+     - *ECO 1 and release 1.1*
+   * - R1.1
+     - ECO 1 on release 1.0, sign-off ``--release`` (PASS), checks, hand-off;
+       extra DRC rules not run
+     - 0.221 (0.240)
+     - 0
+     - 0.103 (0.075)
+     - incremental
+     - 0
+     - 64.0%, 123,891
+     - 86ac4ac
+     - *ECO 1 and release 1.1*

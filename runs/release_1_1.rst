@@ -1,0 +1,218 @@
+=======================
+ECO 1 and release 1.1
+=======================
+
+Release 1.1 adds the count of base bins above threshold to gate header bits
+[28:22] and raises the ID version to 0x02. It was made as a functional ECO on
+release 1.0's routed database, rebuilt from the committed files, and not by a
+new layout. ``rtl/`` stays as released; the change is
+``eco/ddma_sep_1_1.patch``, applied to a copy under ``build/eco1/rtl``.
+
+The patch
+=========
+
+The patched RTL adds 28 flops: ``u_candidate.total`` (7, beside ``count``),
+``u_out_builder.gate_totals`` (14, beside ``gate_counts``, on the free-running
+``clk``) and ``u_out_builder.stream_total`` (7, beside ``stream_count``).
+Synthesis of the patched RTL with release 1.0's script gave 103,601 cells
+against 103,383, but it rebuilt most unnamed logic differently, so it serves
+as the source of the new logic only.
+
+``scripts/eco1_patch.py`` compares the two syntheses with release 1.0's final
+netlist. It matches nets by structure through buffers, delay cells and
+inverter pairs, and where synthesis rebuilt a cone differently, by random
+simulation with each match proved by ABC. Nine points change: the D inputs of
+``dout_data[28:22]`` and of ``hrdata[9:8]``. The patch is then applied to the
+routed netlist, and every register, macro and port input is proved equal to
+the patched synthesis with ``scan_en`` and ``scan_mode`` at 0:
+
+.. code-block:: text
+
+   CHECK eco1_patch PASS 162 cells added, 32 removed, 36265 points compared, 12521 of them by proof
+
+The 162 cells are the 28 flops and 134 gates, about twice the plan's estimate
+of 60 gates, because synthesis builds the new registers' enables as
+multiplexers and the header and ID cones follow the patched synthesis. The 32
+removed cells fed only the replaced logic: 11 in the D cones of
+``hrdata[8]`` and ``hrdata[9]`` and 21 in those of ``dout_data[22]`` to
+``dout_data[28]``. No tie cell held those bits in release 1.0.
+
+The layout script
+=================
+
+``flow/eco1.tcl`` reads release 1.0's ``final.odb`` and:
+
+* adds the patch's cells, removes the 32, and places the new cells in free
+  sites near their logic with every start cell locked (the largest move of a
+  new cell was 76 um);
+* makes the new flops scan flops (``sg13g2_sdfrbpq_1``) on their neighbours'
+  ``scan_en`` and joins each to the chain of its clock between the two
+  nearest hops (chains 7, 8 and 11 grow by 1, 20 and 7 flops);
+* hangs each group of new flops from the net above its neighbour's leaf
+  through a leaf buffer of its own (four ``sg13g2_buf_4``), since each
+  neighbour's leaf already drives 8 sinks;
+* routes the touched nets incrementally, times the whole design, and repairs
+  every endpoint under the ECO margins of ``flow/settings.tcl`` (0.1 ns setup,
+  0.05 ns hold) and every SRAM input under 0.13 ns of hold, then routes again.
+
+The route after the patch left 11 SRAM inputs under 0.13 ns of hold and 18
+slew, capacitance and fanout misses from the new loads. The repair added 14
+fanout buffers and 11 ``sg13g2_dlygate4sd2_1`` and rerouted 47 nets. No cell
+of release 1.0 was moved or resized. The whole ECO takes about four minutes.
+
+.. code-block:: text
+
+   eco1: 7 flops on eco1_clock_leaf_0 (sg13g2_buf_4), beside clkbuf_leaf_333__000666_ on clknet_6_49__f__000666_
+   eco1: 8 flops on eco1_clock_leaf_1 (sg13g2_buf_4), beside clkbuf_leaf_28_clk on clknet_10_6__f_clk
+   eco1: 6 flops on eco1_clock_leaf_2 (sg13g2_buf_4), beside clkbuf_leaf_28_clk on clknet_10_6__f_clk
+   eco1: 7 flops on eco1_clock_leaf_3 (sg13g2_buf_4), beside clkbuf_leaf_57_clk on clknet_10_12__f_clk
+   eco1: 0 router violations, 0 antenna violations
+   eco1: 191 cells added, 32 removed, 313 nets rerouted
+
+The first trial failed sign-off's netlist reader, because each leaf buffer
+and its output net shared a name; the nets now end in ``_out``.
+
+Trial run and goals
+===================
+
+Sign-off's ``frozen`` check on the trial layout against release 1.0's final
+DEF:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+           pass ports: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass outline: 0 changes
+           pass placement: 0 changes
+           note: placement: frozen.except allows 32 changes
+   figures: cells_added=191 cells_removed=32 cells_resized=0 cells_moved=0 nets_rerouted=440
+
+Sign-off counts 440 rerouted nets where the script counts 313, because it
+also counts the nets of the 191 new and 32 removed cells and every net that
+the router moved. The goals of ``signoff/ddma_sep_eco1.toml`` are these
+figures, set from this trial and not to be raised: at most 191 cells added,
+32 removed, 0 resized, 0 moved and 440 nets rerouted.
+
+Two runs with ``--record`` on the trial layout then renewed the record of
+``ddma_sep_eco1``. In the first, power and IR could not find the locked
+workload run ``test=full_load``, because every bench run of the ECO's design
+description carried ``+release=1.1``; the bench now takes the release from a
+package file, and the second run gave power and IR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 trial
+   * - setup WNS, slow corner
+     - +0.240 ns
+     - +0.240 ns
+   * - hold WNS, fast corner
+     - +0.097 ns
+     - +0.075 ns
+   * - placed cells
+     - 123,712
+     - 123,871
+   * - utilization
+     - 63.98%
+     - 64.05%
+   * - wire length
+     - 6.387 m
+     - 6.415 m
+   * - timed endpoints, excepted
+     - 111,106, 8,086
+     - 111,295, 8,100
+   * - full-load power
+     - 182.44 mW
+     - 182.65 mW
+   * - IR drop at full load, VDD and VSS
+     - 0.600%, 0.554%
+     - 0.601%, 0.554%
+
+The worst hold path of release 1.1 is a scan hop at the fast corner, into
+``u_candidate.strength[138]/SCD`` from ``u_ahb_regs.set_threshold[9]``, at
++0.075 ns, above the ECO's 0.05 ns hold margin, so the repair left it. The
+abstract LEF of release 1.1 equals release 1.0's line for line, so the pins
+are unchanged.
+
+Release run
+===========
+
+``make eco1-signoff`` on commit ``86ac4ac`` ran sign-off with ``--release``
+on ``signoff/ddma_sep_eco1.toml`` and then the project's checks on the ECO's
+netlist and parasitics:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddma_sep_eco1: 32 passed; not applicable: levels, faults
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        13 of 13 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 6, 12, 20, 23 (all), 98 (control)
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   CHECK clock_gating PASS 92.6% of 16511 flops behind a clock gate (at least 90%)
+   CHECK scan_shift PASS 16 chains of 519 to 1079 flops (16438 in all) shifted in 5 s
+   CHECK bist PASS bench bist run passes on final.v, 20 of 20 SRAMs with a whole March test
+   CHECK power PASS idle 5.1% (at most 15%), partial_load 37.7% (at most 50%), bist 31.8% with SRAMs
+   CHECK sram_macro_power PASS macro_mw 2.00 mW per SRAM, derived 2.00 from sram[18].u_sram.u_macro
+   CHECK ir_margin PASS VDD 0.75%, VSS 0.69% at 1.25 times the full-load power of 182.6 mW (at most 2%)
+   CHECK ir_sram PASS estimate: VDD 0.72%, VSS 0.64% at 1.25 times full_load with the SRAMs at their access-count power
+
+Worst slack in ns, with TNS 0 everywhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - func and bist
+     - +0.240
+     - +2.372
+     - +2.721
+     - +0.289
+     - +0.150
+     - +0.075
+   * - shift
+     - +21.80
+     - +22.63
+     - +23.08
+     - +0.289
+     - +0.150
+     - +0.075
+
+Equivalence proves the ECO'd netlist equal to the resynthesized patched RTL
+in functional mode, and ``rtl`` compares it with the patched RTL. The
+mutants run on the patched RTL with the bench of release 1.1 and give the
+same figures as on release 1.0 (26 of 30 and 19 of 20). Of the 28 new flops,
+21 sit on the free-running ``clk`` as their neighbours do, so the gated share
+falls from 92.8% to 92.6%.
+
+A clean checkout of commit ``94c0ddc`` (empty ``build/`` and ``HOME``, 8
+threads) rebuilt release 1.0 and the ECO with ``make eco1``. Its
+``final.def``, ``final.v`` and ``final_pg.v`` of both releases equal the
+signed-off build's byte for byte; the ECO's GDS has the same size and differs
+only in the time stamps of its structures.
+
+Not run or open
+===============
+
+* The kit's extra DRC rules did not run on release 1.1. They are about 5.3
+  core-hours here (run 9 on release 1.0: six single-core parts, the longest
+  110 minutes), and a first attempt with 2 threads ran them as one part and
+  was stopped. ``make eco1-drc-extra`` runs them.
+* The ECO's patch proof and equivalence hold ``scan_en`` and ``scan_mode``
+  at 0; the new scan hops are covered by the scan shift check only.
+* Typical-corner timing was not looked at by the ECO script; sign-off times
+  all three corners.
