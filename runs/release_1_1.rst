@@ -216,3 +216,36 @@ Not run or open
   at 0; the new scan hops are covered by the scan shift check only.
 * Typical-corner timing was not looked at by the ECO script; sign-off times
   all three corners.
+
+Hand-off
+========
+
+``make eco1-handoff`` wrote release 1.1's views into ``build/eco1/handoff/``
+and read the abstract and the three timing views back (455 LEF pins for 455
+ports, 453 Liberty pins for 453 signal ports). Sizes in bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - bytes
+   * - ``ddma_sep.gds``
+     - 144,160,496
+   * - ``ddma_sep.lef``
+     - 230,053 (equal to release 1.0's)
+   * - ``ddma_sep.v``, ``ddma_sep_pg.v``
+     - 16,587,196, 20,304,548
+   * - Liberty slow, typical, fast
+     - 1,410,938, 1,412,307, 1,413,647
+   * - SPEF slow, typical, fast
+     - 191,634,381, 191,696,593, 191,717,014
+   * - SDC func, bist, shift
+     - 277,168, 277,168, 276,553
+   * - power reports full load, partial load, idle, BIST
+     - 8,971, 7,806, 7,761, 7,863
+   * - IR reports VDD, VSS (text, picture)
+     - 5,268 and 284,615, 5,287 and 286,170
+
+The IR report's own solve with the SRAMs counted as sign-off counts them
+gives 0.606% at full load on VDD, within 1% of sign-off's 0.601%, and 0.758%
+at 1.25 times; with each SRAM at its own access power it gives 0.716%.
