@@ -38,6 +38,10 @@ eco1-patch-bad: $(ECO1_NETLIST_PATCH)
 	@echo "the check of the patch failed on the ID left at 0x01"
 
 # LAYOUT
+# The release 1.1 targets run release 1.0's rules on the ECO's folder, where
+# these two rules would name the same files; there the ECO's results are
+# taken as they stand.
+ifndef ECO1_NESTED
 ECO1_LAYOUT_COMMAND = FLOW_OUT=$(ECO1_FLOW_DIR) ECO1_DATABASE=$(FLOW_DIR)/final.odb \
 	ECO1_NETLIST_PATCH=$(ECO1_NETLIST_PATCH) $(LAYOUT) flow/eco1.tcl
 ECO1_GDS_INPUTS = $(subst $(FLOW_DIR)/final,$(ECO1_FLOW_DIR)/final,$(GDS_INPUTS))
@@ -47,5 +51,7 @@ $(ECO1_FLOW_DIR)/final.def: $(FLOW_DIR)/final.def $(ECO1_NETLIST_PATCH) $(FLOW_C
 
 $(ECO1_FLOW_DIR)/final.gds: $(ECO1_FLOW_DIR)/final.def flow/stream_gds.py
 	$(call stage,$^,klayout -zz -r flow/stream_gds.py $(ECO1_GDS_INPUTS),$(ECO1_FLOW_DIR)/gds.log)
+
+endif
 
 eco1: $(ECO1_FLOW_DIR)/final.gds
