@@ -507,7 +507,7 @@ distinct endpoints that the audit times in each mode at the slow corner, and
 they add up to sign-off's own figure of 111,106. The audit lists an endpoint
 once for each kind of path that reaches it, so the 130 to 150 endpoints per
 mode that both a bounded path and a plain one reach appear twice in it (run
-record *Timed endpoints*).
+record *Timed endpoint count of release 1.0*).
 
 .. include:: exceptions.rst
 

@@ -99,7 +99,8 @@ Proposed fix
 ``scripts/exception_table.py`` should count the distinct names of the
 ``timed`` lines of each mode. Its total row would then read 37,025, 37,056 and
 37,025 timed, which add up to sign-off's 111,106. The documents that cite the
-difference of 410 can then drop it. The fix was not made in this run.
+difference of 410 can then drop it. The fix was made after this run: the
+table generated again from run 9's audit reads those figures.
 
 What was not checked
 ====================
