@@ -401,14 +401,16 @@ in. The four solves take about 25 seconds once the inputs exist.
 Known limits of the release
 ===========================
 
-* Six mutants survive within the sign-off bars (26 of 30 and 18 of 20
-  caught). No legal stimulus shows them at the ports with eight lanes. They
-  are listed with their reasons in the run record of the release.
+* Five mutants survive within the sign-off bars (26 of 30 and 19 of 20
+  caught, on both releases). No legal stimulus shows them at the ports with
+  eight lanes in sign-off's runs. They are listed with their reasons in the
+  README and the run record of release 1.0.
 * The equivalence check of the flow proves the functional mode only, with
   ``scan_en`` and ``scan_mode`` low. Glitches and the crossings are left to
   sign-off's crossing check and to the testbench.
 * The kit's extra DRC rules are left out of a release at this size. They were
-  run on the same layout by a DRC run of their own (``make drc-extra``).
+  run on the same layout of each release by a DRC run of their own
+  (``make drc-extra`` and ``make eco1-drc-extra``), with 0 markers.
 * The SRAMs' power as the analysis reads their Liberty is about a sixth of
   their access energy, because the analysis weights the access energy by
   the product of the enable pins' duties over all cycles. Sign-off's power

@@ -205,13 +205,50 @@ threads) rebuilt release 1.0 and the ECO with ``make eco1``. Its
 signed-off build's byte for byte; the ECO's GDS has the same size and differs
 only in the time stamps of its structures.
 
+Extra DRC rules
+===============
+
+A release at this size leaves the kit's extra DRC rules out, so they ran once
+on the same layout by ``make THREADS=8 eco1-drc-extra`` on commit
+``c6c1f3f``, as a DRC-only sign-off run with its own output folder. Every
+stage of ``make eco1`` hashed its inputs equal to the committed files before
+the run, and the DEF and GDS that it read are those of the release run's
+report (SHA-256 ``6c3edbc6...`` and ``1fee805f...``). The deck ran in nine parts, at most four at a time, and
+took 7,966 s of wall time.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7966 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - run time (s)
+     - markers
+   * - back-end tables
+     - 1,278
+     - 0
+   * - front-end tables
+     - 1,421
+     - 0
+   * - well tables
+     - 910
+     - 0
+   * - extra parts 0 to 5
+     - 7,275, 1,047, 2,449, 3,134, 3,480, 2,093
+     - 0
+
+Each extra part's log ends with ``Number of DRC errors for maximum rule set:
+0``, and none of the nine marker databases holds an item. The SRAM macros are
+checked as black boxes, as on release 1.0, and density is not checked at
+block level.
+
 Not run or open
 ===============
 
-* The kit's extra DRC rules did not run on release 1.1. They are about 5.3
-  core-hours here (run 9 on release 1.0: six single-core parts, the longest
-  110 minutes), and a first attempt with 2 threads ran them as one part and
-  was stopped. ``make eco1-drc-extra`` runs them.
 * The ECO's patch proof and equivalence hold ``scan_en`` and ``scan_mode``
   at 0; the new scan hops are covered by the scan shift check only.
 * Typical-corner timing was not looked at by the ECO script; sign-off times

@@ -199,7 +199,7 @@ settings that the next commit holds.
      - *ECO 1 and release 1.1*
    * - R1.1
      - ECO 1 on release 1.0, sign-off ``--release`` (PASS), checks, hand-off;
-       extra DRC rules not run
+       extra DRC rules 0 (run of its own on ``c6c1f3f``)
      - 0.221 (0.240)
      - 0
      - 0.103 (0.075)
