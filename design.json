@@ -36,7 +36,7 @@
     "top": "ddma_sep_tb",
     "files": [
       "model/ddma_model_pkg.sv",
-      "tb/release_1_0.sv",
+      "tb/release_1_1.sv",
       "tb/ddma_bench_pkg.sv",
       "tb/ddma_stimulus_pkg.sv",
       "tb/sram_macro_model.sv",

@@ -54,7 +54,7 @@ module ahb_regs #(
   localparam logic [5:0] REG_DROPPED = 6'd10;
   localparam logic [5:0] REG_SHORT = 6'd11;
 
-  localparam logic [31:0] ID_VALUE = {16'hDD5A, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'hDD5A, 8'h02, 8'(LANES)};
 
   // CORE READ SELECT
   localparam logic [2:0] READ_STATUS = 3'd0;

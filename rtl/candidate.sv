@@ -12,6 +12,7 @@ module candidate (
 
   output logic                  list_valid,  // pulse, list taken on the following edge
   output logic [3:0]            list_count,
+  output logic [6:0]            list_total,  // base bins above threshold, kept or not
   output logic [7:0][5:0]       list_bins,
   output logic [15:0]           list_number,
   output logic                  list_set,
@@ -186,6 +187,8 @@ module candidate (
   logic [7:0][20:0] strength;
   logic [3:0]       count;
   logic [3:0]       count_before;
+  logic [6:0]       total;
+  logic [6:0]       total_before;
   logic             above;
   logic [7:0]       stronger;
   logic [7:0]       kept;                    // entry stays ahead of the new one
@@ -195,6 +198,7 @@ module candidate (
   logic [7:0][5:0]  bin_above;
 
   assign count_before = (fold_index == 8'd192) ? 4'd0 : count;
+  assign total_before = (fold_index == 8'd192) ? 7'd0 : total;
   assign above = fold_sum > set_threshold[list_set];
 
   for (genvar j = 0; j < 8; j++) begin : compare
@@ -228,11 +232,13 @@ module candidate (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
+      total <= '0;
       list_done <= 1'b0;
       list_valid <= 1'b0;
     end else begin
       if (fold_valid && fold_index >= 8'd192) begin
         count <= (above && count_before != 4'd8) ? count_before + 4'd1 : count_before;
+        total <= total_before + 7'(above);
       end
       list_done <= fold_valid && fold_index == 8'd255;
       list_valid <= list_done;
@@ -240,6 +246,7 @@ module candidate (
   end
 
   assign list_count = count;
+  assign list_total = total;
   assign busy = abs_valid | magnitude_valid | pair_valid | power_valid | fold_read_valid | fold_valid | list_done | list_valid;
 
 endmodule

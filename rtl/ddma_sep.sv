@@ -187,6 +187,7 @@ module ddma_sep #(
   logic [255:0] write_data;
   logic         list_valid;
   logic [3:0]   list_count;
+  logic [6:0]   list_total;
   logic [7:0][5:0] list_bins;
   logic [15:0]  list_number;
   logic         list_set;
@@ -238,6 +239,7 @@ module ddma_sep #(
     .set_threshold (set_threshold),
     .list_valid    (list_valid),
     .list_count    (list_count),
+    .list_total    (list_total),
     .list_bins     (list_bins),
     .list_number   (list_number),
     .list_set      (list_set),
@@ -528,6 +530,7 @@ module ddma_sep #(
     .gate_set          (gate_set),
     .list_valid        (list_valid),
     .list_count        (list_count),
+    .list_total        (list_total),
     .list_parity       (list_number[0]),
     .slot_load         (slot_load),
     .slot_candidate    (slot_candidate),

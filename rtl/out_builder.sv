@@ -13,6 +13,7 @@ module out_builder #(
 
   input  logic                   list_valid,
   input  logic [3:0]             list_count,
+  input  logic [6:0]             list_total,
   input  logic                   list_parity,
 
   input  logic                   slot_load,
@@ -68,6 +69,7 @@ module out_builder #(
   logic [1:0]                 gate_sets;
   logic [1:0]                 gate_shorts;
   logic [1:0][3:0]            gate_counts;
+  logic [1:0][6:0]            gate_totals;
   logic                       handoff;
   logic                       handoff_parity;
 
@@ -99,12 +101,14 @@ module out_builder #(
         gate_sets[p] <= gate_set;
         gate_shorts[p] <= 1'b0;
         gate_counts[p] <= '0;
+        gate_totals[p] <= '0;
       end else begin
         if (gate_short && gate_number[0] == 1'(p)) begin
           gate_shorts[p] <= 1'b1;
         end
         if (list_valid && list_parity == 1'(p)) begin
           gate_counts[p] <= list_count;
+          gate_totals[p] <= list_total;
         end
       end
     end
@@ -119,6 +123,7 @@ module out_builder #(
   logic                   stream_set;
   logic                   stream_short;
   logic [3:0]             stream_count;
+  logic [6:0]             stream_total;
   logic [2:0]             stream_slot;
   logic [SLOT_BITS-1:0]   slot_time;
 
@@ -146,6 +151,7 @@ module out_builder #(
       stream_set <= gate_sets[handoff_parity];
       stream_short <= gate_shorts[handoff_parity];
       stream_count <= gate_shorts[handoff_parity] ? 4'd0 : gate_counts[handoff_parity];
+      stream_total <= gate_shorts[handoff_parity] ? 7'd0 : gate_totals[handoff_parity];
     end
   end
 
@@ -433,7 +439,7 @@ module out_builder #(
 
   assign gate_header = streaming && stream_time == STREAM_BITS'(GATE_HEADER);
   assign candidate_header = streaming && slot_time == SLOT_BITS'(CANDIDATE_HEADER) && 4'(stream_slot) < stream_count;
-  assign gate_word = {42'd0, stream_set, stream_short, stream_count, stream_number};
+  assign gate_word = {35'd0, stream_total, stream_set, stream_short, stream_count, stream_number};
   assign candidate_word = {current.second, current.best, 3'b000, stream_slot, current.hypothesis, current.bin};
 
   always_ff @(posedge clk or negedge rst_n) begin
