@@ -85,6 +85,15 @@ def idle_window(summary, length):
     return [(start, stop)], f'{(stop - start) // clock} cycles'
 
 
+def whole_window(summary):
+    """The run from time zero, reset and fill included, up to its last clock edge."""
+    clock = summary['clock_ps']
+    stop = summary['end_ps'] - clock
+    if stop < 1024 * clock:
+        raise checklib.CheckError(f'the run lasts only {stop // clock} cycles')
+    return [(0, stop)], f'the whole run of {stop // clock} cycles'
+
+
 def bist_windows(summary):
     """One window for each group of SRAMs that BIST tests together."""
     spans = sorted((counts['bist_first'], counts['bist_last'], name)
@@ -119,6 +128,7 @@ def main():
     parser.add_argument('--limit', action='append', required=True, help='TEST=PERCENT of full load')
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
+    parser.add_argument('--whole-run', action='store_true', help='every run over its whole length, as sign-off reads it')
     arguments = parser.parse_args()
 
     limits = {}
@@ -181,7 +191,9 @@ def main():
             whole = simulate(test)
             if whole['bench'] != 'pass':
                 raise checklib.CheckError(f'the bench fails its {test} run on the netlist')
-            if test == 'idle':
+            if arguments.whole_run:
+                windows, described = whole_window(whole)
+            elif test == 'idle':
                 windows, described = idle_window(whole, full_length)
             elif test == 'bist':
                 windows, described = bist_windows(whole)
