@@ -10,7 +10,7 @@ ECO1_RELEASE = $(MAKE) --no-print-directory ECO1_NESTED=1 \
 	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) SIGNOFF_CONFIG=$(ECO1_CONFIG) DESIGN_JSON=$(ECO1_DESIGN) \
 	CHECK_ID_VERSION=2 IR_WORK=$(ECO1_DIR)/ir
 
-.PHONY: eco1-signoff eco1-checks eco1-handoff eco1-drc-extra
+.PHONY: eco1-signoff eco1-checks eco1-handoff eco1-drc-extra eco1-picture
 
 # Release 1.1's views are built from the ECO's database before the run, so
 # that sign-off can hold the committed ones to them.
@@ -25,3 +25,8 @@ eco1-handoff: $(ECO1_FLOW_DIR)/final.gds
 
 eco1-drc-extra: $(ECO1_FLOW_DIR)/final.gds
 	signoff run $(ECO1_CONFIG) -j $(THREADS) --only drc --out build/signoff_eco1_drc_extra
+
+# The README shows the layout of the current release.
+eco1-picture:
+	FLOW_OUT=$(ECO1_FLOW_DIR) $(ECO1_RELEASE) picture
+	cp $(ECO1_FLOW_DIR)/layout.png doc/layout.png

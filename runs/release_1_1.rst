@@ -205,6 +205,83 @@ threads) rebuilt release 1.0 and the ECO with ``make eco1``. Its
 signed-off build's byte for byte; the ECO's GDS has the same size and differs
 only in the time stamps of its structures.
 
+Hold on the scan hop into u_candidate
+=====================================
+
+The worst hold path of release 1.1 is the scan hop from
+``u_ahb_regs.set_threshold[9]`` into ``u_candidate.strength[138]/SCD`` in the
+shift mode at the fast corner. Its slack fell from +0.097 ns to +0.075 ns,
+although the ECO changed neither flop. We timed the hop again with OpenSTA in
+openroad on both databases, with the fast Liberty views, the shift-mode
+constraints, propagated clocks and sign-off's fast parasitics. Release 1.1's
+figures come from the database of its sign-off run on commit ``86ac4ac``, and
+release 1.0's from run 9 on commit ``18aae71``. Both reports equal sign-off's
+hold reports to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - release 1.0, run 9
+     - release 1.1
+   * - launch clock arrival at ``set_threshold[9]/CLK``
+     - 0.8916
+     - 0.8916
+   * - capture clock arrival at ``strength[138]/CLK``
+     - 1.0122
+     - 1.0340
+   * - clock to Q and the data wire
+     - 0.1438
+     - 0.1438
+   * - library hold time
+     - -0.0955
+     - -0.0954
+   * - clock uncertainty, reconvergence pessimism
+     - 0.0500, -0.0284
+     - 0.0500, -0.0284
+   * - hold slack
+     - +0.0970
+     - +0.0752
+
+The launch clock and the data are unchanged, and so is every stage of the
+capture clock down to the input of ``clkbuf_6_49__f__000666_`` (0.8417 ns in
+both). The loss of 21.8 ps comes from that buffer's output net. The ECO hung
+``eco1_clock_leaf_0``, the leaf buffer of the seven new ``u_candidate.total``
+flops, from ``clknet_6_49__f__000666_``, since their neighbour ``count`` takes
+its clock below that net. The new flops and their leaf buffer were placed near
+their logic, about 180 um east and 105 um south of the net's driver, so the
+router added a branch of 266 um on Metal4 and Metal5 and left the old wires of
+the net as they were.
+
+The net's wire capacitance went from 16.0 fF to 37.5 fF, and its whole load
+from 44.8 fF to 70.4 fF, on an ``sg13g2_buf_4``. That buffer became 12.9 ps
+slower and its output slew rose from 40 ps to 57 ps. The slower edge added
+7.9 ps in ``clkbuf_leaf_337__000666_``, the leaf of ``strength[138]``, and
+1.0 ps on the wire between the two. The capture clock of the hop is now later
+by 21.8 ps while its launch clock is not, so the hold slack fell by the same
+amount. The capture clock at the changed net, release 1.0 first (cap in pF,
+times in ns):
+
+.. code-block:: text
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        7    0.0448    0.0403    0.0867    0.9284 ^ clkbuf_6_49__f__000666_/X (sg13g2_buf_4)
+                       0.0407    0.0034    0.9318 ^ clkbuf_leaf_337__000666_/A (sg13g2_buf_4)
+        7    0.0292    0.0305    0.0788    1.0106 ^ clkbuf_leaf_337__000666_/X (sg13g2_buf_4)
+                                           0.0970   slack (MET)
+
+        8    0.0704    0.0573    0.0996    0.9412 ^ clkbuf_6_49__f__000666_/X (sg13g2_buf_4)
+                       0.0578    0.0044    0.9457 ^ clkbuf_leaf_337__000666_/A (sg13g2_buf_4)
+        7    0.0292    0.0312    0.0867    1.0324 ^ clkbuf_leaf_337__000666_/X (sg13g2_buf_4)
+                                           0.0752   slack (MET)
+
+The same later edge, 21.8 ps to 23.3 ps, reaches all seven of the net's old
+leaves, so every hold check into their flops lost about as much. The hop into
+``strength[138]`` is the worst of them, and it stays above the ECO's hold
+margin of 0.05 ns, so nothing was changed. Only the shift mode at the fast
+corner was timed here. The other modes and corners were not looked at beyond
+sign-off's own figures.
+
 Extra DRC rules
 ===============
 
