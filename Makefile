@@ -1,9 +1,10 @@
 include tools/tools.mk
 
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= design_2_0.json
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/ddma_sep.toml
+SIGNOFF_CONFIG := signoff/ddma_sep_2_0.toml
 SDC := constraints/ddma_sep_func.sdc
+SYNTH_SDC := constraints/ddma_sep_synth.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -42,7 +43,7 @@ $(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
 	printf '%s\n' $(RTL_FILES) > $@
 
 $(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
-	$(call stage,$^,$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SDC) $(THREADS),$(SYNTH_DIR)/synth.log)
+	$(call stage,$^,$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(THREADS),$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_DIR)/ddma_sep.v
 
@@ -101,10 +102,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 finish: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 
-# Picture of the routed block, without the supply grid.
+# Picture of the routed block, without the supply grid, for the README.
 picture: $(FLOW_DIR)/final.def
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
-		|| { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+		> $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	cp $(FLOW_DIR)/layout.png doc/layout.png
 
 # CHECKS
 early: $(FLOW_DIR)/4_place.odb
@@ -145,14 +147,11 @@ slack: $(FLOW_DIR)/final.def
 # The whole sign-off at the release bars, then the project's own checks on
 # its netlist and parasitics. A release compares its figures with
 # runs/signoff.csv, which a run of its own with SIGNOFF_FLAGS=--record renews
-# after a change that moves them. That run is not at the release bars, so it
-# also runs the kit's extra DRC rules. Release 1.1's sign-off and checks on the
-# ECO'd layout follow (eco/release_1_1.mk).
+# after a change that moves them.
 SIGNOFF_FLAGS ?= --release
 signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
-		$(MAKE) checks || status=1; \
-		test -n "$(ECO1_NESTED)" || $(MAKE) eco1-signoff || status=1; exit $$status
+		$(MAKE) checks || status=1; exit $$status
 
 # The exception table of the specification, from the timing audit of the
 # last whole sign-off. EXCEPTION_RUN names that run in the table.
@@ -184,12 +183,12 @@ include tools/checks.mk
 export PYTHONDONTWRITEBYTECODE := 1
 
 CHECKS_DIR := build/checks
-SIGNOFF_OUT := build/signoff/ddma_sep
+SIGNOFF_OUT := build/signoff/ddma_sep_2_0
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DEF ?= $(FLOW_DIR)/final.def
 CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
-CHECK_ID_VERSION ?= 1
+CHECK_ID_VERSION ?= 2
 PLACED_NETLIST := $(CHECKS_DIR)/netlist/4_place.v
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -215,7 +214,7 @@ endef
 .NOTPARALLEL: checks checks-place
 
 checks: check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
-	check-power check-sram-macro-power check-ir check-ir-sram
+	check-power check-sram-macro-power check-ir check-ir-sram check-handshake-bounds
 
 checks-place: $(PLACED_NETLIST)
 	$(MAKE) -k check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
@@ -268,7 +267,7 @@ check-bist:
 
 # Every check must fail on its own bad input, each for the reason given.
 BAD := $(CHECKS_DIR)/bad
-checks-bad: $(PLACED_NETLIST) check-ir-sram-bad
+checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
 	@mkdir -p $(BAD)
 	! python3 scripts/check_clock_gating.py --netlist tests/cases/half_gated.v $(CHECK_LIBERTY) --min-pct 90 \
 		> $(BAD)/half_gated.log 2>&1
@@ -546,6 +545,59 @@ SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-dir $(POWER_DIR) \
 	$(addprefix --workload ,$(POWER_WORKLOADS)) --out $(POWER_DIR)/sram_access.json
 
+# HANDSHAKE BOUNDS
+# Synthesis reads the commit and readback bounds on the whole clock pair, and
+# the flow and sign-off on the launching registers. Both forms must bound the
+# same paths from hclk into clk by the same delays.
+.PHONY: check-handshake-bounds check-handshake-bounds-bad
+
+check-handshake-bounds:
+	$(call check,handshake_bounds,scripts/check_handshake_bounds.py --layout-command '$(CHECK_LAYOUT)' \
+		--netlist $(CHECK_NETLIST) --sdc $(SDC) --out $(CHECKS_DIR)/handshake_bounds)
+
+# The check must fail when the register form leaves out the calibration shadows.
+check-handshake-bounds-bad:
+	@mkdir -p $(BAD)/sdc
+	cp constraints/ddma_sep_func.sdc $(BAD)/sdc/
+	sed 's/ \*u_ahb_regs\*cal_shadow\*//' constraints/ddma_sep.sdc > $(BAD)/sdc/ddma_sep.sdc
+	! cmp -s constraints/ddma_sep.sdc $(BAD)/sdc/ddma_sep.sdc
+	! python3 scripts/check_handshake_bounds.py --layout-command '$(CHECK_LAYOUT)' --netlist $(CHECK_NETLIST) \
+		--sdc $(BAD)/sdc/ddma_sep_func.sdc --out $(BAD)/handshake_bounds > $(BAD)/handshake_bounds.log 2>&1
+	grep -q "CHECK handshake_bounds FAIL .*, 384 bounded differently" $(BAD)/handshake_bounds.log
+
+# POWER BASIS AND CAUSES
+# Sign-off's power over the power check's full-load window, and the check's
+# power over sign-off's whole runs, for the comparison of the two readings.
+# The causes split each load's power by class, unit, clock tree level and
+# root-gate domain, with every clock gate's enable duty and every register's
+# clock edges and loads, from the check's windows on the same netlist.
+POWER_BASIS_DIR := $(CHECKS_DIR)/whole
+POWER_CAUSES := $(CHECKS_DIR)/power_causes.json
+POWER_CAUSES_LOADS = $(foreach load,full_load partial_load idle,\
+	--load $(load)=$(CHECKS_DIR)/runs/$(load)_window/pins.saif,$(POWER_DIR)/$(load).instances.tsv)
+
+.PHONY: power-basis power-causes power-causes-bad
+
+power-basis:
+	signoff run $(basename $(SIGNOFF_CONFIG))_window.toml -j $(THREADS) --only power --out build/signoff_power_window
+	python3 scripts/check_power.py $(subst --out $(CHECKS_DIR),--out $(POWER_BASIS_DIR),$(CHECK_BENCH)) \
+		--activity '$(CHECK_ACTIVITY)' --layout-command '$(CHECK_LAYOUT)' --netlist $(CHECK_NETLIST) \
+		--spef '$(CHECK_SPEF)' $(CHECK_LIBERTY) --limit idle=15 --limit partial_load=50 --whole-run
+
+power-causes:
+	$(call check,power_causes,scripts/power_causes.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) \
+		$(POWER_CAUSES_LOADS) --out $(POWER_CAUSES))
+
+# The analysis must refuse an instance table that lacks an instance.
+power-causes-bad:
+	@mkdir -p $(BAD)
+	head -1000 $(POWER_DIR)/full_load.instances.tsv > $(BAD)/short.instances.tsv
+	! python3 scripts/power_causes.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) \
+		--load full_load=$(CHECKS_DIR)/runs/full_load_window/pins.saif,$(BAD)/short.instances.tsv \
+		--out $(BAD)/power_causes.json > $(BAD)/power_causes_short.log 2>&1
+	grep -q "CHECK power_causes FAIL error: $(BAD)/short.instances.tsv lacks [0-9]* instances" \
+		$(BAD)/power_causes_short.log
+
 # POWER REPORTS
 # One report per workload for the hand-off, from the figures that the power
 # check wrote on the same build. The writer must refuse a check output
@@ -700,6 +752,24 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 		flow/handoff_timing.tcl flow/settings.tcl
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
-include eco/eco1.mk
-include eco/eco1_layout.mk
-include eco/release_1_1.mk
+# EARLIER RELEASES
+# Releases 1.0 and 1.1 are rebuilt from their release commits, each in a
+# checkout of its own under build/releases with that commit's own targets:
+# release 1.0 from synthesis, release 1.1 as ECO 1 on release 1.0's routed
+# database. Each ends with its sign-off at the release bars, its checks and
+# its hand-off views. The checkout needs the repository's history.
+RELEASES_DIR := build/releases
+RELEASE_1_0_COMMIT := b27b50d
+RELEASE_1_1_COMMIT := 86ac4ac
+
+.PHONY: release-1.0 release-1.1
+
+$(RELEASES_DIR)/%/Makefile:
+	@mkdir -p $(@D)
+	git archive $(RELEASE_$(subst .,_,$*)_COMMIT) | tar -x -C $(@D)
+
+release-1.0: $(RELEASES_DIR)/1.0/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/1.0 THREADS=$(THREADS) signoff handoff
+
+release-1.1: $(RELEASES_DIR)/1.1/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/1.1 THREADS=$(THREADS) eco1 eco1-signoff eco1-handoff

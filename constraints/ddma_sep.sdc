@@ -144,9 +144,17 @@ proc launch_pins {patterns} {
     return $pins
 }
 
-# Commit shadows, readback address and readback select, from hclk into clk
-set commit_and_readback [launch_pins {*u_ahb_regs*threshold_shadow* *u_ahb_regs*stagger_shadow*
-    *u_ahb_regs*cal_shadow* *u_ahb_regs*score_address* *u_ahb_regs*read_select*}]
+# Commit shadows, readback address and readback select, from hclk into clk.
+# Synthesis infers no clock gate for a register that an exception names, so
+# it gets the same bound on the whole clock pair (bounds = clock). Every other
+# path from hclk into clk ends at a synchronizer's first stage, which has this
+# bound already, so both forms bound the same paths by the same delay.
+if {[info exists handshake_bounds] && $handshake_bounds eq "clock"} {
+    set commit_and_readback [get_clocks hclk]
+} else {
+    set commit_and_readback [launch_pins {*u_ahb_regs*threshold_shadow* *u_ahb_regs*stagger_shadow*
+        *u_ahb_regs*cal_shadow* *u_ahb_regs*score_address* *u_ahb_regs*read_select*}]
+}
 # Bounded by a clk period, as the commit and read requests are
 set_max_delay -ignore_clock_latency $clk_period -from $commit_and_readback -to [get_clocks clk]
 set_false_path -hold -from $commit_and_readback -to [get_clocks clk] ;# held still by the commit and read handshakes

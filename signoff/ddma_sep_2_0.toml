@@ -1,0 +1,35 @@
+include = ["signoff/ddma_sep.limits.toml", "signoff/ddma_sep_common.toml"]
+design = "design_2_0.json"
+
+[files]
+synth = "build/synth/ddma_sep.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# DECKS
+# The kit's extra rules take about 5.3 core-hours at this size, in six parts
+# of one core each with 8 threads. A release leaves them out above 10,000
+# cells, so they are run on the release layout by a DRC run of their own
+# (make drc-extra).
+
+# HAND-OFF VIEWS
+# The abstract and the timing views of the release are committed; make
+# signoff builds them again from the routed layout before this run.
+[[rebuilt]]
+committed = "views/release_2_0/ddma_sep.lef"
+built = "build/handoff/ddma_sep.lef"
+
+[[rebuilt]]
+committed = "views/release_2_0/ddma_sep_*.lib"
+built = "build/handoff/ddma_sep_*.lib"
+
+# POWER GOAL
+# Set before the first layout from the analysis of release 1.1's power by
+# cause (run record Power of release 1.1 by cause): 182.65 mW less 15.7 mW
+# from the sample register, the fold table and the 428 handshake registers
+# clocked without loading, plus 0.5 mW for their new gates and enables, is
+# 167.4 mW. The goal adds 2.6 mW for the clock tree of a new layout, which
+# the analysis cannot foresee. Not to be raised.
+[[goal]]
+figure = "power_mw"
+max = 170.0
