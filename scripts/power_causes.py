@@ -97,22 +97,27 @@ def netlists_name(token):
 
 
 def read_instance_power(path):
+    """Returns ({instance: watts}, {instance: internal watts}); the second only where the table splits power."""
     table = {}
+    internal = {}
     try:
         with open(path) as handle:
             header = handle.readline().rstrip('\n').split('\t')
             column = header.index('total_w') if 'total_w' in header else header.index('watts')
+            split = header.index('internal_w') if 'internal_w' in header else None
             for number, line in enumerate(handle, 2):
                 fields = line.rstrip('\n').split('\t')
                 try:
                     table[fields[0]] = float(fields[column])
+                    if split is not None:
+                        internal[fields[0]] = float(fields[split])
                 except (IndexError, ValueError):
                     raise checklib.CheckError(f'{path} line {number} is not an instance and its watts')
     except (OSError, ValueError) as error:
         raise checklib.CheckError(f'cannot read instance power {path}: {error}')
     if not table:
         raise checklib.CheckError(f'{path} holds no instance')
-    return table
+    return table, internal
 
 
 # CLOCK STRUCTURE
@@ -165,19 +170,57 @@ def gate_label(instance):
 
 # ANALYSIS
 
-def analyse(netlist, cells, tree, energies, duration, pins, power):
+def named_unit(instance):
+    parts = instance.split('.')
+    for part in parts[:-1]:
+        if part.startswith('lane[') or part.startswith('sram['):
+            return part.split('[')[0] + '[*]'
+        if part.startswith('u_'):
+            return part
+    return None
+
+
+def cone_units(netlist, cells):
+    """The unit of every cell: its own name's, else that of the first register or SRAM whose input cone holds it."""
+    units = {}
+    for instance, (cell_name, pins) in netlist.instances.items():
+        unit = named_unit(instance)
+        if unit:
+            units[instance] = unit
+    sinks = [(instance, pins) for instance, (cell_name, pins) in netlist.instances.items()
+             if cells[cell_name].flop or cells[cell_name].latch or cell_name.startswith('RM_')]
+    for sink, pins in sinks:
+        unit = units.get(sink, 'top level')
+        stack = [net for pin, net in pins.items() if pin in cells[netlist.instances[sink][0]].inputs
+                 and pin not in ('SCD', 'SCE', 'CLK') and not net.startswith("1'b")]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = netlist.drivers.get(net)
+            if not driver or driver[0] == 'port':
+                continue
+            instance = driver[0]
+            cell_name, driver_pins = netlist.instances[instance]
+            cell = cells[cell_name]
+            if cell.flop or cell.latch or cell.clock_gate or cell_name.startswith('RM_') or instance in units:
+                continue
+            units[instance] = unit
+            stack.extend(net for pin, net in driver_pins.items() if pin in cell.inputs and not net.startswith("1'b"))
+    return units
+
+
+def analyse(netlist, cells, tree, units, energies, duration, pins, power, internal):
     summary = {'classes': collections.Counter(), 'units': collections.defaultdict(collections.Counter),
                'levels': collections.Counter(), 'domains': collections.Counter(),
                'flop_clock_w': 0.0, 'flop_data_w': 0.0}
 
     def unit_of(instance):
-        parts = instance.split('.')
-        for index, part in enumerate(parts[:-1]):
-            if part.startswith('u_') or part.startswith('lane[') or part.startswith('sram['):
-                if part.startswith('lane[') or part.startswith('sram['):
-                    return part.split('[')[0] + '[*]'
-                return part
-        return 'top level'
+        if instance in tree.nodes:
+            return 'clock tree'
+        return units.get(instance, 'top level')
 
     for instance, watts in power.items():
         if instance not in netlist.instances:
@@ -204,8 +247,16 @@ def analyse(netlist, cells, tree, energies, duration, pins, power):
                                                  'data_w': 0.0, 'leaf_w': 0.0, 'domain': '', 'gate': '',
                                                  'enable': ''})
     leaf_power = {}
+    leaf_drivers = collections.defaultdict(lambda: {'drivers': 0, 'flops': 0, 'power_w': 0.0, 'internal_w': 0.0})
     for driver, count in tree.leaf_loads.items():
         leaf_power[driver] = power.get(driver, 0.0) / count if driver else 0.0
+        if driver and not cells[netlist.instances[driver][0]].clock_gate:
+            row = leaf_drivers[netlist.instances[driver][0]]
+            row['drivers'] += 1
+            row['flops'] += count
+            row['power_w'] += power.get(driver, 0.0)
+            row['internal_w'] += internal.get(driver, 0.0)
+    summary['leaf_drivers'] = dict(leaf_drivers)
     for flop, (port, gates, driver) in tree.flops.items():
         cell_name, flop_pins = netlist.instances[flop]
         activity = pins.get(flop, {})
@@ -291,6 +342,7 @@ def main():
     def body():
         netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
         tree = ClockTree(netlist, cells)
+        units = cone_units(netlist, cells)
         energies = clock_pin_energies(arguments.liberty, arguments.slew_ns)
         result = {'netlist': arguments.netlist, 'slew_ns': arguments.slew_ns, 'loads': {}}
         lines = []
@@ -298,11 +350,11 @@ def main():
             name, _, paths = entry.partition('=')
             saif_path, _, table_path = paths.partition(',')
             duration, pins = read_pin_saif(saif_path)
-            power = read_instance_power(table_path)
+            power, internal = read_instance_power(table_path)
             missing = [instance for instance in netlist.instances if instance not in power]
             if missing:
                 raise checklib.CheckError(f'{table_path} lacks {len(missing)} instances, such as {missing[0]}')
-            summary, registers, gates = analyse(netlist, cells, tree, energies, duration, pins, power)
+            summary, registers, gates = analyse(netlist, cells, tree, units, energies, duration, pins, power, internal)
             result['loads'][name] = {
                 'saif': saif_path, 'instances': table_path, 'duration_s': duration,
                 'classes_mw': {kind: summary['classes'][kind] * 1e3 for kind in CLASSES},
@@ -312,6 +364,8 @@ def main():
                 'clock_domains_mw': {domain: watts * 1e3 for domain, watts in sorted(summary['domains'].items())},
                 'flop_clock_pins_mw': summary['flop_clock_w'] * 1e3,
                 'flop_data_mw': summary['flop_data_w'] * 1e3,
+                'leaf_drivers': {cell: {key: (value * 1e3 if key.endswith('_w') else value) for key, value in row.items()}
+                                 for cell, row in sorted(summary['leaf_drivers'].items())},
                 'registers': {register: {key: (value * 1e3 if key.endswith('_w') else value)
                                          for key, value in row.items()}
                               for register, row in sorted(registers.items())},
