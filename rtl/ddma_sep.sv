@@ -314,6 +314,7 @@ module ddma_sep #(
   ) u_sample_reg (
     .clk            (fetch_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .ping_dout      (sram_dout[PING +: 8]),
     .pong_dout      (sram_dout[PONG +: 8]),
     .sample_load    (sample_load),

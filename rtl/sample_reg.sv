@@ -4,6 +4,7 @@ module sample_reg #(
 ) (
   input  logic                  clk,         // fetch root gate
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic [7:0][31:0]      ping_dout,
   input  logic [7:0][31:0]      pong_dout,
@@ -48,12 +49,26 @@ module sample_reg #(
   // consecutive slots always use different halves.
   logic [1:0][3:0][7:0][31:0] samples;
   logic                       load_half;
+  logic [1:0][3:0]            samples_enable;
+  logic [1:0][3:0]            samples_clk;
 
   assign load_half = slot_candidate[0];
 
-  always_ff @(posedge clk) begin
-    if (sample_load) begin
-      samples[load_half][sample_copy] <= sample_bank ? pong_dout : ping_dout;
+  // Gate per half and copy
+  for (genvar h = 0; h < 2; h++) begin : samples_half
+    for (genvar c = 0; c < 4; c++) begin : samples_copy
+      assign samples_enable[h][c] = sample_load && load_half == 1'(h) && sample_copy == 2'(c);
+
+      clock_gate u_samples_gate (
+        .clk         (clk),
+        .enable      (samples_enable[h][c]),
+        .test_enable (test_enable),
+        .gated_clk   (samples_clk[h][c])
+      );
+
+      always_ff @(posedge samples_clk[h][c]) begin
+        samples[h][c] <= sample_bank ? pong_dout : ping_dout;
+      end
     end
   end
 
@@ -97,13 +112,27 @@ module sample_reg #(
       bc_i <= sample[15:0];
       bc_q <= sample[31:16];
     end
-    if (running && step == '0) begin
-      job_candidate <= slot_candidate;
-      job_bin <= slot_bin;
-      job_number <= slot_number;
-      job_set <= slot_set;
-      job_last <= slot_last;
-    end
+  end
+
+  // JOB TAGS
+  logic job_enable;
+  logic job_clk;
+
+  assign job_enable = running && step == '0;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (test_enable),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_candidate <= slot_candidate;
+    job_bin <= slot_bin;
+    job_number <= slot_number;
+    job_set <= slot_set;
+    job_last <= slot_last;
   end
 
   // OUTPUT BUFFER WORDS
