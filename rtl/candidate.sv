@@ -2,6 +2,7 @@
 module candidate (
   input  logic                  clk,         // capture root gate
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   input  logic                  bin_valid,
   input  logic [7:0]            bin_index,
@@ -160,11 +161,22 @@ module candidate (
     end
   end
 
+  // Gate per base bin
   for (genvar b = 0; b < 64; b++) begin : base_bin
-    always_ff @(posedge clk) begin
-      if (fold_read_valid && fold_read_index[5:0] == 6'(b) && fold_read_index < 8'd192) begin
-        fold[b] <= folded;
-      end
+    logic fold_enable;
+    logic fold_clk;
+
+    assign fold_enable = fold_read_valid && fold_read_index[5:0] == 6'(b) && fold_read_index < 8'd192;
+
+    clock_gate u_fold_gate (
+      .clk         (clk),
+      .enable      (fold_enable),
+      .test_enable (test_enable),
+      .gated_clk   (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk) begin
+      fold[b] <= folded;
     end
   end
 
@@ -217,8 +229,23 @@ module candidate (
   assign strength_above = {strength[6:0], 21'd0};
   assign bin_above = {list_bins[6:0], 6'd0};
 
+  // The list gate opens for the whole compare window, because the exact load
+  // condition of an entry ends the 21-bit compare chain. Each entry keeps
+  // that condition on its data side.
+  logic list_window;
+  logic list_clk;
+
+  assign list_window = fold_valid && fold_index >= 8'd192;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_window),
+    .test_enable (test_enable),
+    .gated_clk   (list_clk)
+  );
+
   for (genvar j = 0; j < 8; j++) begin : entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge list_clk) begin
       if (insert && !kept[j]) begin
         strength[j] <= above_kept[j] ? fold_sum : strength_above[j];
         list_bins[j] <= above_kept[j] ? fold_index[5:0] : bin_above[j];

@@ -231,6 +231,7 @@ module ddma_sep #(
   candidate u_candidate (
     .clk           (capture_clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .bin_valid     (bin_valid),
     .bin_index     (bin_index),
     .bin_data      (bin_data),
