@@ -526,6 +526,7 @@ module ddma_sep #(
     .clk               (clk),
     .out_clk           (out_clk),
     .rst_n             (core_rst_n),
+    .test_enable       (scan_en),
     .gate_start        (gate_start),
     .gate_short        (gate_short),
     .gate_number       (gate_number),

@@ -5,6 +5,7 @@ module out_builder #(
   input  logic                   clk,        // free-running
   input  logic                   out_clk,    // output path root gate
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic                   gate_start,
   input  logic                   gate_short,
@@ -95,10 +96,25 @@ module out_builder #(
       end
     end
 
+    logic context_start;
+    logic number_clk;
+
+    assign context_start = gate_start && gate_number[0] == 1'(p);
+
+    clock_gate u_number_gate (
+      .clk         (clk),
+      .enable      (context_start),
+      .test_enable (test_enable),
+      .gated_clk   (number_clk)
+    );
+
+    always_ff @(posedge number_clk) begin
+      gate_numbers[p] <= gate_number;
+      gate_sets[p] <= gate_set;
+    end
+
     always_ff @(posedge clk) begin
-      if (gate_start && gate_number[0] == 1'(p)) begin
-        gate_numbers[p] <= gate_number;
-        gate_sets[p] <= gate_set;
+      if (context_start) begin
         gate_shorts[p] <= 1'b0;
         gate_counts[p] <= '0;
         gate_totals[p] <= '0;
@@ -145,14 +161,21 @@ module out_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handoff) begin
-      stream_number <= gate_numbers[handoff_parity];
-      stream_set <= gate_sets[handoff_parity];
-      stream_short <= gate_shorts[handoff_parity];
-      stream_count <= gate_shorts[handoff_parity] ? 4'd0 : gate_counts[handoff_parity];
-      stream_total <= gate_shorts[handoff_parity] ? 7'd0 : gate_totals[handoff_parity];
-    end
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (test_enable),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    stream_number <= gate_numbers[handoff_parity];
+    stream_set <= gate_sets[handoff_parity];
+    stream_short <= gate_shorts[handoff_parity];
+    stream_count <= gate_shorts[handoff_parity] ? 4'd0 : gate_counts[handoff_parity];
+    stream_total <= gate_shorts[handoff_parity] ? 7'd0 : gate_totals[handoff_parity];
   end
 
   // RESULT QUEUE
@@ -190,14 +213,35 @@ module out_builder #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    if (result_valid) begin
-      queue[queue_write] <= '{bin: result_bin, hypothesis: result_hypothesis, best: result_best,
-                              second: result_second};
+  for (genvar k = 0; k < 2; k++) begin : queue_entry
+    logic queue_enable;
+    logic queue_clk;
+
+    assign queue_enable = result_valid && queue_write == 1'(k);
+
+    clock_gate u_queue_gate (
+      .clk         (out_clk),
+      .enable      (queue_enable),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue[k] <= '{bin: result_bin, hypothesis: result_hypothesis, best: result_best, second: result_second};
     end
-    if (take) begin
-      current <= queue[queue_read];
-    end
+  end
+
+  logic current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (out_clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= queue[queue_read];
   end
 
   result_in_time: assert property (@(posedge out_clk) disable iff (!rst_n) take |-> queue_fill != 2'd0);
@@ -273,8 +317,20 @@ module out_builder #(
     end else if (write_now) begin
       wen <= 1'b1;
       addr <= {base_now, word_now};
-      din <= word_data;
     end
+  end
+
+  logic din_clk;
+
+  clock_gate u_din_gate (
+    .clk         (out_clk),
+    .enable      (write_now),
+    .test_enable (test_enable),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    din <= word_data;
   end
 
   // ANGLES
@@ -418,17 +474,42 @@ module out_builder #(
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    if (rotated_valid) begin
-      vector_word <= {saturate(rotated_q_odd), saturate(rotated_i_odd),
-                      saturate(rotated_q_even), saturate(rotated_i_even)};
-    end
-    if (vector_valid) begin
-      delay_word <= vector_word;
-    end
-    if (delay_valid) begin
-      ready_word <= delay_word;
-    end
+  logic vector_clk;
+  logic delay_clk;
+  logic ready_clk;
+
+  clock_gate u_vector_gate (
+    .clk         (out_clk),
+    .enable      (rotated_valid),
+    .test_enable (test_enable),
+    .gated_clk   (vector_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (out_clk),
+    .enable      (vector_valid),
+    .test_enable (test_enable),
+    .gated_clk   (delay_clk)
+  );
+
+  clock_gate u_ready_gate (
+    .clk         (out_clk),
+    .enable      (delay_valid),
+    .test_enable (test_enable),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    vector_word <= {saturate(rotated_q_odd), saturate(rotated_i_odd),
+                    saturate(rotated_q_even), saturate(rotated_i_even)};
+  end
+
+  always_ff @(posedge delay_clk) begin
+    delay_word <= vector_word;
+  end
+
+  always_ff @(posedge ready_clk) begin
+    ready_word <= delay_word;
   end
 
   // OUTPUT REGISTER
