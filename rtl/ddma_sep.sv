@@ -393,6 +393,7 @@ module ddma_sep #(
     rotator_lane u_rotator_lane (
       .clk         (lane_clk),
       .rst_n       (core_rst_n),
+      .test_enable (scan_en),
       .in_valid    (lane_valid),
       .in_first    (lane_first),
       .in_last     (lane_last),

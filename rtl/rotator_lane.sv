@@ -2,6 +2,7 @@
 module rotator_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               in_valid,
   input  logic               in_first,
   input  logic               in_last,
@@ -85,25 +86,39 @@ module rotator_lane (
   assign low_i = sum_i[14:7];
   assign low_q = sum_q[14:7];
 
-  always_ff @(posedge clk) begin
-    if (sum_done) begin
-      high_square_i <= 15'(16'(high_i) * 16'(high_i));
-      high_square_q <= 15'(16'(high_q) * 16'(high_q));
-      cross_i <= 16'(17'(high_i) * signed'({9'd0, low_i}));
-      cross_q <= 16'(17'(high_q) * signed'({9'd0, low_q}));
-      low_square_i <= 16'(low_i) * 16'(low_i);
-      low_square_q <= 16'(low_q) * 16'(low_q);
-    end
+  logic products_clk;
+
+  clock_gate u_products_gate (
+    .clk         (clk),
+    .enable      (sum_done),
+    .test_enable (test_enable),
+    .gated_clk   (products_clk)
+  );
+
+  always_ff @(posedge products_clk) begin
+    high_square_i <= 15'(16'(high_i) * 16'(high_i));
+    high_square_q <= 15'(16'(high_q) * 16'(high_q));
+    cross_i <= 16'(17'(high_i) * signed'({9'd0, low_i}));
+    cross_q <= 16'(17'(high_q) * signed'({9'd0, low_q}));
+    low_square_i <= 16'(low_i) * 16'(low_i);
+    low_square_q <= 16'(low_q) * 16'(low_q);
   end
 
   // SCORE
   // The four terms go into one sum, which synthesis builds as a carry-save
   // tree with a single carry chain.
-  always_ff @(posedge clk) begin
-    if (products_valid) begin
-      score <= 32'({high_square_i, low_square_i}) + 32'({high_square_q, low_square_q})
-             + (32'(cross_i) <<< 9) + (32'(cross_q) <<< 9);
-    end
+  logic score_clk;
+
+  clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (products_valid),
+    .test_enable (test_enable),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
+    score <= 32'({high_square_i, low_square_i}) + 32'({high_square_q, low_square_q})
+           + (32'(cross_i) <<< 9) + (32'(cross_q) <<< 9);
   end
 
   // PIPELINE CONTROL

@@ -36,6 +36,7 @@ module rotator_lane_tb;
   rotator_lane dut (
     .clk         (lane_clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .in_valid    (in_valid),
     .in_first    (in_first),
     .in_last     (in_last),
