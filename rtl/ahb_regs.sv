@@ -17,7 +17,7 @@ module ahb_regs #(
   output logic                   hresp,
   input  logic                   clk,
   input  logic                   core_rst_n,
-  input  logic                   test_enable,       // scan_en, opens the set clock gates in shift
+  input  logic                   test_enable,       // scan_en, opens the core clock gates in shift
   output logic                   configured,
   input  logic                   gate_accept,
   output logic                   gate_set,
@@ -597,30 +597,55 @@ module ahb_regs #(
   end
 
   // COUNTERS
+  // The counter gates stay open in reset, like the set gates.
   logic [31:0] gates_taken;
   logic [31:0] gates_dropped;
   logic [31:0] gates_short;
+  logic        taken_clk;
+  logic        dropped_clk;
+  logic        short_clk;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (count_taken || !core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (taken_clk)
+  );
+
+  clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (count_dropped || !core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (dropped_clk)
+  );
+
+  clock_gate u_short_gate (
+    .clk         (clk),
+    .enable      (count_short || !core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (short_clk)
+  );
+
+  always_ff @(posedge taken_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       gates_taken <= '0;
-    end else if (count_taken) begin
+    end else begin
       gates_taken <= gates_taken + 32'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge dropped_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       gates_dropped <= '0;
-    end else if (count_dropped) begin
+    end else begin
       gates_dropped <= gates_dropped + 32'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge short_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       gates_short <= '0;
-    end else if (count_short) begin
+    end else begin
       gates_short <= gates_short + 32'd1;
     end
   end
@@ -673,12 +698,25 @@ module ahb_regs #(
   end
 
   // The response has no reset, so that a core reset just after the ack
-  // leaves the word that the hclk side is taking intact.
-  always_ff @(posedge clk) begin
+  // leaves the word that the hclk side is taking intact. For the same reason
+  // its clock gate stays shut in reset.
+  logic response_load;
+  logic response_clk;
+
+  assign response_load = read_start || (score_read_request && score_read_ack);
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (read_start) begin
       response_error <= read_select == READ_SCORE && bist_active;
       response_data <= {32'b0, counter_value};
-    end else if (score_read_request && score_read_ack) begin
+    end else begin
       response_error <= 1'b0;
       response_data <= score_read_data;
     end
