@@ -291,6 +291,7 @@ module ddma_sep #(
   ) u_sample_fetch (
     .clk            (fetch_clk),
     .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
     .list_valid     (list_valid),
     .list_count     (list_count),
     .list_bins      (list_bins),

@@ -4,6 +4,7 @@ module sample_fetch #(
 ) (
   input  logic            clk,               // fetch root gate
   input  logic            rst_n,
+  input  logic            test_enable,
 
   input  logic            list_valid,
   input  logic [3:0]      list_count,
@@ -65,12 +66,20 @@ module sample_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (list_valid) begin
-      slot_bins <= list_bins;
-      slot_number <= list_number;
-      slot_set <= list_set;
-    end
+  // CANDIDATE LIST
+  logic list_clk;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_valid),
+    .test_enable (test_enable),
+    .gated_clk   (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
+    slot_bins <= list_bins;
+    slot_number <= list_number;
+    slot_set <= list_set;
   end
 
   // COPY READS
