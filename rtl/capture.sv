@@ -5,6 +5,7 @@ module capture #(
   input  logic         clk,                  // free-running
   input  logic         capture_clk,          // root gate of capture and candidate search
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         din_valid,
   input  logic         din_first,
@@ -73,17 +74,33 @@ module capture #(
   assign bin_expected = capturing & in_valid & ~in_first;
   assign cut = capturing & ~(in_valid & ~in_first);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The number's clock gate stays open in reset, like the root gates.
+  logic number_clk;
+
+  clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (gate_accept || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
+      gate_number <= '0;
+    end else begin
+      started <= 1'b1;
+      gate_number <= started ? gate_number + 16'd1 : 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       capturing <= 1'b0;
       next_bin <= '0;
       since <= SPACING_BITS'(GATE_PERIOD);
-      gate_number <= '0;
     end else begin
       if (gate_accept) begin
-        started <= 1'b1;
-        gate_number <= started ? gate_number + 16'd1 : 16'd0;
         since <= SPACING_BITS'(1);
       end else if (!spaced) begin
         since <= since + SPACING_BITS'(1);

@@ -206,6 +206,7 @@ module ddma_sep #(
     .clk           (clk),
     .capture_clk   (capture_clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .din_valid     (din_valid),
     .din_first     (din_first),
     .din_data      (din_data),
