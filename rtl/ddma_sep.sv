@@ -475,6 +475,7 @@ module ddma_sep #(
     .clk                (clk),
     .score_clk          (score_clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .restart            (restart),
     .write_valid        (score_write_valid),
     .write_addr         (score_write_addr),

@@ -3,6 +3,7 @@ module score_store (
   input  logic        clk,                   // free-running
   input  logic        score_clk,             // score root gate
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        restart,
 
   input  logic        write_valid,
@@ -47,6 +48,26 @@ module score_store (
   logic request_seen;
   logic armed;
   logic targeted;
+  logic target_now;
+  logic target_clk;
+
+  assign target_now = freeze_request && !restart && armed && !targeted && gate_start;
+
+  // The target number's clock gate stays open in reset, like the root gates.
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (target_now || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freeze_gate <= '0;
+    end else begin
+      freeze_gate <= gate_number;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,7 +76,6 @@ module score_store (
       targeted <= 1'b0;
       freeze_done <= 1'b0;
       freeze_count <= '0;
-      freeze_gate <= '0;
     end else begin
       request_seen <= freeze_request;
       if (!freeze_request || restart) begin
@@ -68,7 +88,6 @@ module score_store (
         end
         if (armed && !targeted && gate_start) begin
           targeted <= 1'b1;
-          freeze_gate <= gate_number;
         end
         if (targeted && !freeze_done && gate_short && gate_number == freeze_gate) begin
           targeted <= 1'b0;
@@ -110,11 +129,23 @@ module score_store (
     if (write_allowed) begin
       wen <= 1'b1;
       addr <= write_addr;
-      din <= write_data;
     end else if (read_start) begin
       wen <= 1'b0;
       addr <= score_read_address;
     end
+  end
+
+  logic din_clk;
+
+  clock_gate u_din_gate (
+    .clk         (score_clk),
+    .enable      (write_allowed),
+    .test_enable (test_enable),
+    .gated_clk   (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    din <= write_data;
   end
 
   // READBACK
