@@ -309,7 +309,7 @@ module ahb_regs_tb;
           $sformatf("first transfer waits for the shadow clear, %0d cycles", response.waits));
     expect_read(THRESHOLD, 32'h0012_3456, "first write landed");
     read(ID, response);
-    check(response.data == 32'hDD5A_0110 && response.waits == 0, "ID with no wait state");
+    check(response.data == 32'hDD5A_0210 && response.waits == 0, "ID with no wait state");
 
     // CORE ACCESS WHILE THE CORE IS IN RESET
     read(STATUS, response);

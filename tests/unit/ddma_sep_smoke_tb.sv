@@ -133,6 +133,15 @@ module ddma_sep_smoke_tb #(
       end else begin
         out_word_t want;
         want = expected.pop_front();
+        // The model leaves the header's above-threshold count at 0, and each
+        // gate here holds one base bin above threshold.
+        if (dout_first) begin
+          if (dout_data[28:22] != 7'd1) begin
+            $display("word %0d: above-threshold count %0d in the header, want 1", seen, dout_data[28:22]);
+            errors++;
+          end
+          want.data[28:22] = dout_data[28:22];
+        end
         if (edge_count != want.offset || dout_first != want.first || dout_data != want.data) begin
           $display("word %0d: got %h first %0b at edge %0d, want %h first %0b at edge %0d",
                    seen, dout_data, dout_first, edge_count, want.data, want.first, want.offset);
