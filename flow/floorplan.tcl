@@ -56,9 +56,9 @@ foreach {value step} [list $x0 $site_width $core_width $site_width $y0 $row_heig
 set estimate [expr {($final_cells + $macro_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.0f um2 (final %.0f), macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
     $cell_area $final_cells $macro_area $core_width $core_height [expr {100 * $estimate}]]
-if {abs($estimate - $utilization) > $utilization_tolerance} {
-    error [format "estimated utilization %.1f%% is outside %.0f%% plus or minus %.0f points" \
-        [expr {100 * $estimate}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+if {$estimate > $utilization + $utilization_tolerance || $estimate < $utilization_floor} {
+    error [format "estimated utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $estimate}] \
+        [expr {100 * $utilization_floor}] [expr {100 * ($utilization + $utilization_tolerance)}]]
 }
 
 initialize_floorplan -site $site -die_area $die_area -core_area $core_area

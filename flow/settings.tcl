@@ -30,6 +30,9 @@ set die_area {0 0 2641.92 1908.90}
 set core_area {32.16 34.02 2609.76 1874.88}
 set utilization 0.63                   ;# the estimate must stay within 2 points of this
 set utilization_tolerance 0.02
+# Release 2.0's clock gates took out about 13,000 enable multiplexers, and the
+# frozen outline stays, so the estimate may fall below the band to this floor.
+set utilization_floor 0.60
 set aspect 1.4                         ;# core width over height
 set tree_and_repair 1.05               ;# clock tree, repair and port buffers, as measured
 set hold_cell_area 37000               ;# um2 of hold delay cells, as measured
