@@ -7,8 +7,10 @@ only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. A second round of cases (R2-1 to R2-3)
 came later from a reading of the plan and the requirements. The change after
 release 1.0 (ECO 1, the above-threshold count in the gate header, which makes
-release 1.1) had the same review, in rows E1-1 to E1-5. The plan and the
-specification carry every fix below.
+release 1.1) had the same review, in rows E1-1 to E1-5, whose make targets
+stand at release 1.1's commit (``make release-1.1``). The power recovery of
+release 2.0 had it too, in rows P2-1 to P2-5. The plan and the specification
+carry every fix below.
 
 Each row names the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument.
@@ -239,3 +241,54 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - The ECO has a design description of its own (``design_eco1.json``),
        pointing at the patched RTL and at the bench's release 1.1 package.
      - ``bench``, ``rtl`` and ``equiv`` in the ECO's sign-off.
+   * - P2-1
+     - The named causes cannot recover 14.65 mW (10.5%) at full load: the
+       lane and fetch root gates never close, lane registers load on valid
+       data, and the 428 ``hclk`` flops give under 1 mW. A realistic sum is
+       3 to 6 mW.
+     - serious
+     - Analysis first, and a new layout only if the causes acting at full
+       load reach 7.0 mW, with the goal set from the estimate before the
+       first layout.
+     - Run record *Power of release 1.1 by cause*: registers under open root
+       gates that load rarely but keep an enable multiplexer (the sample
+       register, the fold table and 17 more groups) give 19.97 mW at full
+       load on the check's basis, so release 2.0 was laid out with
+       ``power_mw`` capped at 170.0 mW.
+   * - P2-2
+     - Sign-off reads 139.04 mW of cells over the whole run, the power check
+       125.8 mW over nine steady gates, and the longer window should read
+       less.
+     - serious
+     - Each reading on the other's window, compared by class, and every
+       estimate on one basis.
+     - Run record *Power of release 1.1 by cause*: on the same window the
+       two differ by 24.7 mW, all in the flops, because sign-off counts a
+       flop's unconditional clock-pin table on top of its conditional ones.
+       A ``tool:`` row in ``signoff/pending``; the check is the basis, and
+       the hand-off power reports name it.
+   * - P2-3
+     - A clock gate on the SRAM pin registers would stop them in BIST, where
+       the functional enable is low, and the March compare would fail.
+     - serious
+     - The SRAM pin registers and their gates are left as they are; no new
+       gate sits in an SRAM clock path, so the SRAM lead is unchanged.
+     - ``bist`` through the TAP on release 2.0's final netlist, 20 of 20
+       SRAMs (``make checks``), and sign-off's slack on the SRAM read paths.
+   * - P2-4
+     - A smaller clock leaf raises SRAM input hold at the fast corner below
+       the flow's floor and delays ``A_DOUT`` for a negligible saving.
+     - minor
+     - Leaf drivers are not resized in release 2.0; the analysis puts the
+       saving at 1.4 mW at most.
+     - Not applicable in release 2.0: no leaf driver was sized down.
+   * - P2-5
+     - A new route changes the abstract's antenna figures and the clock
+       arrival at the port registers, so release 2.0 is not a drop-in for
+       1.1.
+     - minor
+     - The chip takes release 2.0's views. A script compares pins, outline,
+       obstructions and supply pins with release 1.1's abstract, and the
+       integration notes give both clock arrival tables.
+     - ``make abstract-compare`` on release 2.0's abstract, seen failing on
+       a moved pin, and the arrival table in the integration notes.

@@ -129,9 +129,17 @@ def signoff_section(figures, total_w, signoff, signoff_path, macro):
               f'macro_mw of its configuration, {milliwatts:.2f} mW for {cell}, which is the full-load access',
               f'power of the busiest SRAM, so its macro figure holds {count * milliwatts:.2f} mW more than the',
               'Liberty reading. The power check\'s macro figure is the Liberty reading alone, which is low',
-              '(see SRAMS below). The other figures differ because each averages the activity of its own',
-              'simulation over its own window: the check takes only whole gates at the steady rate, without',
-              'those that fill and drain the pipeline.',
+              '(see SRAMS below).',
+              '',
+              'BASIS',
+              '',
+              'The shares of full load and every estimate of the block are on the power check\'s reading.',
+              'Sign-off reads the sequential class about 1.5 times the flops\' clock energy, because it adds',
+              'the unconditional internal power table of each flop\'s clock pin to its state-dependent ones;',
+              'on one window the two readings agree within 0.4 mW in the other classes (run record Power of',
+              'release 1.1 by cause). The rest of the difference is the window: the check takes only whole',
+              'gates at the steady rate, without those that fill and drain the pipeline, and sign-off the',
+              'whole run.',
               '']
     return lines
 
