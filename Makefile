@@ -723,6 +723,24 @@ $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
 # holds them to the ones built here.
 signoff: $(HANDOFF_DIR)/ddma_sep.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib)
 
+# Release 2.0 is routed anew, so the chip takes its own abstract. Its outline,
+# pins, supply pins and obstructions must still equal release 1.1's; antenna
+# figures may differ. The comparison must fail on a clock pin moved by 1 um.
+ABSTRACT_REFERENCE := views/release_1_1/ddma_sep.lef
+
+.PHONY: abstract-compare abstract-compare-bad
+
+abstract-compare: $(HANDOFF_DIR)/ddma_sep.lef
+	python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --abstract $<
+
+abstract-compare-bad: $(HANDOFF_DIR)/ddma_sep.lef
+	@mkdir -p $(CHECKS_DIR)/bad
+	sed -f tests/cases/moved_clk_pin.sed $< > $(CHECKS_DIR)/bad/moved_clk_pin.lef
+	! cmp -s $< $(CHECKS_DIR)/bad/moved_clk_pin.lef
+	! python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) \
+		--abstract $(CHECKS_DIR)/bad/moved_clk_pin.lef > $(CHECKS_DIR)/bad/moved_clk_pin.log 2>&1
+	grep -q "^pin clk: shapes" $(CHECKS_DIR)/bad/moved_clk_pin.log
+
 # The slow and fast parasitics are the nominal extraction with every
 # capacitance scaled by the spread of the kit's max and min rule sets about
 # its nominal one, as sign-off extracts its corners. The values themselves are
