@@ -48,7 +48,7 @@ $(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(CONSTRAINTS) tools/sy
 synth: $(SYNTH_DIR)/ddma_sep.v
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/ddma_sep.v $(FLOW_COMMON) flow/floorplan.tcl
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/ddma_sep.v $(FLOW_COMMON) flow/floorplan.tcl views/release_1_1/ddma_sep.lef
 	$(call stage,$^,$(LAYOUT) flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl

@@ -250,31 +250,61 @@ foreach span $channels {
 }
 
 # PINS
+# The chip holds release 1.0's abstract, so every later release keeps its pin
+# shapes, read back from the committed abstract. Without one, the pins are
+# placed from the data flow: each receiver's bits beside its channel on the
+# west edge, the output stream east and the rest north.
 set_routing_layers -signal $signal_layers
+if {$pin_reference ne ""} {
+    set placed 0
+    set lef [open $pin_reference]
+    foreach line [split [read $lef] \n] {
+        set words [string trim [string map {; ""} $line]]
+        switch -- [lindex $words 0] {
+            PIN { set pin [lindex $words 1]; set layer "" }
+            LAYER { set layer [lindex $words 1] }
+            RECT {
+                if {![info exists pin] || $pin in {VDD VSS} || $layer eq ""} continue
+                lassign [lrange $words 1 4] llx lly urx ury
+                place_pin -pin_name $pin -layer $layer -location [list [expr {($llx + $urx) / 2.0}] \
+                    [expr {($lly + $ury) / 2.0}]] -pin_size [list [expr {$urx - $llx}] [expr {$ury - $lly}]]
+                incr placed
+            }
+            END { if {[info exists pin] && [lindex $words 1] eq $pin} { unset pin } }
+        }
+    }
+    close $lef
+    set signal_pins [llength [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set bterm
+    }]]
+    if {$placed != $signal_pins} { error "$pin_reference places $placed of $signal_pins pins" }
+    puts "pins: $placed placed as in $pin_reference"
+} else {
+    for {set k 0} {$k < 4} {incr k} {
+        lassign [lindex $channels $k] bottom top
+        set bits {}
+        for {set bit [expr {64 * $k}]} {$bit < 64 * ($k + 1)} {incr bit} { lappend bits "din_data\[$bit\]" }
+        if {$k == 1} { lappend bits din_valid din_first }
+        set_io_pin_constraint -pin_names $bits -region left:[expr {$bottom + 5}]-[expr {$top - 5}]
+    }
 
-for {set k 0} {$k < 4} {incr k} {
-    lassign [lindex $channels $k] bottom top
-    set bits {}
-    for {set bit [expr {64 * $k}]} {$bit < 64 * ($k + 1)} {incr bit} { lappend bits "din_data\[$bit\]" }
-    if {$k == 1} { lappend bits din_valid din_first }
-    set_io_pin_constraint -pin_names $bits -region left:[expr {$bottom + 5}]-[expr {$top - 5}]
+    set candidate_pins [lmap bterm [$block getBTerms] {
+        if {![string match dout_* [$bterm getName]]} continue
+        $bterm getName
+    }]
+    set_io_pin_constraint -pin_names $candidate_pins -region right:[expr {$y0 + 10}]-[expr {$y0 + 2 * $sram_height}]
+
+    set north_pins [lmap bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^(din_|dout_)} $name] || [$bterm getSigType] in {POWER GROUND}} continue
+        set name
+    }]
+    set north_half [expr {$score_gap / 2.0 + 0.5 * $sram_width}]
+    set_io_pin_constraint -pin_names $north_pins \
+        -region top:[expr {$score_centre - $north_half}]-[expr {$score_centre + $north_half}]
+
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-
-set candidate_pins [lmap bterm [$block getBTerms] {
-    if {![string match dout_* [$bterm getName]]} continue
-    $bterm getName
-}]
-set_io_pin_constraint -pin_names $candidate_pins -region right:[expr {$y0 + 10}]-[expr {$y0 + 2 * $sram_height}]
-
-set north_pins [lmap bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^(din_|dout_)} $name] || [$bterm getSigType] in {POWER GROUND}} continue
-    set name
-}]
-set north_half [expr {$score_gap / 2.0 + 0.5 * $sram_width}]
-set_io_pin_constraint -pin_names $north_pins \
-    -region top:[expr {$score_centre - $north_half}]-[expr {$score_centre + $north_half}]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 1_floorplan

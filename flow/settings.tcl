@@ -45,6 +45,7 @@ set gap_relief_density 50              ;# percent
 set back_gap 16                        ;# between back-to-back spectrum rows
 set score_gap 320                      ;# between the score SRAMs, for the AHB, TAP and BIST logic
 set output_gap 220                     ;# output SRAMs to the east edge, for the output builder
+set pin_reference views/release_1_1/ddma_sep.lef   ;# the chip's abstract; empty to place pins anew
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
