@@ -453,8 +453,23 @@ lane, the score path, the output path and BIST. A root gate is enabled while
 its unit holds valid data anywhere in its pipeline. The lane gates open one
 cycle before a slot that holds a candidate and stay open until that
 candidate's score has left the lane. The input register, the output register
-and the crossing logic stay on the free-running clock. Register-level clock
-gates from synthesis sit below the root gates.
+and the crossing logic stay on the free-running clock.
+
+Below the root gates, every register that loads on few of the cycles where
+its root gate is open has a register-level gate (``clock_gate``) enabled by
+its own load condition, so that its flops see no edge on the other cycles.
+The largest are the sample register (one gate for each half and copy, open on
+4 of 512 cycles at full load), the fold table (one gate for each base bin,
+open on 3 of 512), the output builder's queue, vector words and buffer data,
+and each lane's products and score. Registers that hold an asynchronous reset
+have ``!rst_n`` in their gate's enable, as the root gates do. The SRAM pin
+registers, which reload ``A_DOUT`` on every cycle after a read of either port,
+keep their SRAM's gate alone. Synthesis adds its own register-level gates on
+the free-running clocks, among them those of the 428 ``hclk`` commit shadows
+and readback registers. It reads the commit and readback bound on the whole
+clock pair, since it infers no gate for a register that an exception names,
+and the flow and sign-off read it on the launching registers; both forms
+bound the same 533 paths by the same delays (``make check-handshake-bounds``).
 
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``, a
 two-flop synchronizer. The core is out of reset from the third rising edge of
