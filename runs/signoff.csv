@@ -17,6 +17,24 @@ ddma_sep,setup_slack_ns,0.239516
 ddma_sep,synth_cells,103363
 ddma_sep,timed_endpoints,111106
 ddma_sep,wire_length_um,6.38661e+06
+ddma_sep_2_0,bench_gate_cycles,512
+ddma_sep_2_0,bench_lanes,8
+ddma_sep_2_0,bench_latency_cycles,432
+ddma_sep_2_0,cell_area_um2,1.95041e+06
+ddma_sep_2_0,core_area_um2,4.745e+06
+ddma_sep_2_0,die_area_um2,5.04316e+06
+ddma_sep_2_0,excepted_endpoints,8110
+ddma_sep_2_0,exceptions,19
+ddma_sep_2_0,gate_latency_excess,-80
+ddma_sep_2_0,gate_throughput,4096
+ddma_sep_2_0,hold_slack_ns,0.080564
+ddma_sep_2_0,max_delays_ns,108.75
+ddma_sep_2_0,period_ns,6.25
+ddma_sep_2_0,power_mw,157.926
+ddma_sep_2_0,setup_slack_ns,0.635264
+ddma_sep_2_0,synth_cells,90427
+ddma_sep_2_0,timed_endpoints,111841
+ddma_sep_2_0,wire_length_um,5.7516e+06
 ddma_sep_eco1,bench_gate_cycles,512
 ddma_sep_eco1,bench_lanes,8
 ddma_sep_eco1,bench_latency_cycles,432
