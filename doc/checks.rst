@@ -70,12 +70,18 @@ Checks
      - ``check-bist``
      - bench run ``bist`` on the netlist
      - the run passes, and every one of the 20 SRAMs sees a whole March test
+   * - handshake bounds
+     - ``check-handshake-bounds``
+     - times the netlist twice, with the commit and readback bound on the
+       launching registers and on the clock pair
+     - both forms bound the same paths from ``hclk`` into ``clk`` by the same
+       delays
 
 Running them
 ============
 
 ``make checks`` runs all of them on the final netlist and the slow-corner
-SPEF that sign-off writes under ``build/signoff/ddma_sep/``, on
+SPEF that sign-off writes under ``build/signoff/ddma_sep_2_0/``, on
 ``build/flow/final.def`` and ``final.odb`` and on sign-off's ``report.json``,
 so it follows a sign-off run. The IR drop with SRAM access power also reads
 the full-load instance power and the SRAM access figures that the power check
@@ -85,9 +91,12 @@ pointed elsewhere, for example::
 
    make check-power CHECK_NETLIST=build/x.v CHECK_SPEF=build/x.spef
 
-``make eco1-checks`` runs the same checks on release 1.1, reading the ECO's
-folder ``build/eco1/`` and the sign-off output of its configuration, with the
-ID version 0x02 in the known-outputs check.
+``make power-causes`` splits the power check's three loads by class, unit,
+clock tree level and root-gate domain, with each clock gate's enable duty and
+each register's clock edges and loads, into ``build/checks/power_causes.json``
+(run record *Power of release 1.1 by cause*). ``make power-basis`` runs
+sign-off's power over the check's full-load window and the check over
+sign-off's whole runs, to compare the two readings.
 
 ``make checks-bad`` runs each check on its bad input in ``tests/cases/`` and
 expects each to fail for the reason given in the Makefile.

@@ -58,10 +58,18 @@ block lands at 63.7%.
 
 The floorplan script no longer derives the outline. It still makes the same
 estimate from the netlist in hand and prints it, and it stops when the
-estimate leaves 63% plus or minus 2 points, because the netlist then no
-longer fits the frozen outline as planned. It also checks that the core
-edges lie on the site and row grid. The floorplan check holds the placed
-die and core to the two constants.
+estimate goes above 65%, because the netlist then no longer fits the frozen
+outline as planned, or below 60%. Release 2.0's clock gates took out about
+13,000 enable multiplexers, so its estimate is 60.7% and it routes at 62.0%
+in the same outline; the lower bound was 61% until then. It also checks that
+the core edges lie on the site and row grid. The floorplan check holds the
+placed die and core to the two constants.
+
+Every release after 1.0 keeps release 1.0's pins. The floorplan places each
+signal pin with the layer and shape that the committed abstract of release
+1.1 gives (``pin_reference`` in ``flow/settings.tcl``), which equals release
+1.0's, and fails unless all 453 are placed. The placement from the data flow
+below is what made them.
 
 Spectrum block
 ==============

@@ -7,13 +7,18 @@ Liberty views for the slow, typical and fast corners, the final netlist, SPEF
 and the SDC of each mode. This page lists what the chip level must provide and
 what it can rely on.
 
-Two releases exist. Release 1.1 is release 1.0's routed layout with a
+Three releases exist. Release 1.1 is release 1.0's routed layout with a
 functional ECO that puts the count of base bins above threshold into gate
-header bits [28:22] and raises the ID version to 0x02. Its abstract equals
-release 1.0's, so pins, outline, blockages and taps are unchanged and a chip
-built around release 1.0 takes release 1.1 without a floorplan change. Its
-timing views differ slightly and must be used with its netlist and GDS.
-Figures below are from release 1.1 unless a release is named.
+header bits [28:22] and raises the ID version to 0x02, so its abstract equals
+release 1.0's. Release 2.0 has release 1.1's function and a new layout with
+register-level clock gates that cut full-load power (run record *Release
+2.0*). Its outline, pins, supply taps, obstructions and macro placement are
+release 1.0's, so a chip floorplanned for release 1.0 or 1.1 takes it without
+a floorplan change, but it is not a drop-in: its route changes the
+abstract's antenna figures and the clock arrival at the port registers, so
+the chip must take release 2.0's own abstract, timing views, netlist and GDS
+together (``views/release_2_0/``) and check its clock balance against the
+table below. Figures below are from release 2.0 unless a release is named.
 
 Placement and pins
 ==================
@@ -56,18 +61,27 @@ The block's static drop was signed off with the supply fed at exactly these
 points. The specification allows 2% per rail at 1.25 times full-load power,
 and drop in the chip's grid adds to the block's, so the chip must keep its
 own drop from the bumps to the taps within the share that the block leaves.
-Sign-off gives 0.601% on VDD and 0.554% on VSS at full load, so
-0.75% and 0.69% at 1.25 times, which leaves 1.25% on VDD
-and 1.31% on VSS of the 2% to the chip's grid if the chip holds the
-block's limit as its own. Sign-off counts every SRAM at the access power of
-the busiest one (2.00 mW on top of the analysis' reading, see the power
-reports), which is above each SRAM's own access power, so the figures err on
-the safe side. Figures are from release 1.1's sign-off (``--release`` on commit ``86ac4ac``).
+Sign-off gives 0.533% on VDD and 0.499% on VSS at full load, so 0.67% and
+0.62% at 1.25 times, which leaves 1.33% on VDD and 1.38% on VSS of the 2% to
+the chip's grid if the chip holds the block's limit as its own. Sign-off
+counts every SRAM at the access power of the busiest one (2.00 mW on top of
+the analysis' reading, see the power reports), which is above each SRAM's
+own access power, so the figures err on the safe side. Figures are from
+release 2.0's sign-off (``--release``).
 
-Full-load power is 182.65 mW at the slow corner (sign-off, of which
-43.40 mW is in the SRAMs). The power reports of the hand-off give sign-off's
-figures first, then every workload split by kind and by unit, with the SRAM
-power as the analysis gives it and from the access counts.
+Full-load power is 157.93 mW at the slow corner by sign-off, of which
+43.40 mW is in the SRAMs (182.65 mW in release 1.1). That reading counts part
+of each flop's clock energy twice, since it adds the flop clock pin's
+unconditional internal power table to its state-dependent ones, so the
+standard cells read about a fifth more than the project's power check gives
+on the same activity (run record *Power of release 1.1 by cause*). The shares
+of idle and partial load, and any estimate of the block's power, are on the
+power check's basis: 105.88 mW of standard cells at full load, 38.32 mW at
+partial load and 4.66 mW at idle. The chip's supply and grid should be sized
+from sign-off's larger figure. The power reports of the hand-off give
+sign-off's figures first, say which basis each figure has, and then split
+every workload by kind and by unit, with the SRAM power as the analysis gives
+it and from the access counts.
 
 Clocks and resets
 =================
@@ -97,17 +111,24 @@ block is synchronized, so the chip needs no relation between them.
 
 The block's clock trees start at the clock pins. The insertion delay from
 the pin to the registers' clock pins is given below in ns (functional mode,
-extracted layout, from ``make clock-report`` on the release 1.0 build of
-commit ``b27b50d``). Release 1.1 adds four leaf buffers below existing tree
-nodes for its 28 new flops, whose arrival at the slow corner (2.229 to 2.236
-ns) lies within the spread below, so the table holds for both releases. The chip's tree must balance the registers that talk to the block's ports against the mean
-arrival at the block's port registers, because the port budgets of the
-constraints count from that mean. The spread between the earliest and the
-latest register is the block's own skew, which its timing already covers.
-The block's port registers of ``clk`` spread by 0.510, 0.320 and 0.206 ns
-about their mean at the slow, typical and fast corners, and those of
-``hclk`` and ``tck`` by 0.055 and 0.030 ns at most; sign-off's port budgets
-include that spread, so the chip's tree balances to the mean only.
+extracted layout, from ``make clock-report`` on release 2.0's build of commit
+``a77bf52``, and for release 1.1 from the release 1.0 build of commit
+``b27b50d``, whose tree release 1.1 keeps). The chip's tree must balance the
+registers that talk to the block's ports against the mean arrival at the
+block's port registers, because the port budgets of the constraints count
+from that mean. The spread between the earliest and the latest register is
+the block's own skew, which its timing already covers. In release 2.0 the
+port registers of ``clk`` spread by 0.502, 0.302 and 0.202 ns about their
+mean at the slow, typical and fast corners, and those of ``hclk`` and ``tck``
+by 0.048 and 0.017 ns at most; sign-off's port budgets include that spread,
+so the chip's tree balances to the mean only.
+
+Against release 1.1, the mean arrival at the ``clk`` port registers is later
+by 0.113, 0.082 and 0.063 ns, that of ``hclk`` by 0.270, 0.171 and 0.110 ns,
+since the handshake registers are behind synthesis clock gates again, and that
+of ``tck`` by 0.183, 0.117 and 0.080 ns. A chip balanced for release 1.1 loses
+that much ``din`` and AHB input hold margin, or output setup margin, with
+release 2.0 unless it balances its tree again to this table.
 
 .. list-table::
    :header-rows: 1
@@ -117,51 +138,85 @@ include that spread, so the chip's tree balances to the mean only.
      - earliest
      - mean at port registers
      - latest
+     - release 1.1, mean at port registers
    * - ``clk``
      - slow
-     - 2.034
+     - 2.156
+     - 2.300
+     - 2.717
      - 2.187
-     - 2.617
    * - ``clk``
      - typical
-     - 1.252
+     - 1.335
+     - 1.427
+     - 1.679
      - 1.345
-     - 1.622
    * - ``clk``
      - fast
-     - 0.813
+     - 0.872
+     - 0.940
+     - 1.105
      - 0.877
-     - 1.060
    * - ``hclk``
      - slow
-     - 0.743
+     - 1.001
+     - 1.021
+     - 1.051
      - 0.751
-     - 0.798
    * - ``hclk``
      - typical
-     - 0.462
+     - 0.616
+     - 0.638
+     - 0.653
      - 0.467
-     - 0.490
    * - ``hclk``
      - fast
-     - 0.300
+     - 0.396
+     - 0.413
+     - 0.424
      - 0.303
-     - 0.312
    * - ``tck``
      - slow
-     - 1.047
+     - 1.226
+     - 1.240
+     - 1.251
      - 1.057
-     - 1.083
    * - ``tck``
      - typical
-     - 0.652
+     - 0.766
+     - 0.775
+     - 0.784
      - 0.658
-     - 0.681
    * - ``tck``
      - fast
-     - 0.428
+     - 0.506
+     - 0.512
+     - 0.516
      - 0.432
-     - 0.449
+
+Sign-off's clocks check takes the mean over the registers that its port
+budgets reach, a slightly different set, and gives for the two releases (ns,
+from release 1.1's sign-off run on commit ``86ac4ac`` and release 2.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow, 1.1 / 2.0
+     - typical, 1.1 / 2.0
+     - fast, 1.1 / 2.0
+   * - ``clk``
+     - 2.205 / 2.334
+     - 1.404 / 1.480
+     - 0.945 / 0.992
+   * - ``hclk``
+     - 0.770 / 1.039
+     - 0.488 / 0.661
+     - 0.325 / 0.440
+   * - ``tck``
+     - 1.087 / 1.258
+     - 0.689 / 0.799
+     - 0.462 / 0.536
 
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
 registers at the slow corner on purpose (useful skew for the read paths), so
@@ -259,12 +314,13 @@ from the outputs of the project's checks, so ``make signoff`` (or ``make
 checks``) must have run on the same layout first. Once the layout is built it
 takes a few minutes on four threads.
 
-``make eco1-handoff`` writes release 1.1's views the same way into
-``build/eco1/handoff/``, from the ECO's own folder ``build/eco1/flow/`` and
-the checks run on it.
+``make release-1.0`` and ``make release-1.1`` write the earlier releases'
+views the same way, each in a checkout of its release commit under
+``build/releases/``.
 
 The abstract and the three timing views of each release are also committed,
-under ``views/release_1_0/`` and ``views/release_1_1/``, each naming the
+under ``views/release_1_0/``, ``views/release_1_1/`` and
+``views/release_2_0/``, each naming the
 script that wrote it in its first line. Each release's sign-off configuration
 holds them to the views that ``make signoff`` builds again, so the committed
 copies are those of the signed-off layouts. The GDS, the netlists and the
@@ -402,15 +458,15 @@ Known limits of the release
 ===========================
 
 * Five mutants survive within the sign-off bars (26 of 30 and 19 of 20
-  caught, on both releases). No legal stimulus shows them at the ports with
+  caught, in every release). No legal stimulus shows them at the ports with
   eight lanes in sign-off's runs. They are listed with their reasons in the
-  README and the run record of release 1.0.
+  README and the run records of release 1.0 and release 2.0.
 * The equivalence check of the flow proves the functional mode only, with
   ``scan_en`` and ``scan_mode`` low. Glitches and the crossings are left to
   sign-off's crossing check and to the testbench.
 * The kit's extra DRC rules are left out of a release at this size. They were
   run on the same layout of each release by a DRC run of their own
-  (``make drc-extra`` and ``make eco1-drc-extra``), with 0 markers.
+  (``make drc-extra``), with 0 markers.
 * The SRAMs' power as the analysis reads their Liberty is about a sixth of
   their access energy, because the analysis weights the access energy by
   the product of the enable pins' duties over all cycles. Sign-off's power
