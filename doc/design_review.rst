@@ -254,7 +254,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        gates that load rarely but keep an enable multiplexer (the sample
        register, the fold table and 17 more groups) give 19.97 mW at full
        load on the check's basis, so release 2.0 was laid out with
-       ``power_mw`` capped at 170.0 mW.
+       ``power_mw`` capped at 170.0 mW. Release 2.0 reads 105.88 mW of cells
+       at full load against 126.69 mW on that basis, and 157.93 mW of
+       ``power_mw`` (run record *Release 2.0*).
    * - P2-2
      - Sign-off reads 139.04 mW of cells over the whole run, the power check
        125.8 mW over nine steady gates, and the longer window should read
@@ -274,7 +276,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - The SRAM pin registers and their gates are left as they are; no new
        gate sits in an SRAM clock path, so the SRAM lead is unchanged.
      - ``bist`` through the TAP on release 2.0's final netlist, 20 of 20
-       SRAMs (``make checks``), and sign-off's slack on the SRAM read paths.
+       SRAMs (``make checks``), and sign-off's slack on the SRAM read paths
+       (+0.635 ns, the block's worst setup path), with every SRAM leading its
+       read registers by 0.44 to 0.74 ns at the slow corner.
    * - P2-4
      - A smaller clock leaf raises SRAM input hold at the fast corner below
        the flow's floor and delays ``A_DOUT`` for a negligible saving.
@@ -291,4 +295,6 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        obstructions and supply pins with release 1.1's abstract, and the
        integration notes give both clock arrival tables.
      - ``make abstract-compare`` on release 2.0's abstract, seen failing on
-       a moved pin, and the arrival table in the integration notes.
+       a moved pin (it also caught the first release 2.0 build, whose pins
+       were placed anew), and the arrival tables of both releases in the
+       integration notes.

@@ -208,3 +208,25 @@ settings that the next commit holds.
      - 64.0%, 123,891
      - 86ac4ac
      - *ECO 1 and release 1.1*
+   * - 10
+     - GDS of release 2.0 with the pins placed anew; the abstract comparison
+       found 352 pins moved, so it was not signed off
+     - 0.265
+     - 0
+     - 0.070
+     - 2
+     - 0
+     -
+     - 675e95c
+     - *Release 2.0*
+   * - R2.0
+     - GDS of release 2.0, pins from the abstract, sign-off ``--record``
+       (main figures) and ``--release``, checks, hand-off, extra DRC rules
+     - 0.625 (0.635)
+     - 0
+     - 0.103 (0.081)
+     - 1
+     - 0
+     - 62.0%, 109,245
+     - a77bf52
+     - *Release 2.0*
