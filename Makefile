@@ -565,6 +565,17 @@ check-handshake-bounds-bad:
 		--sdc $(BAD)/sdc/ddma_sep_func.sdc --out $(BAD)/handshake_bounds > $(BAD)/handshake_bounds.log 2>&1
 	grep -q "CHECK handshake_bounds FAIL .*, 384 bounded differently" $(BAD)/handshake_bounds.log
 
+# FOLD ENABLE MUTANT
+# Sign-off's model checker sets this mutant aside only when it finishes within
+# its CPU limit. The check shows the mutated enable of base bin 5 equal to the
+# RTL's on every input, and the bad case, a bound of 200, must differ at 197.
+.PHONY: check-fold-enable
+
+check-fold-enable:
+	python3 scripts/check_fold_enable.py --rtl rtl/candidate.sv --bin 5 --bound 196
+	! python3 scripts/check_fold_enable.py --rtl rtl/candidate.sv --bin 5 --bound 200 > build/fold_enable_bad.log
+	grep -q "differs on 1 of 512 inputs, first at index 197" build/fold_enable_bad.log
+
 # POWER BASIS AND CAUSES
 # Sign-off's power over the power check's full-load window, and the check's
 # power over sign-off's whole runs, for the comparison of the two readings.

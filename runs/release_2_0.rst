@@ -300,7 +300,13 @@ survivor, and the draw gave 25 of 30 (83.3%, under the bar of 85%)::
            note: survivor 7 (all): rtl/candidate.sv:169: bit 2 of a constant inverted in 'fold_read_index < 8'd192', in the logic of u_candidate.base_bin[5].fold_enable
 
 The third run had the machine to itself with three jobs, and every other
-item gave the same figures in all three runs.
+item gave the same figures in all three runs. A later CI run of the bench,
+coverage and mutants with 8 jobs on a clean clone (commit ``9870c99``) hit
+the limit again. ``signoff/pending`` therefore lists the mutants item as a
+``tool:`` row, which keeps it open outside a release, and ``make
+check-fold-enable`` shows the mutated enable equal to the RTL's on all 512
+inputs of valid bit and read index, and fails on a bound of 200, which
+differs at index 197.
 
 Not run or open
 ===============
