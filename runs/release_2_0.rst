@@ -317,3 +317,9 @@ Not run or open
   1.1 by cause*), so no clock net's slew was compared with release 1.1's.
 * The typical corner was timed by sign-off only; the flow repairs at the
   slow and fast corners.
+* The release build was not started from an empty ``build/``. Every stage
+  from synthesis on was built for these inputs, and the CI job on a clean
+  clone of commit ``9870c99`` (empty ``build/`` and ``HOME``) rebuilt
+  ``4_place.def`` and ``8_eco.def`` with the same SHA-256 (``5c69cba7...``
+  for ``8_eco.def``); that CI run failed only its mutants item (see
+  Mutants).
