@@ -1,6 +1,12 @@
 include = ["signoff/ddma_sep.limits.toml", "signoff/ddma_sep_common.toml"]
 design = "design_2_0.json"
 
+# TIME-OUTS
+# Three times every tool's time-out, as sign-off advises for a design of this
+# size. It does not reach the model checker's CPU limit on each mutant (see
+# signoff/pending).
+patience = 3
+
 [files]
 synth = "build/synth/ddma_sep.v"
 def = "build/flow/final.def"
