@@ -243,8 +243,24 @@ The SRAM read paths set the setup figure, as in every release, with the
 SRAM leads of 0.44 to 0.74 ns that ``make clock-report`` gives on this
 layout. The kit's extra DRC rules ran on the same layout with ``make
 drc-extra`` (6 threads, 7,001 s): ``PASS drc 3 of 3 items passed``, no marker.
-Equivalence of the final netlist with the RTL (``make equiv``) and the early
-sign-off on the placed layout (``make early``) passed as well.
+The early sign-off on the placed layout (``make early``) passed as well.
+
+Sign-off's ``rtl`` check, which compares the routed netlist with the RTL,
+passes with a note that part of it is not proved::
+
+   note: not a full proof: 542 of 52718 compare points rest on 20000 random cycles (lane[0].u_rotator_lane.cross_i[10], lane[0].u_rotator_lane.cross_i[11], lane[0].u_rotator_lane.cross_i[12] and 539 more)
+
+That is the third release run. On the same netlist the release run from an
+empty build (below) left 118 such points, again starting with the lanes'
+``cross_i`` registers, so the count differs from run to run. The project's
+equivalence check (``make equiv``) on the same final netlist closes them in
+the functional mode. It ended with exit 0, ``EQUIVALENT``, and its checker
+accepted the certificate for the 101 outputs and the 3,080 SRAM inputs
+with registers left free rather than paired, with 0 compare points open and
+0 broken, and ``scan_en`` and ``scan_mode`` held at 0. Because no register
+pairing is assumed, the registers behind sign-off's unproved points are
+covered wherever they reach an output or an SRAM pin. Scan mode is proved
+by neither check, as listed under open items.
 
 Project checks
 ==============
@@ -288,25 +304,152 @@ edge after it.
 Mutant 7 changes the fold enable of base bin 5 from
 ``fold_read_index < 192`` to ``< 196``. The indices 192 to 195 belong to
 base bins 0 to 3, so the enable of bin 5 never changes, and sign-off sets the
-mutant aside once its model checker shows that the difference dies. That
-proof took 16.7 s of the 22 s of CPU that sign-off allows it in the bench run
-of ``make test`` and in the third release run. In the first two release
-runs, with the kit's extra DRC rules and more of sign-off's own checks
-running beside it, it was stopped at the limit, the mutant counted as a
-survivor, and the draw gave 25 of 30 (83.3%, under the bar of 85%)::
+mutant aside once its model checker shows that the difference dies. The
+checker runs under a CPU limit of 20 s (``prlimit --cpu=20`` in
+``mutants/proofs/proof7.log.cmd``) and needs about 17 s on a quiet machine.
+In the first two release runs, with the kit's extra DRC rules and more of
+sign-off's own checks running beside it, it was stopped at the limit, the
+mutant counted as a survivor, and the draw gave 25 of 30 (83.3%, under the
+bar of 85%)::
 
    FAIL  mutants      1 of 2 items passed, 2632 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            note: survivor 7 (all): rtl/candidate.sv:169: bit 2 of a constant inverted in 'fold_read_index < 8'd192', in the logic of u_candidate.base_bin[5].fold_enable
 
 The third run had the machine to itself with three jobs, and every other
-item gave the same figures in all three runs. A later CI run of the bench,
-coverage and mutants with 8 jobs on a clean clone (commit ``9870c99``) hit
-the limit again. ``signoff/pending`` therefore lists the mutants item as a
-``tool:`` row, which keeps it open outside a release, and ``make
-check-fold-enable`` shows the mutated enable equal to the RTL's on all 512
-inputs of valid bit and read index, and fails on a bound of 200, which
-differs at index 197.
+item gave the same figures in all three runs.
+
+Sign-off's ``patience`` multiplies its tools' time-outs, so it was set to 3
+and tried under load. Each ``make test`` below ran with 8 jobs in a clean
+clone of commit ``68322c2`` (empty ``build/`` and ``HOME``), the first one
+beside the kit's extra DRC rules and the others beside a whole sign-off run
+with 8 jobs and its own ``--out`` on the release layout. Runs B to D had
+``patience = 3`` and the mutants row taken out of ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - beside it
+     - ``patience``
+     - draw over all modules
+     - control draw
+     - mutant 7
+   * - A
+     - extra DRC rules
+     - none
+     - 26 of 30
+     - 19 of 20
+     - set aside
+   * - A2
+     - whole sign-off run
+     - none
+     - 25 of 30
+     - 19 of 20
+     - survivor
+   * - B
+     - whole sign-off run
+     - 3
+     - 26 of 30
+     - 19 of 20
+     - set aside
+   * - C
+     - whole sign-off run
+     - 3
+     - 25 of 30 (FAIL, so ``make test`` failed)
+     - 19 of 20
+     - survivor
+   * - D
+     - whole sign-off run
+     - 3
+     - 26 of 30
+     - 19 of 20
+     - set aside
+   * - E
+     - nothing: its own release run with 8 jobs, from an empty build
+     - 3
+     - 25 of 30
+     - 19 of 20
+     - survivor
+
+Run E is the release run from an empty build below, with the mutants row
+back in ``signoff/pending`` (a release takes no row). The load run's own draw
+also left mutant 7 a survivor. In runs A2 to E the
+checker's command lines read ``prlimit --cpu=20`` or ``--cpu=22``, with
+``patience`` and without it, so the setting does not reach this limit, and
+whether the mutant is set aside depends on what else runs on the machine,
+sign-off's own checks included. ``make signoff`` therefore runs sign-off with
+3 jobs, as in the third release run, whatever the flow's thread count, and
+``signoff/pending`` keeps the mutants item over all modules as a
+``tool:`` row with these results. The control draw has no row, so ``make
+test`` and CI still fail on it. ``make check-fold-enable`` (in CI) shows the
+mutated enable equal to the RTL's on all 512 inputs of valid bit and read
+index, and fails on a bound of 200, which differs at index 197. The
+``patience`` setting stays, as sign-off advises for a design of this size.
+
+Release run from an empty build
+===============================
+
+The release build was then repeated as a new user would run it: a clean
+clone, an empty ``build/`` and ``HOME``, and ``make signoff``, which builds
+synthesis to GDS with 8 threads and the hand-off views, runs sign-off with
+``--release`` and then ``make checks``. The first such run (commit
+``1420ce3``, sign-off with 8 jobs, 60 minutes) failed only its mutants item
+(run E above). ``make signoff`` then took 3 jobs for sign-off, and the second
+run passed:
+
+.. code-block:: text
+
+   make signoff     (commit 194e93e, empty build/ and HOME, 91 minutes)
+   PASS  mutants      2 of 2 items passed, 4677 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ddma_sep_2_0: 31 passed; not applicable: frozen, levels, faults
+
+Both runs rebuilt ``8_eco.def`` with the SHA-256 of the earlier release
+build (``5c69cba7...``), and every figure of ``report.json`` equals the
+third release run's except the bench's simulation time. The project's checks
+gave the same lines as listed under Project checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third release run (``b463028``)
+     - empty build, 8 jobs (``1420ce3``)
+     - empty build, 3 jobs (``194e93e``)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (mutants only)
+     - SIGNOFF PASS
+   * - setup WNS, slow / typical / fast (ns)
+     - +0.635 / +2.161 / +2.607
+     - +0.635 / +2.161 / +2.607
+     - +0.635 / +2.161 / +2.607
+   * - hold WNS, slow / typical / fast (ns)
+     - +0.318 / +0.181 / +0.081
+     - +0.318 / +0.181 / +0.081
+     - +0.318 / +0.181 / +0.081
+   * - ``power_mw``
+     - 157.93
+     - 157.93
+     - 157.93
+   * - static IR drop at full load
+     - 0.533%
+     - 0.533%
+     - 0.533%
+   * - mutants, all / control
+     - 26 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - ``rtl`` compare points left to random cycles
+     - 542
+     - 118
+     - 118
+   * - idle, partial load (project check)
+     - 4.4%, 36.2%
+     - 4.4%, 36.2%
+     - 4.4%, 36.2%
 
 Not run or open
 ===============
@@ -317,9 +460,9 @@ Not run or open
   1.1 by cause*), so no clock net's slew was compared with release 1.1's.
 * The typical corner was timed by sign-off only; the flow repairs at the
   slow and fast corners.
-* The release build was not started from an empty ``build/``. Every stage
-  from synthesis on was built for these inputs, and the CI job on a clean
-  clone of commit ``9870c99`` (empty ``build/`` and ``HOME``) rebuilt
-  ``4_place.def`` and ``8_eco.def`` with the same SHA-256 (``5c69cba7...``
-  for ``8_eco.def``); that CI run failed only its mutants item (see
-  Mutants).
+* The equivalence check and sign-off's ``rtl`` check compare the functional
+  mode only (``scan_en`` and ``scan_mode`` at 0). The chains are exercised
+  by the shift simulation through every chain (``make checks``), which is a
+  simulation, not a proof.
+* Sign-off's draw over all modules stays open under a ``tool:`` row outside
+  a release (see Mutants), so CI does not fail on it.

@@ -230,3 +230,26 @@ settings that the next commit holds.
      - 62.0%, 109,245
      - a77bf52
      - *Release 2.0*
+   * - R2.0b
+     - release 2.0 from an empty ``build/`` (``make signoff``, sign-off with
+       8 jobs): routed DEF byte for byte R2.0's, sign-off failed on the
+       mutants item alone, checks pass
+     - 0.625 (0.635)
+     - 0
+     - 0.103 (0.081)
+     - 1
+     - 0
+     - 62.0%, 109,245
+     - 1420ce3
+     - *Release 2.0*
+   * - R2.0c
+     - release 2.0 from an empty ``build/`` (``make signoff``, sign-off with
+       3 jobs): SIGNOFF PASS with ``--release``, checks pass
+     - 0.625 (0.635)
+     - 0
+     - 0.103 (0.081)
+     - 1
+     - 0
+     - 62.0%, 109,245
+     - 194e93e
+     - *Release 2.0*
