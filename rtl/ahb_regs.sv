@@ -1,6 +1,7 @@
 // AHB-Lite register slave with the configuration sets, counters and readback of the core.
 module ahb_regs #(
   parameter int LANES = 16,
+  parameter logic [7:0] ID_VERSION = 8'h02,
   parameter int SET_HOLD_CYCLES = 304 + 9 * (512 / LANES) + 18
 ) (
   input  logic                   hclk,
@@ -54,7 +55,22 @@ module ahb_regs #(
   localparam logic [5:0] REG_DROPPED = 6'd10;
   localparam logic [5:0] REG_SHORT = 6'd11;
 
-  localparam logic [31:0] ID_VALUE = {16'hDD5A, 8'h02, 8'(LANES)};
+  // ID VERSION
+  // Each bit of the version field comes from a tie pair, so that a metal
+  // change can revise it.
+  logic [7:0] id_version;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_id_version
+    metal_revision #(
+      .VALUE (ID_VERSION[bit_index])
+    ) u_revision (
+      .value (id_version[bit_index])
+    );
+  end
+
+  logic [31:0] id_value;
+
+  assign id_value = {16'hDD5A, id_version, 8'(LANES)};
 
   // CORE READ SELECT
   localparam logic [2:0] READ_STATUS = 3'd0;
@@ -251,7 +267,7 @@ module ahb_regs #(
 
   always_comb begin
     case (decide_index)
-      REG_ID:         local_value = ID_VALUE;
+      REG_ID:         local_value = id_value;
       REG_THRESHOLD:  local_value = {11'b0, threshold_shadow};
       REG_STAGGER:    local_value = {20'b0, stagger_shadow};
       REG_COMMIT:     local_value = {31'b0, commit_in_flight};

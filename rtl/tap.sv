@@ -1,5 +1,7 @@
 // IEEE 1149.1 TAP controller with IDCODE, BYPASS and the memory BIST registers.
-module tap (
+module tap #(
+  parameter logic [3:0] IDCODE_VERSION = 4'h1
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -16,7 +18,23 @@ module tap (
   localparam logic [3:0]  IR_IDCODE = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DD5A001;
+
+  // IDCODE VERSION
+  // Each bit of the version field comes from a tie pair, so that a metal
+  // change can revise it.
+  logic [3:0] idcode_version;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_idcode_version
+    metal_revision #(
+      .VALUE (IDCODE_VERSION[bit_index])
+    ) u_revision (
+      .value (idcode_version[bit_index])
+    );
+  end
+
+  logic [31:0] idcode_value;
+
+  assign idcode_value = {idcode_version, 28'hDD5A001};
 
   // CONTROLLER STATES
   typedef enum logic [3:0] {
@@ -161,7 +179,7 @@ module tap (
 
   always_comb begin
     case (ir)
-      IR_IDCODE:       dr_capture = IDCODE_VALUE;
+      IR_IDCODE:       dr_capture = idcode_value;
       IR_MBIST_CTRL:   dr_capture = {31'b0, bist_request};
       IR_MBIST_STATUS: dr_capture = {8'b0, fail_held, status_pass, refused, bist_busy_seen, status_done};
       default:         dr_capture = '0;
