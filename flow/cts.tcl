@@ -9,6 +9,13 @@ clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffer
     -root_buf $clock_root_buffer
 report_cts
 
+# SPARE FLOPS
+# The tree is built, so the spare flops are held from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} continue
+    if {[spare_is_flop [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
+
 # SRAM USEFUL SKEW
 # The SRAM's clock-to-output leaves about 0.3 ns for wire and skew on every
 # read, so each SRAM clock pin should lead its read registers by 0.4 to 0.6 ns.

@@ -10,6 +10,13 @@ link_design ddma_sep
 read_sdc $sdc
 set_thread_count $threads
 
+# METAL REVISION
+# Synthesis kept both ties of every revision bit. They and their nets are
+# held from here on, so that no repair merges, buffers or removes them.
+set revision_cells [get_cells *$revision_instance.u_*]
+set_dont_touch $revision_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_cells -filter "direction == output"]]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }

@@ -78,8 +78,106 @@ proc time_routed {stem} {
 }
 
 proc save_stage {name} {
+    check_provisions [expr {![string match {[123]_*} $name]}]
     write_db $::out/$name.odb
     write_def $::out/$name.def
+}
+
+# SPARES AND REVISION TIES
+# Every stage ends by finding each revision pair and, from placement on,
+# each spare of the list that the spare stage wrote. A missing or changed
+# cell, or a bit whose net lost its tie or its dont_touch, stops the build.
+proc revision_pairs {} {
+    set pairs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![regexp "^(.*$::revision_instance)\\.u_(high|low)\$" $name -> bit side]} continue
+        dict set pairs $bit $side $inst
+    }
+    return $pairs
+}
+
+proc tie_loads {inst} {
+    set output [lindex [lmap iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set iterm
+    }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} { return [list NULL 0] }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { incr loads }
+    }
+    list $net $loads
+}
+
+proc spare_is_flop {master} {
+    expr {[[[ord::get_db] findMaster $master] findMTerm SCD] ne "NULL"}
+}
+
+proc check_provisions {with_spares} {
+    set faults {}
+    set pairs [revision_pairs]
+    if {[dict size $pairs] != $::revision_bits} {
+        lappend faults "[dict size $pairs] revision bits, expected $::revision_bits"
+    }
+    set values {}
+    dict for {bit sides} $pairs {
+        set connected {}
+        foreach side {high low} master {sg13g2_tiehi sg13g2_tielo} {
+            if {![dict exists $sides $side]} {
+                lappend faults "$bit has no $side tie"
+                continue
+            }
+            set inst [dict get $sides $side]
+            if {[[$inst getMaster] getName] ne $master} { lappend faults "[$inst getName] is not $master" }
+            if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] is not dont_touch" }
+            lassign [tie_loads $inst] net loads
+            if {$net ne "NULL" && ![$net isDoNotTouch]} { lappend faults "net [$net getName] is not dont_touch" }
+            if {$loads} { lappend connected $side }
+        }
+        if {[llength $connected] != 1} {
+            lappend faults "$bit has [llength $connected] connected ties"
+        } else {
+            dict set values $bit $connected
+        }
+    }
+
+    set spares 0
+    if {$with_spares} {
+        set list_file $::out/spares.txt
+        if {![file exists $list_file]} { error "provisions: $list_file is missing" }
+        set file [open $list_file]
+        set listed {}
+        foreach line [split [string trim [read $file]] \n] {
+            lassign $line name master
+            dict set listed $name $master
+        }
+        close $file
+        set block [ord::get_db_block]
+        dict for {name master} $listed {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend faults "spare $name is missing"
+            } elseif {[[$inst getMaster] getName] ne $master} {
+                lappend faults "spare $name is [[$inst getMaster] getName], listed as $master"
+            } elseif {![$inst isDoNotTouch] && (![spare_is_flop $master] || [info exists ::clock_tree_built])} {
+                lappend faults "spare $name is not dont_touch"
+            }
+        }
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string match $::spare_prefix* $name] && ![dict exists $listed $name]} {
+                lappend faults "$name has the spare prefix but is not listed"
+            }
+        }
+        set spares [dict size $listed]
+    }
+
+    foreach fault [lrange $faults 0 19] { puts "provisions: $fault" }
+    if {[llength $faults]} { error "provisions: [llength $faults] faults" }
+    set high [llength [lsearch -all [dict values $values] high]]
+    puts "provisions: $::revision_bits revision pairs present, $high bits on the tie-high, $spares spares present"
 }
 
 # Every supply pin must sit on a net of its own kind, which the grid check

@@ -10,6 +10,9 @@ global_placement -timing_driven -density $place_density -random_seed $seed
 # SCAN
 source flow/scan_stitch.tcl
 
+# SPARES
+source flow/spares.tcl
+
 # REPAIR
 # Case analysis holds scan_en and scan_mode constant in func, which would leave
 # their nets unbuffered, so it is lifted while the design is repaired.

@@ -60,6 +60,12 @@ set scan_twins {
 }
 set first_stage_pattern {*meta_reg*}     ;# first register of every sync_2ff
 
+# METAL REVISION
+# Each bit of the AHB ID and IDCODE version fields is one metal_revision
+# instance, a tie-high and a tie-low of which only one is connected.
+set revision_instance u_revision
+set revision_bits 12
+
 # POWER GRID
 set rail_width 0.44
 set macro_strap_width 2.0              ;# Metal5 across the SRAM supply pins
@@ -78,6 +84,33 @@ set taps_per_edge 3
 set place_density 0.68
 set port_buffer sg13g2_buf_1
 set seed 1
+
+# SPARES
+# Clusters on a grid whose cells are at most 120 um apart on the diagonal's
+# half, so that no point of the core is farther than that from a cluster.
+# The mix and its area are derived in the floorplan document.
+set spare_prefix spare_
+set spare_reach 120
+set spare_cluster {
+    flop  sg13g2_sdfrbpq_1     3
+    nand  sg13g2_nand2_1       2
+    nor   sg13g2_nor2_1        2
+    aoi   sg13g2_a21oi_1       1
+    oai   sg13g2_o21ai_1       1
+    inv   sg13g2_inv_1         2
+    mux   sg13g2_mux2_1        1
+    xor   sg13g2_xor2_1        1
+    buf   sg13g2_buf_4         1
+    gate  sg13g2_slgcp_1       1
+    delay sg13g2_dlygate4sd2_1 1
+}
+set spare_sram_zone {
+    delay sg13g2_dlygate4sd2_1 2
+    buf   sg13g2_buf_4         1
+}
+set spare_zone_depth 24                ;# um in front of an SRAM's pin edge, beyond its halo
+set spare_tie_fanout 8                 ;# the kit's fanout limit
+set spare_high_pins {RESET_B}          ;# every other input is tied low
 
 # CLOCK TREE
 set cluster_size 8                     ;# the cells' fanout limit binds clock nets too
