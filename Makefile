@@ -1,8 +1,8 @@
 include tools/tools.mk
 
-DESIGN_JSON ?= design_2_0.json
+DESIGN_JSON ?= design_2_1.json
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/ddma_sep_2_0.toml
+SIGNOFF_CONFIG := signoff/ddma_sep_2_1.toml
 SDC := constraints/ddma_sep_func.sdc
 SYNTH_SDC := constraints/ddma_sep_synth.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -60,7 +60,7 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb $(FLOW_COMMON) flow/pdn.tcl
 floorplan: $(FLOW_DIR)/3_pdn.odb
 
 # PLACEMENT
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(call stage,$^,$(LAYOUT) flow/place.tcl,$(FLOW_DIR)/4_place.log)
 
 place: $(FLOW_DIR)/4_place.odb
@@ -107,6 +107,8 @@ picture: $(FLOW_DIR)/final.def
 	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 		> $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	cp $(FLOW_DIR)/layout.png doc/layout.png
+	$(MAKE) spare-map
+	cp $(CHECKS_DIR)/spares.png doc/spares.png
 
 # CHECKS
 early: $(FLOW_DIR)/4_place.odb
@@ -189,7 +191,7 @@ include tools/checks.mk
 export PYTHONDONTWRITEBYTECODE := 1
 
 CHECKS_DIR := build/checks
-SIGNOFF_OUT := build/signoff/ddma_sep_2_0
+SIGNOFF_OUT := build/signoff/ddma_sep_2_1
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DEF ?= $(FLOW_DIR)/final.def
@@ -220,7 +222,7 @@ endef
 .NOTPARALLEL: checks checks-place
 
 checks: check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
-	check-power check-sram-macro-power check-ir check-ir-sram check-handshake-bounds
+	check-power check-sram-macro-power check-ir check-ir-sram check-handshake-bounds spare-map
 
 checks-place: $(PLACED_NETLIST)
 	$(MAKE) -k check-clock-gating check-utilization check-reset-known check-scan check-bist check-sram-enables \
@@ -337,7 +339,7 @@ UNIT_SRAM = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist
 
 # Sources of each bench
 # The BIST bench brings its own model of the clock gate cell.
-UNIT_FILES_ahb_regs = $(UNIT_CELLS) rtl/sync_2ff.sv rtl/clock_gate.sv rtl/ahb_regs.sv
+UNIT_FILES_ahb_regs = $(UNIT_CELLS) rtl/sync_2ff.sv rtl/clock_gate.sv rtl/metal_revision.sv rtl/ahb_regs.sv
 UNIT_FILES_cordic_rotator = rtl/cordic_rotator.sv
 UNIT_FILES_hypothesis_angle = rtl/hypothesis_angle.sv
 UNIT_FILES_mbist = rtl/sync_2ff.sv rtl/clock_gate.sv rtl/mbist.sv
@@ -346,7 +348,7 @@ UNIT_FILES_reset_sync = rtl/reset_sync.sv
 UNIT_FILES_rotator_lane = $(UNIT_CELLS) rtl/clock_gate.sv rtl/cordic_rotator.sv rtl/rotator_lane.sv
 UNIT_FILES_score_select = rtl/score_select.sv
 UNIT_FILES_sync_2ff = rtl/sync_2ff.sv
-UNIT_FILES_tap = rtl/sync_2ff.sv rtl/tap.sv
+UNIT_FILES_tap = $(UNIT_CELLS) rtl/sync_2ff.sv rtl/metal_revision.sv rtl/tap.sv
 UNIT_FILES_ddma_sep_smoke = $(UNIT_CELLS) $(UNIT_SRAM) model/ddma_model_pkg.sv $(RTL_FILES)
 
 # Pass lines
@@ -551,6 +553,24 @@ SRAM_LIBERTY = $(KIT_REF)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-dir $(POWER_DIR) \
 	$(addprefix --workload ,$(POWER_WORKLOADS)) --out $(POWER_DIR)/sram_access.json
 
+# SPARE MAP
+# Spares by kind and area, and the farthest register from a grid cluster, on
+# the routed layout, with the picture of the floorplan document. The map must
+# fail on a layout without spares.
+SPARE_LEFS = --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAM_VIEWS)/lef/$(SRAM).lef
+SPARE_MAP_ARGUMENTS = $(SPARE_LEFS) --prefix spare_ --max-reach 120
+
+.PHONY: spare-map spare-map-bad
+
+spare-map:
+	$(call check,spare_map,scripts/spare_map.py --def $(CHECK_DEF) $(SPARE_MAP_ARGUMENTS) \
+		--picture $(CHECKS_DIR)/spares.png)
+
+spare-map-bad: $(FLOW_DIR)/3_pdn.odb
+	@mkdir -p $(BAD)
+	! python3 scripts/spare_map.py --def $(FLOW_DIR)/3_pdn.def $(SPARE_MAP_ARGUMENTS) > $(BAD)/no_spares.log 2>&1
+	grep -q "CHECK spare_map FAIL error: no cell has the prefix spare_" $(BAD)/no_spares.log
+
 # HANDSHAKE BOUNDS
 # Synthesis reads the commit and readback bounds on the whole clock pair, and
 # the flow and sign-off on the launching registers. Both forms must bound the
@@ -740,10 +760,10 @@ $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
 # holds them to the ones built here.
 signoff: $(HANDOFF_DIR)/ddma_sep.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib)
 
-# Release 2.0 is routed anew, so the chip takes its own abstract. Its outline,
-# pins, supply pins and obstructions must still equal release 1.1's; antenna
+# Release 2.1 is routed anew, so the chip takes its own abstract. Its outline,
+# pins, supply pins and obstructions must still equal release 2.0's; antenna
 # figures may differ. The comparison must fail on a clock pin moved by 1 um.
-ABSTRACT_REFERENCE := views/release_1_1/ddma_sep.lef
+ABSTRACT_REFERENCE := views/release_2_0/ddma_sep.lef
 
 .PHONY: abstract-compare abstract-compare-bad
 
@@ -788,16 +808,17 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
 # EARLIER RELEASES
-# Releases 1.0 and 1.1 are rebuilt from their release commits, each in a
-# checkout of its own under build/releases with that commit's own targets:
-# release 1.0 from synthesis, release 1.1 as ECO 1 on release 1.0's routed
-# database. Each ends with its sign-off at the release bars, its checks and
-# its hand-off views. The checkout needs the repository's history.
+# Releases 1.0, 1.1 and 2.0 are rebuilt from their release commits, each in
+# a checkout of its own under build/releases with that commit's own targets:
+# releases 1.0 and 2.0 from synthesis, release 1.1 as ECO 1 on release 1.0's
+# routed database. Each ends with its sign-off at the release bars, its
+# checks and its hand-off views. The checkout needs the repository's history.
 RELEASES_DIR := build/releases
 RELEASE_1_0_COMMIT := b27b50d
 RELEASE_1_1_COMMIT := 86ac4ac
+RELEASE_2_0_COMMIT := 194e93e
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-2.0
 
 $(RELEASES_DIR)/%/Makefile:
 	@mkdir -p $(@D)
@@ -808,3 +829,6 @@ release-1.0: $(RELEASES_DIR)/1.0/Makefile
 
 release-1.1: $(RELEASES_DIR)/1.1/Makefile
 	$(MAKE) -C $(RELEASES_DIR)/1.1 THREADS=$(THREADS) eco1 eco1-signoff eco1-handoff
+
+release-2.0: $(RELEASES_DIR)/2.0/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/2.0 THREADS=$(THREADS) signoff handoff

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import math
+import re
+import struct
+import sys
+import zlib
+
+import checklib
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == 'MACRO':
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == 'SIZE':
+                    sizes[master] = (float(words[1]), float(words[3]))
+                    master = None
+    return sizes
+
+
+def read_layout(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise checklib.CheckError(f'no layout: {error}')
+    units = re.search(r'^UNITS DISTANCE MICRONS (\d+)', text, re.M)
+    die = re.search(r'^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text, re.M)
+    start = text.find('\nCOMPONENTS ')
+    end = text.find('\nEND COMPONENTS', start)
+    if not units or not die or start < 0 or end < 0:
+        raise checklib.CheckError(f'{path} has no units, die area or component section')
+    scale = float(units.group(1))
+    components = []
+    for entry in text[start:end].split(';')[1:]:
+        words = entry.split()
+        if len(words) < 3 or words[0] != '-':
+            continue
+        name, master = words[1].replace('\\', ''), words[2]
+        placed = re.search(r'\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', entry)
+        if not placed:
+            raise checklib.CheckError(f'{name} is not placed')
+        components.append((name, master, int(placed.group(1)) / scale, int(placed.group(2)) / scale))
+    box = [int(value) / scale for value in die.groups()]
+    return components, box
+
+
+# Rows of RGB pixels written as an 8-bit PNG.
+def write_png(path, pixels):
+    height = len(pixels)
+    width = len(pixels[0])
+    raw = b''.join(b'\0' + bytes(channel for pixel in row for channel in pixel) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack('>I', len(data)) + body + struct.pack('>I', zlib.crc32(body) & 0xffffffff)
+
+    header = struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)
+    with open(path, 'wb') as png:
+        png.write(b'\x89PNG\r\n\x1a\n' + chunk(b'IHDR', header) + chunk(b'IDAT', zlib.compress(raw, 9)) +
+                  chunk(b'IEND', b''))
+
+
+def draw(path, box, components, sizes, clusters, prefix, width=900):
+    x0, y0, x1, y1 = box
+    scale = width / (x1 - x0)
+    height = int((y1 - y0) * scale) + 1
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+
+    def fill(left, bottom, right, top, colour):
+        for row in range(max(0, int((y1 - top) * scale)), min(height, int((y1 - bottom) * scale) + 1)):
+            for column in range(max(0, int((left - x0) * scale)), min(width, int((right - x0) * scale) + 1)):
+                pixels[row][column] = colour
+
+    for name, master, x, y in components:
+        if master in sizes and sizes[master][1] > 10:
+            fill(x, y, x + sizes[master][0], y + sizes[master][1], (170, 170, 170))
+        elif 'df' in master and not name.startswith(prefix):
+            fill(x, y, x + 1, y + 1, (150, 180, 230))
+    for name, (x, y, count) in clusters.items():
+        colour = (0, 150, 0) if name.startswith('s') else (210, 0, 0)
+        fill(x - 6, y - 6, x + 6, y + 6, colour)
+    write_png(path, pixels)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--def', dest='layout', required=True)
+    parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--prefix', required=True)
+    parser.add_argument('--max-reach', type=float, required=True, help='um from any register to a grid cluster')
+    parser.add_argument('--picture')
+    arguments = parser.parse_args()
+
+    def body():
+        sizes = read_sizes(arguments.lef)
+        components, box = read_layout(arguments.layout)
+        by_master = collections.Counter()
+        area = collections.Counter()
+        members = collections.defaultdict(list)
+        registers = []
+        cell_area = 0.0
+        for name, master, x, y in components:
+            if master not in sizes:
+                raise checklib.CheckError(f'{name}: no LEF gives the size of {master}')
+            width, height = sizes[master]
+            if height <= 10:
+                cell_area += width * height
+            if name.startswith(arguments.prefix):
+                cluster = name[len(arguments.prefix):].split('_')[0]
+                members[cluster].append((x + width / 2, y + height / 2))
+                by_master[master] += 1
+                area[master] += width * height
+            elif 'df' in master:
+                registers.append((name, x, y))
+        if not members:
+            raise checklib.CheckError(f'no cell has the prefix {arguments.prefix}')
+        if not registers:
+            raise checklib.CheckError('the layout holds no register')
+        clusters = {}
+        for cluster, points in members.items():
+            clusters[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points),
+                                 len(points))
+        grid = [(x, y) for cluster, (x, y, count) in clusters.items() if cluster.startswith('r')]
+        farthest = (0.0, '')
+        for name, x, y in registers:
+            nearest = min(math.hypot(x - gx, y - gy) for gx, gy in grid)
+            if nearest > farthest[0]:
+                farthest = (nearest, name)
+
+        total = sum(by_master.values())
+        spare_area = sum(area.values())
+        print(f'{"cell":24} {"count":>6} {"um2":>9}')
+        for master in sorted(by_master):
+            print(f'{master:24} {by_master[master]:6d} {area[master]:9.0f}')
+        print(f'{"all spares":24} {total:6d} {spare_area:9.0f}')
+        zones = sum(1 for cluster in clusters if not cluster.startswith('r'))
+        print(f'clusters: {len(grid)} on the grid, {zones} in SRAM pin zones')
+        print(f'standard-cell area {cell_area:.0f} um2, spares {100 * spare_area / cell_area:.2f}% of it')
+        print(f'farthest register: {farthest[1]} at {farthest[0]:.1f} um from a grid cluster')
+        if arguments.picture:
+            draw(arguments.picture, box, components, sizes, clusters, arguments.prefix)
+        passed = farthest[0] <= arguments.max_reach
+        return passed, (f'{total} spares, {spare_area:.0f} um2 ({100 * spare_area / cell_area:.2f}% of the '
+                        f'standard-cell area), farthest register {farthest[0]:.1f} um from a cluster '
+                        f'(at most {arguments.max_reach:g})')
+
+    checklib.run('spare_map', body)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
