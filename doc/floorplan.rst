@@ -203,6 +203,149 @@ leads by less. The same lead relieves the SRAM's input hold of about 0.9 ns.
 
 Leaf clusters drive 8 sinks at most, the cells' fanout limit.
 
+Spare cells
+===========
+
+Release 2.1 carries spare cells for metal-only changes after tapeout. The
+placement stage creates them after global placement, each cluster around a
+point of a regular grid, and detailed placement gives every cell a legal site
+near its point. Every spare's name starts with ``spare_``, so that scripts
+find them by query.
+
+* The grid has 16 columns and 11 rows, 161.1 um by 167.4 um apart. A cluster
+  then serves the rectangle around it, whose corners are 116 um away, within
+  the reach of 120 um that we want for every register.
+* 66 grid points fall into a macro, its 8 um halo, a closed strip or an SRAM
+  pin zone. Each moves to the nearest free point on a 4 um lattice, where a
+  cluster of 24 x 24 um fits.
+* The zone in front of every SRAM's pin edge, 24 um deep beyond the halo,
+  takes delay cells and buffers only. Hold repair at SRAM inputs needs them
+  there, and the wires into the pins leave no room for logic.
+
+We sized the mix from what ECO 1 added on release 1.0's layout: 28 flops,
+134 gates, four ``buf_4`` clock leaves, 14 fanout buffers and 11 delay cells
+at SRAM inputs, 191 cells in all. A cluster keeps about ECO 1's ratio of
+flops to gates and holds one of each cell that a leaf, a gated register or a
+hold repair needs.
+
+.. list-table:: Spares per grid cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 3
+     - scan flop with reset, the scan twin that the chains use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR-invert and OR-AND-invert
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion, or a pair on a net
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - selection, comparison
+   * - ``sg13g2_buf_4``
+     - 1
+     - clock leaf or fanout buffer
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - clock gate
+   * - ``sg13g2_dlygate4sd2_1``
+     - 1
+     - hold delay cell, the one that the ECO stage uses at SRAM inputs
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 5 or 6
+     - hold the inputs
+
+Each SRAM pin zone holds two delay cells and one ``buf_4``. Every input is
+tied, a flop's ``RESET_B`` high and all other pins low (``D``, ``SCD``,
+``SCE`` and ``CLK``), so that no spare is a clock sink or toggles. One tie
+drives at most eight pins, the cells' fanout limit, so a cluster has one
+tie-high and five or six tie-lows, and an ECO can take a constant from any of
+them. Outputs are open. Gates and ties are dont_touch from their creation,
+flops from the clock tree on, because a held flop stops the tree builder.
+Spares join no scan chain and no clock tree. Every stage from placement on
+ends by finding each spare of the list that the placement stage wrote, and
+stops the build when one is missing or changed.
+
+``make spare-map`` counts the spares by kind on the routed layout and finds
+the register farthest from a grid cluster. Release 2.1's layout (run record
+*Release 2.1*):
+
+.. list-table:: Spares of release 2.1
+   :header-rows: 1
+
+   * - cell
+     - count
+     - um2
+   * - ``sg13g2_sdfrbpq_1``
+     - 528
+     - 33,530
+   * - ``sg13g2_nand2_1``
+     - 352
+     - 2,555
+   * - ``sg13g2_nor2_1``
+     - 352
+     - 2,555
+   * - ``sg13g2_a21oi_1``
+     - 176
+     - 1,597
+   * - ``sg13g2_o21ai_1``
+     - 176
+     - 1,597
+   * - ``sg13g2_inv_1``
+     - 352
+     - 1,916
+   * - ``sg13g2_mux2_1``
+     - 176
+     - 3,193
+   * - ``sg13g2_xor2_1``
+     - 176
+     - 2,555
+   * - ``sg13g2_buf_4``
+     - 196
+     - 2,845
+   * - ``sg13g2_slgcp_1``
+     - 176
+     - 5,429
+   * - ``sg13g2_dlygate4sd2_1``
+     - 216
+     - 3,135
+   * - ``sg13g2_tiehi``
+     - 176
+     - 1,277
+   * - ``sg13g2_tielo``
+     - 900
+     - 6,532
+   * - all spares
+     - 3,952
+     - 68,715
+
+The spares take 3.37% of the standard-cell area (2,038,611 um2 without fill)
+and raise the utilization from 62.4% to 63.8%. The farthest register lies
+119.0 um from a grid cluster.
+
+.. image:: spares.png
+   :width: 600
+   :alt: Spare clusters (red), SRAM pin zone groups (green), registers (blue) and SRAMs (grey) of release 2.1
+
+Metal revision
+==============
+
+The version fields of the AHB ID register (bits [15:8]) and of the IDCODE
+(bits [31:28]) come from ``metal_revision`` instances, one per bit. Each holds
+a tie-high and a tie-low cell, and only the one that gives the bit's value is
+connected. Synthesis keeps both ties and the bit's net, the floorplan stage
+sets them dont_touch, and the placement stage sets the free tie beside the
+connected one, next to the register that reads the bit. A metal-only change
+revises a bit by moving its loads to the other tie of the pair, one short
+wire. Every stage ends by finding all 12 pairs with one tie connected each.
+
 Margins
 =======
 

@@ -176,8 +176,8 @@ Register map
      - R
      - hclk
      - 0xDD5A01xx, 0xDD5A02xx
-     - [31:16] 0xDD5A, [15:8] version (0x01 in release 1.0, 0x02 in release
-       1.1), [7:0] ``LANES``
+     - [31:16] 0xDD5A, [15:8] version (0x01 in release 1.0, 0x02 in
+       releases 1.1, 2.0 and 2.1), [7:0] ``LANES``
    * - 0x004
      - THRESHOLD
      - RW
@@ -260,6 +260,15 @@ only. ID reads version 0x02, and bits [28:22] of every gate header on
 64, or 0 for a gate cut short (see *Output stream* in the specification).
 Release 1.0 reads version 0x01 and sends zero in those bits. The host sees the
 count only in the stream.
+
+Releases 2.0 and 2.1 have release 1.1's function. From release 2.1 on, the
+version fields of ID ([15:8]) and of the IDCODE ([31:28]) are drawn as tie
+cells that a metal-only change can rewire bit by bit (floorplan document,
+*Metal revision*). A later metal revision of release 2.1 raises the ID
+version, and the IDCODE version with it, so that software and the TAP tell
+the silicon apart. Software must therefore accept any ID version from 0x02
+on as release 1.1's register map, unless the release notes of that revision
+say otherwise.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -400,7 +409,8 @@ has no boundary-scan register, because the block has no pads.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1DD5A001; selected after Test-Logic-Reset
+     - 32 bits, 0x1DD5A001 ([31:28] version 0x1, revised by a metal
+       change); selected after Test-Logic-Reset
    * - MBIST_CTRL
      - 1000
      - 1 bit: [0] start request

@@ -218,6 +218,9 @@ reported. Release 1.0 sends zero in these bits. Software tells the two
 releases apart by the version field of the ID register, which is 0x01 in
 release 1.0 and 0x02 in release 1.1. Nothing else at the ports, in the
 registers, in the output schedule or in the latency differs between them.
+Releases 2.0 and 2.1 keep release 1.1's function and version. In release 2.1
+both version fields, ID [15:8] and IDCODE [31:28], come from tie pairs, so a
+metal-only change can revise them (interface document, *Register map*).
 
 .. list-table:: Candidate header
    :header-rows: 1
