@@ -117,8 +117,9 @@ early: $(FLOW_DIR)/4_place.odb
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --settings flow/settings.tcl
 
-# The check must fail on an SRAM turned by 90 degrees, on a missing layout and
-# on a die that is not the frozen one.
+# The check must fail on an SRAM turned by 90 degrees, on a missing layout,
+# on a die that is not the frozen one and on a spare flop that has lost its
+# prefix.
 check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	mkdir -p build/checks
 	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > build/checks/rotated_sram.def
@@ -132,6 +133,10 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	! python3 scripts/check_floorplan.py --def build/checks/narrow_die.def --settings flow/settings.tcl \
 		> build/checks/narrow_die.txt
 	grep "not the frozen" build/checks/narrow_die.txt
+	sed -f tests/cases/unchained_spare.sed $(FLOW_DIR)/4_place.def > build/checks/unchained_spare.def
+	! python3 scripts/check_floorplan.py --def build/checks/unchained_spare.def --settings flow/settings.tcl \
+		> build/checks/unchained_spare.txt
+	grep "1 scan flops are on no chain, such as unchained_r00c00_flop0" build/checks/unchained_spare.txt
 
 # Skew and insertion delay of every clock, by group, on the last database.
 clock-report: $(FLOW_DIR)/8_eco.odb
@@ -273,7 +278,10 @@ check-scan:
 check-bist:
 	$(call check,bist,scripts/check_bist.py $(CHECK_BENCH) --netlist $(CHECK_NETLIST) --test bist --srams 20)
 
-# Every check must fail on its own bad input, each for the reason given.
+# Every check must fail on its own bad input, each for the reason given. A
+# tied flop without the spare prefix fails the gating check, and a spare flop
+# renamed out of the prefix fails the scan trace. The utilization band is
+# judged with the spares in, so a band that holds only without them fails.
 BAD := $(CHECKS_DIR)/bad
 checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
 	@mkdir -p $(BAD)
@@ -319,6 +327,30 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 	! python3 scripts/check_sram_macro_power.py --sram-access tests/cases/sram_access_hot.json --cell $(SRAM_CELL) \
 		--config tests/cases/config_without_taps.toml > $(BAD)/sram_macro_power_unset.log 2>&1
 	grep -q "CHECK sram_macro_power FAIL error: .* sets no \[power\] macro_mw" $(BAD)/sram_macro_power_unset.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/tied_clock.v $(CHECK_LIBERTY) --min-pct 90 \
+		> $(BAD)/tied_clock.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: flop u_unit.loose_reg .* has its clock tied to 0 and is no spare" \
+		$(BAD)/tied_clock.log
+	python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
+		> $(BAD)/spare_flop.log 2>&1
+	grep -q "CHECK clock_gating PASS 100.0% of 9 flops behind a clock gate, 90.0% of 10 with the 1 spare" \
+		$(BAD)/spare_flop.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 95 \
+		> $(BAD)/spare_flop_95.log 2>&1
+	grep -q "CHECK clock_gating FAIL 100.0% of 9 flops behind a clock gate, 90.0% of 10 with the 1 spare" \
+		$(BAD)/spare_flop_95.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
+		--settings tests/cases/empty_spare_prefix.tcl > $(BAD)/empty_spare_prefix.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: .* sets spare_prefix to '', which names no spare" $(BAD)/empty_spare_prefix.log
+	sed -f tests/cases/unchained_spare.sed $(PLACED_NETLIST) > $(BAD)/unchained_spare.v
+	! python3 scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(BAD)/unchained_spare.v \
+		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(BAD)/scan > $(BAD)/unchained_spare.log 2>&1
+	grep -q "CHECK scan_shift FAIL error: 1 scan flops are on no chain, such as unchained_r00c00_flop0" \
+		$(BAD)/unchained_spare.log
+	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(FLOW_DIR)/4_place.def \
+		--target-pct 58 --tolerance-pct 2 > $(BAD)/utilization_with_spares.log 2>&1
+	grep -q "CHECK utilization FAIL [0-9.]*% of the core with [1-9][0-9]* spare cells" $(BAD)/utilization_with_spares.log
 	@echo "every check failed on its bad input"
 
 # UNIT TESTS

@@ -23,9 +23,11 @@ def main():
     parser.add_argument('--srams', type=int, required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
+    parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
     arguments = parser.parse_args()
 
     def body():
+        print(gate_sim.census(arguments.netlist, checklib.spare_prefix(arguments.settings)))
         summary = gate_sim.run(types.SimpleNamespace(
             simulate=arguments.simulate, activity=None, design=arguments.design, netlist=arguments.netlist,
             model=arguments.model, sram_model=arguments.sram_model, macro=arguments.macro, test=arguments.test,

@@ -50,22 +50,34 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--min-pct', type=float, required=True)
+    parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
     arguments = parser.parse_args()
 
     def body():
+        prefix = checklib.spare_prefix(arguments.settings)
         netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
+        spares = netlists.spare_flops(netlist, cells, prefix)
         known = {}
         gated = 0
         ungated = {}
         flops = 0
         for instance, (cell_name, pins) in sorted(netlist.instances.items()):
             cell = cells[cell_name]
-            if not cell.flop:
+            if not cell.flop or instance in spares:
                 continue
             flops += 1
             if len(cell.clock_pins) != 1 or cell.clock_pins[0] not in pins:
                 raise checklib.CheckError(f'flop {instance} ({cell_name}) has no single connected clock pin')
-            behind_gate, source = clock_source(netlist, cells, pins[cell.clock_pins[0]], known)
+            clock = pins[cell.clock_pins[0]]
+
+            # A tied clock is allowed on a spare alone, and a spare's is tied low.
+            tied = netlists.tied_value(netlist, cells, clock)
+            if tied is not None and instance.startswith(prefix):
+                raise checklib.CheckError(f'spare flop {instance} has its clock tied to {tied}, not to 0')
+            if tied is not None:
+                raise checklib.CheckError(f'flop {instance} ({cell_name}) has its clock tied to {tied} '
+                                          f'and is no spare, since its name does not start with {prefix}')
+            behind_gate, source = clock_source(netlist, cells, clock, known)
             if behind_gate:
                 gated += 1
             else:
@@ -75,6 +87,7 @@ def main():
 
         # UNGATED FLOPS BY HIERARCHY
         print(f'{flops} flops, {gated} behind a clock gate, {flops - gated} on a free clock')
+        print(f'{len(spares)} spare flops ({prefix}*) with the clock tied low, counted apart')
         for scope, members in sorted(ungated.items(), key=lambda item: (-len(item[1]), item[0])):
             clocks = sorted({source for _, source in members})
             names = collections.Counter(register_name(instance) for instance, _ in members).most_common()
@@ -83,8 +96,12 @@ def main():
                 shown += f' and {len(names) - 12} more'
             print(f'  {len(members):6d}  {scope}  (clock {", ".join(clocks)}): {shown}')
 
+        # Spare flops count as flops without a clock gate in the second figure.
         share = 100.0 * gated / flops
-        return share >= arguments.min_pct, f'{share:.1f}% of {flops} flops behind a clock gate (at least {arguments.min_pct:g}%)'
+        with_spares = 100.0 * gated / (flops + len(spares))
+        passed = share >= arguments.min_pct and with_spares >= arguments.min_pct
+        return passed, (f'{share:.1f}% of {flops} flops behind a clock gate, {with_spares:.1f}% of '
+                        f'{flops + len(spares)} with the {len(spares)} spare flops (each at least {arguments.min_pct:g}%)')
 
     checklib.run('clock_gating', body)
 

@@ -25,7 +25,7 @@ NUMBERS = ["utilization", "aspect", "tree_and_repair", "hold_cell_area", "macro_
            "channel_least", "scan_chains", "taps_per_edge"]
 BOXES = ["die_area", "core_area"]
 WORDS = ["signal_layers", "top_signal_layer", "sram_master", "first_stage_pattern", "hclk_chains",
-         "cell_lef", "sram_lef"]
+         "cell_lef", "sram_lef", "spare_prefix"]
 
 
 def read_settings(path):
@@ -48,6 +48,8 @@ def read_settings(path):
         if not values.get(name, "").strip():
             raise Fault(f"{path} sets no {name}")
         settings[name] = values[name].strip()
+    if not re.fullmatch(r"[A-Za-z_]\w*", settings["spare_prefix"]):
+        raise Fault(f"{path}: spare_prefix {settings['spare_prefix']!r} names no spare")
     for name in BOXES:
         try:
             box = tuple(float(word) for word in values.get(name, "").split())
@@ -328,6 +330,10 @@ def check(layout, settings, masters, failures):
                         f"which grows to {settings['utilization']:.0%} with tree, repair and hold cells")
     print(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, placed utilization {placed:.1%} "
           f"(expected {expected:.1%} before the tree)")
+    spares = [master for name, master, _ in cells if name.startswith(settings["spare_prefix"])]
+    spare_area = sum(masters[master]["size"][0] * masters[master]["size"][1] for master in spares)
+    print(f"spares: {len(spares)} cells ({settings['spare_prefix']}*) of {spare_area:.0f} um2, "
+          f"placed utilization {(cell_area + macro_area - spare_area) / core_area:.1%} without them")
 
     # PINS
     die_x0, die_y0, die_x1, die_y1 = layout.die
@@ -436,6 +442,17 @@ def check_scan(layout, settings, masters, failures):
                     found.append((inst, pin))
         return [load for load in found if load[0] is not None]
 
+    def tied(inst, pin):
+        """Driven straight from a tie cell, which has no input."""
+        net = layout.pin_net.get((inst, pin))
+        if net is None:
+            return False
+        owner, _ = driver(net)
+        if owner == "PIN":
+            return False
+        pins = masters[layout.components[owner][0]]["pins"]
+        return "INPUT" not in pins.values() and list(pins.values()).count("OUTPUT") == 1
+
     scan_flops = {name for name, (master, _) in layout.components.items() if "SCD" in masters[master]["pins"]}
     first_stages = {name for name in scan_flops if fnmatch.fnmatchcase(name, settings["first_stage_pattern"])}
     chained = set()
@@ -481,7 +498,11 @@ def check_scan(layout, settings, masters, failures):
         if flops and flops[-1] in first_stages:
             failures.append(f"chain {chain} ends on the synchronizer stage {flops[-1]}")
         print(f"chain {chain}: {len(flops)} flops on {'/'.join(sorted(domains))}")
-    if unchained := scan_flops - chained:
+
+    # Spare flops join no chain. One named as a spare that has a clock is function.
+    spares = {name for name in scan_flops - chained if name.startswith(settings["spare_prefix"]) and tied(name, "CLK")}
+    print(f"spares: {len(spares)} spare scan flops with a tied clock on no chain")
+    if unchained := scan_flops - chained - spares:
         failures.append(f"{len(unchained)} scan flops are on no chain, such as {sorted(unchained)[0]}")
 
 

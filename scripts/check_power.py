@@ -18,10 +18,13 @@ PARTS = ['internal', 'switching', 'leakage', 'total']
 TOP_LEVEL = [('top-level clock tree', r'clkbuf_'),
              ('top-level repair buffers', r'(rebuffer|fanout|hold|load_slew|input|output|sram_skew)\d+$'),
              ('top-level synthesis cells', r'_\d+_$')]
+SPARES = 'spare cells'
 
 
-def unit_of(instance):
+def unit_of(instance, spare_prefix):
     """The top-level unit of a flat instance name, such as lane[3].u_rotator_lane."""
+    if instance.startswith(spare_prefix):
+        return SPARES
     parts = instance.split('.')
     for index, part in enumerate(parts[:-1]):
         if part.startswith('u_'):
@@ -32,7 +35,7 @@ def unit_of(instance):
     return 'top-level other'
 
 
-def read_instances(path, total_w, count):
+def read_instances(path, total_w, count, spare_prefix):
     """Sums the instance table of one power session by unit, and holds it to the design total."""
     units = collections.defaultdict(lambda: {'watts': 0.0, 'instances': 0})
     rows = 0
@@ -46,7 +49,7 @@ def read_instances(path, total_w, count):
                     watts = float(fields[1])
                 except (IndexError, ValueError):
                     raise checklib.CheckError(f'{path} line {number} is not an instance and its watts')
-                unit = units[unit_of(fields[0])]
+                unit = units[unit_of(fields[0], spare_prefix)]
                 unit['watts'] += watts
                 unit['instances'] += 1
                 rows += 1
@@ -129,6 +132,7 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
     parser.add_argument('--whole-run', action='store_true', help='every run over its whole length, as sign-off reads it')
+    parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
     arguments = parser.parse_args()
 
     limits = {}
@@ -167,14 +171,16 @@ def main():
         total, macro, pad = (float(value) * 1e3 for value in found[0])
         values = iter(float(value) for value in groups[0].split())
         group_w = {group: {part: next(values) for part in PARTS} for group in GROUPS}
-        units = read_instances(instances_path, group_w['total']['total'], int(counted[0]))
+        units = read_instances(instances_path, group_w['total']['total'], int(counted[0]), spare_prefix)
         breakdown = {'groups_w': group_w, 'cells_w': (total - macro - pad) / 1e3, 'units': units,
                      'instances': instances_path}
         return total - macro - pad, macro, breakdown
 
     def body():
-        nonlocal design_top
+        nonlocal design_top, spare_prefix
         os.makedirs(power_dir, exist_ok=True)
+        spare_prefix = checklib.spare_prefix(arguments.settings)
+        print(gate_sim.census(arguments.netlist, spare_prefix))
         if arguments.spef and not os.path.exists(arguments.spef):
             raise checklib.CheckError(f'no parasitics at {arguments.spef}')
         netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
@@ -228,6 +234,8 @@ def main():
             breakdowns[test] = breakdown
             results[test] = (cells_mw, macro_mw, described)
             print(f'{test}: cells {cells_mw:.2f} mW, SRAMs {macro_mw:.2f} mW, over {described}')
+            spares = breakdown['units'].get(SPARES, {'watts': 0.0, 'instances': 0})
+            print(f'{test}: of the cells, {spares["watts"] * 1e3:.3f} mW in {spares["instances"]} spare cells')
 
         # RATIOS
         full_cells, full_macro, _ = results[arguments.full]
@@ -262,6 +270,7 @@ def main():
                         f'{full_macro:.1f} mW of SRAMs, on {os.path.basename(arguments.netlist)} with {parasitics}')
 
     design_top = None
+    spare_prefix = None
     power_dir = os.path.join(arguments.out, 'power')
     checklib.run('power', body)
 

@@ -19,16 +19,21 @@ def main():
     parser.add_argument('--chains', type=int, required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=1800)
+    parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
     arguments = parser.parse_args()
 
     def body():
         os.makedirs(arguments.out, exist_ok=True)
+        prefix = checklib.spare_prefix(arguments.settings)
         netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
-        chains = scan_chains.trace(netlist, cells, arguments.chains)
+        chains, spares = scan_chains.trace(netlist, cells, arguments.chains, prefix)
         with open(os.path.join(arguments.out, 'chains.txt'), 'w') as handle:
             for chain, (flops, inverted) in enumerate(chains):
                 handle.write(f'chain {chain} length {len(flops)} inverted {int(inverted)} '
                              f'first {flops[0]} last {flops[-1]}\n')
+            for spare in spares:
+                handle.write(f'spare {spare}\n')
+        print(f'{len(spares)} spare flops ({prefix}*) with the clock tied low, kept off the chains')
 
         # SHIFT SIMULATION
         plusargs = []
@@ -51,7 +56,7 @@ def main():
                 failed.append(chain)
         total = sum(len(flops) for flops, _ in chains)
         figure = (f'{arguments.chains} chains of {min(len(f) for f, _ in chains)} to {max(len(f) for f, _ in chains)} '
-                  f'flops ({total} in all) shifted in {seconds:.0f} s')
+                  f'flops ({total} in all) shifted in {seconds:.0f} s, {len(spares)} spare flops on no chain')
         if failed:
             figure += f', wrong bits on chains {", ".join(map(str, failed))}'
         return not failed, figure

@@ -65,9 +65,11 @@ def main():
     parser.add_argument('--test', action='append', required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
+    parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
     arguments = parser.parse_args()
 
     def body():
+        print(gate_sim.census(arguments.netlist, checklib.spare_prefix(arguments.settings)))
         failures = []
         totals = []
         for test in arguments.test:

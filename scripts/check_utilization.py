@@ -19,20 +19,26 @@ def main():
         output = checklib.tool(arguments.layout_command, 'scripts/utilization.tcl',
                                {'CHECK_DEF': arguments.layout}, timeout=600, log=arguments.log)
         found = re.findall(r'^utilization core_um2 ([\d.]+) cells (\d+) cell_um2 ([\d.]+) '
-                           r'macros (\d+) macro_um2 ([\d.]+) unplaced (\d+)$', output, re.M)
+                           r'macros (\d+) macro_um2 ([\d.]+) unplaced (\d+) spares (\d+) spare_um2 ([\d.]+)$',
+                           output, re.M)
         if len(found) != 1:
             raise checklib.CheckError('the layout session printed no utilization line')
-        core, cells, cell_area, macros, macro_area, unplaced = found[0]
-        core, cell_area, macro_area = float(core), float(cell_area), float(macro_area)
+        core, cells, cell_area, macros, macro_area, unplaced, spares, spare_area = found[0]
+        core, cell_area, macro_area, spare_area = float(core), float(cell_area), float(macro_area), float(spare_area)
         if core <= 0 or int(cells) == 0 or int(macros) == 0:
             raise checklib.CheckError(f'the layout has {cells} cells, {macros} macros and a core of {core} um2')
         if int(unplaced):
             raise checklib.CheckError(f'{unplaced} instances are not placed')
-        share = 100.0 * (cell_area + macro_area) / core
         print(f'core {core:.0f} um2, {cells} cells {cell_area:.0f} um2, {macros} macros {macro_area:.0f} um2')
+        print(f'spares: {spares} of the cells, {spare_area:.0f} um2 ({100 * spare_area / cell_area:.2f}% of the cell area)')
+
+        # The limit holds the utilization with the spares.
+        share = 100.0 * (cell_area + macro_area) / core
+        without = 100.0 * (cell_area - spare_area + macro_area) / core
         passed = abs(share - arguments.target_pct) <= arguments.tolerance_pct
-        return passed, (f'{share:.1f}% of the core (cells {100 * cell_area / core:.1f}%, macros '
-                        f'{100 * macro_area / core:.1f}%), target {arguments.target_pct:g} '
+        return passed, (f'{share:.1f}% of the core with {spares} spare cells, {without:.1f}% without them '
+                        f'(cells {100 * cell_area / core:.1f}% of which spares {100 * spare_area / core:.1f}%, '
+                        f'macros {100 * macro_area / core:.1f}%), target {arguments.target_pct:g} '
                         f'+/- {arguments.tolerance_pct:g} points')
 
     checklib.run('utilization', body)

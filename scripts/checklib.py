@@ -1,3 +1,4 @@
+import re
 import sys
 import traceback
 
@@ -95,3 +96,29 @@ def read_config(path):
         merge(merged, read_config(name))
     merge(merged, config)
     return merged
+
+
+def read_setting(path, name):
+    """One variable of the flow's Tcl settings, as the flow sources them."""
+    import subprocess
+    # tclsh on a piped script reports an error and goes on with exit code 0, so the
+    # script catches its own error and exits with 1.
+    script = f'if {{[catch {{source {{{path}}}; puts [set {name}]}} message]}} {{ puts stderr $message; exit 1 }}\n'
+    try:
+        result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True, timeout=60)
+    except FileNotFoundError:
+        raise CheckError('command not found: tclsh')
+    except subprocess.TimeoutExpired:
+        raise CheckError(f'tclsh ran past 60 s on {path}')
+    if result.returncode != 0:
+        lines = result.stderr.strip().splitlines()
+        raise CheckError(f'cannot read {name} from {path}: {lines[0] if lines else "tclsh failed"}')
+    return result.stdout.strip()
+
+
+def spare_prefix(settings):
+    """The prefix that names every spare cell. An empty one would make every cell a spare."""
+    prefix = read_setting(settings, 'spare_prefix')
+    if not re.fullmatch(r'[A-Za-z_][A-Za-z0-9_]*', prefix):
+        raise CheckError(f'{settings} sets spare_prefix to {prefix!r}, which names no spare')
+    return prefix

@@ -27,6 +27,25 @@ def macro_instances(netlist_path, macro):
     return sorted((name[1:] if name.startswith('\\') else name for name in names), key=sram_order)
 
 
+def census(netlist_path, prefix):
+    """One line with the cells of a flat netlist, the spares that the prefix names apart from the function.
+
+    Spares hold tied inputs and open outputs, so an unknown value on one of
+    them reaches nothing that the bench or a check reads.
+    """
+    try:
+        with open(netlist_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise checklib.CheckError(f'cannot read netlist {netlist_path}: {error}')
+    names = re.findall(r'^\s*(?!module\b)[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_]\w*)\s*\(', text, re.M)
+    if not names:
+        raise checklib.CheckError(f'{netlist_path} holds no cell')
+    spares = sum(1 for name in names if name.lstrip('\\').startswith(prefix))
+    return (f'{os.path.basename(netlist_path)}: {len(names) - spares} cells of the function, '
+            f'{spares} spare cells ({prefix}*) apart')
+
+
 def sram_order(name):
     return [int(number) if number.isdigit() else number for number in re.split(r'(\d+)', name)]
 
@@ -166,9 +185,11 @@ def main():
     parser.add_argument('--window', help='start and stop in ps, for activity')
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
+    parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
     arguments = parser.parse_args()
 
     def body():
+        print(census(arguments.netlist, checklib.spare_prefix(arguments.settings)))
         summary = run(arguments)
         figure = (f'{arguments.test}: bench {summary["bench"]}, {len(summary["gates"])} gates, '
                   f'{len(summary["headers"])} headers, {summary["end_ps"] / 1e6:.1f} us in {summary["seconds"]:.0f} s')

@@ -82,6 +82,14 @@ class Cell:
         source = self.inputs[0]
         return function in (source, f'!{source}', f'({source})', f'!({source})', f"{source}'")
 
+    @property
+    def tie_value(self):
+        """'0' or '1' for a tie cell, else None."""
+        if self.inputs or len(self.outputs) != 1 or self.flop or self.latch:
+            return None
+        function = self.functions.get(self.outputs[0], '').strip()
+        return function if function in ('0', '1') else None
+
 
 def read_liberty(paths):
     cells = {}
@@ -365,3 +373,35 @@ def hierarchy(instance):
     """The instance path above a register, without the register's own name."""
     parts = re.split(r'\.(?![^\[]*\])', instance)
     return '.'.join(parts[:-1]) if len(parts) > 1 else '(top)'
+
+
+# SPARE CELLS
+
+def tied_value(netlist, cells, net):
+    """The constant on a net that a tie cell or a literal drives, else None."""
+    if net.startswith("1'b"):
+        return net[3:]
+    driver = netlist.drivers.get(net)
+    if driver is None or driver[0] == 'port':
+        return None
+    return cells[netlist.instances[driver[0]][0]].tie_value
+
+
+def spare_cells(netlist, prefix):
+    return {instance for instance in netlist.instances if instance.startswith(prefix)}
+
+
+def spare_flops(netlist, cells, prefix):
+    """Flops named as spares whose clock pin is tied low, so that they are no clock sink.
+
+    A spare flop that a metal change has put on a clock is function again.
+    """
+    found = set()
+    for instance in spare_cells(netlist, prefix):
+        cell_name, pins = netlist.instances[instance]
+        cell = cells[cell_name]
+        if not cell.flop or len(cell.clock_pins) != 1 or cell.clock_pins[0] not in pins:
+            continue
+        if tied_value(netlist, cells, pins[cell.clock_pins[0]]) == '0':
+            found.add(instance)
+    return found

@@ -1,4 +1,5 @@
 import checklib
+import netlists
 
 
 def loads_through_buffers(netlist, cells, net, inverted):
@@ -53,8 +54,12 @@ def output_gate(netlist, cells, port):
     return instance
 
 
-def trace(netlist, cells, chains):
-    """Returns, for each chain, its flops in shift order and whether the output is inverted."""
+def trace(netlist, cells, chains, spare_prefix):
+    """Returns, for each chain, its flops in shift order and whether the output is inverted, and the spare flops.
+
+    Spare flops join no chain. One that is named as a spare but has a clock is
+    function, and must be on a chain like any other.
+    """
     result = []
     on_chain = set()
     for chain in range(chains):
@@ -86,6 +91,7 @@ def trace(netlist, cells, chains):
         result.append((flops, inverted))
     scan_flops = {instance for instance, (cell_name, pins) in netlist.instances.items()
                   if cells[cell_name].flop and 'SCD' in cells[cell_name].inputs}
-    if missing := scan_flops - on_chain:
+    spares = netlists.spare_flops(netlist, cells, spare_prefix) & (scan_flops - on_chain)
+    if missing := scan_flops - on_chain - spares:
         raise checklib.CheckError(f'{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}')
-    return result
+    return result, sorted(spares)

@@ -110,6 +110,8 @@ def main():
             if master not in sizes:
                 raise checklib.CheckError(f'{name}: no LEF gives the size of {master}')
             width, height = sizes[master]
+            if 'fill' in master or 'decap' in master:
+                continue
             if height <= 10:
                 cell_area += width * height
             if name.startswith(arguments.prefix):

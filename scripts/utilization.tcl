@@ -11,11 +11,19 @@ proc area {rect} {
     expr {double([$rect dx]) * [$rect dy] / ($::units * $::units)}
 }
 
-# Fill and decap cells are spacers and take no part in the figure.
+# An empty prefix would make every cell a spare.
+if {![regexp {^[A-Za-z_]\w*$} $spare_prefix]} {
+    error "utilization: spare_prefix '$spare_prefix' names no spare"
+}
+
+# Fill and decap cells are spacers and take no part in the figure. Spare
+# cells are counted among the cells and again on their own.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set macros 0
+set spares 0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -26,11 +34,15 @@ foreach inst [$block getInsts] {
     if {$type eq "BLOCK"} {
         set macro_area [expr {$macro_area + $size}]
         incr macros
-    } else {
-        set cell_area [expr {$cell_area + $size}]
-        incr cells
+        continue
+    }
+    set cell_area [expr {$cell_area + $size}]
+    incr cells
+    if {[string first $spare_prefix [$inst getName]] == 0} {
+        set spare_area [expr {$spare_area + $size}]
+        incr spares
     }
 }
 
-puts [format "utilization core_um2 %.1f cells %d cell_um2 %.1f macros %d macro_um2 %.1f unplaced %d" \
-    [area [$block getCoreArea]] $cells $cell_area $macros $macro_area $unplaced]
+puts [format "utilization core_um2 %.1f cells %d cell_um2 %.1f macros %d macro_um2 %.1f unplaced %d spares %d spare_um2 %.1f" \
+    [area [$block getCoreArea]] $cells $cell_area $macros $macro_area $unplaced $spares $spare_area]

@@ -1,0 +1,1 @@
+set spare_prefix ""

@@ -1,0 +1,30 @@
+module ddma_sep(clk, enable, d, q);
+  input clk;
+  input enable;
+  input d;
+  output [8:0] q;
+  wire gated;
+  wire low;
+  wire high;
+  wire version_high;
+  wire version_low;
+  wire spare_low;
+  wire spare_high;
+  sg13g2_slgcp_1 u_gate (.CLK(clk), .GATE(enable), .SCE(version_low), .GCLK(gated));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[0] (.CLK(gated), .D(d), .RESET_B(1'b1), .Q(q[0]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[1] (.CLK(gated), .D(q[0]), .RESET_B(1'b1), .Q(q[1]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[2] (.CLK(gated), .D(q[1]), .RESET_B(1'b1), .Q(q[2]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[3] (.CLK(gated), .D(q[2]), .RESET_B(1'b1), .Q(q[3]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[4] (.CLK(gated), .D(q[3]), .RESET_B(1'b1), .Q(q[4]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[5] (.CLK(gated), .D(q[4]), .RESET_B(1'b1), .Q(q[5]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[6] (.CLK(gated), .D(q[5]), .RESET_B(1'b1), .Q(q[6]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[7] (.CLK(gated), .D(q[6]), .RESET_B(1'b1), .Q(q[7]));
+  sg13g2_dfrbpq_1 \u_unit.count_reg[8] (.CLK(gated), .D(q[7]), .RESET_B(1'b1), .Q(q[8]));
+  sg13g2_tiehi \u_tap.g_idcode_version[0].u_revision.u_high (.L_HI(version_high));
+  sg13g2_tielo \u_tap.g_idcode_version[0].u_revision.u_low (.L_LO(version_low));
+  sg13g2_tiehi spare_r00c00_tiehigh0 (.L_HI(spare_high));
+  sg13g2_tielo spare_r00c00_tielow0 (.L_LO(spare_low));
+  sg13g2_sdfrbpq_1 \u_unit.loose_reg (.CLK(spare_low), .D(spare_low), .SCD(spare_low), .SCE(spare_low),
+    .RESET_B(spare_high));
+  sg13g2_slgcp_1 spare_r00c00_gate0 (.CLK(spare_low), .GATE(spare_low), .SCE(spare_low));
+endmodule
