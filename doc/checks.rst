@@ -208,6 +208,12 @@ other cell on a clock path fails the check. Ungated flops are listed by their
 place in the RTL hierarchy, with their register names, so that their owners
 can act.
 
+A flop whose clock pin is tied low is a spare if its name starts with the
+spare prefix of ``flow/settings.tcl`` (``spare_``), and an error otherwise.
+The share is given twice, without the spare flops and with them counted as
+flops without a clock gate, and both must reach 90%. A spare that a metal
+change has clocked counts as function.
+
 SRAM enables
 ------------
 
@@ -276,7 +282,8 @@ Utilization
 
 Utilization is the area of every cell except fill and decap, plus the SRAMs,
 over the core, as the floorplan defines it. The outline was sized for 63%, and
-the check allows two points either way.
+the check allows two points either way. Spare cells count, and the figure
+without them is printed beside it.
 
 Known outputs
 -------------
@@ -294,7 +301,9 @@ Scan shift
 The stitch step writes no chain list, so the chains are traced in the netlist
 from each ``scan_in`` through buffers to ``SCD`` pins and on to the
 ``scan_mode`` gate in front of each ``scan_out``. Every scan flop must be on
-exactly one chain. The bench then shifts a random pattern into all 16 chains
+exactly one chain, except spare flops with a tied clock, which are counted
+apart. The gate-level runs count the spare cells apart from the function,
+and their open outputs are no fault. The bench then shifts a random pattern into all 16 chains
 at once with ``scan_en`` and ``scan_mode`` high and ``clk`` and ``hclk`` at
 25 MHz, and each output must repeat its input exactly one chain length later.
 
