@@ -598,9 +598,10 @@ spare-map:
 	$(call check,spare_map,scripts/spare_map.py --def $(CHECK_DEF) $(SPARE_MAP_ARGUMENTS) \
 		--picture $(CHECKS_DIR)/spares.png)
 
-spare-map-bad: $(FLOW_DIR)/3_pdn.odb
+spare-map-bad: $(FLOW_DIR)/4_place.odb
 	@mkdir -p $(BAD)
-	! python3 scripts/spare_map.py --def $(FLOW_DIR)/3_pdn.def $(SPARE_MAP_ARGUMENTS) > $(BAD)/no_spares.log 2>&1
+	sed 's/ spare_/ other_/' $(FLOW_DIR)/4_place.def > $(BAD)/no_spares.def
+	! python3 scripts/spare_map.py --def $(BAD)/no_spares.def $(SPARE_MAP_ARGUMENTS) > $(BAD)/no_spares.log 2>&1
 	grep -q "CHECK spare_map FAIL error: no cell has the prefix spare_" $(BAD)/no_spares.log
 
 # HANDSHAKE BOUNDS
