@@ -201,7 +201,11 @@ CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DEF ?= $(FLOW_DIR)/final.def
 CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
-CHECK_ID_VERSION ?= 2
+# The version fields that the reset check expects are the bench's, read from
+# the release package in the bench's list of the design description.
+CHECK_RELEASE = $(filter tb/release_%,$(BENCH_FILES))
+CHECK_ID_VERSION ?= $(shell sed -nE "s/^ *localparam int +ID_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(CHECK_RELEASE))
+CHECK_IDCODE_VERSION ?= $(shell sed -nE "s/^ *localparam int +IDCODE_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(CHECK_RELEASE))
 PLACED_NETLIST := $(CHECKS_DIR)/netlist/4_place.v
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -268,7 +272,8 @@ check-utilization:
 check-reset-known:
 	$(call check,reset_known,scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
 		--netlist $(CHECK_NETLIST) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) --out $(CHECKS_DIR)/reset_known)
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) \
+		--idcode-version $(CHECK_IDCODE_VERSION) --out $(CHECKS_DIR)/reset_known)
 
 check-scan:
 	$(call check,scan_shift,scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
@@ -301,9 +306,16 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 	sed -f tests/cases/dout_valid_unknown.sed $(PLACED_NETLIST) > $(BAD)/dout_valid_unknown.v
 	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
 		--netlist $(BAD)/dout_valid_unknown.v $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) --out $(BAD)/reset_known \
-		> $(BAD)/dout_valid_unknown.log 2>&1
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) \
+		--idcode-version $(CHECK_IDCODE_VERSION) --out $(BAD)/reset_known > $(BAD)/dout_valid_unknown.log 2>&1
 	grep -q "^netlist: UNKNOWN dout_valid" $(BAD)/dout_valid_unknown.log
+	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
+		--netlist $(PLACED_NETLIST) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) \
+		--idcode-version $$(($(CHECK_IDCODE_VERSION) + 1)) --out $(BAD)/reset_known_idcode \
+		> $(BAD)/idcode_version_raised.log 2>&1
+	grep -q "CHECK reset_known FAIL error: the rtl run read IDCODE [0-9a-f]* after all resets, expected" \
+		$(BAD)/idcode_version_raised.log
 	sed -f tests/cases/scan_enable_low.sed $(PLACED_NETLIST) > $(BAD)/scan_enable_low.v
 	! python3 scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(BAD)/scan_enable_low.v \
 		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
@@ -479,7 +491,9 @@ unit-bad:
 # BENCH AT 16 LANES
 # The testbench runs at 8 lanes in sign-off. Here a second top sets the design
 # to 16, where the output buffer has no spare cycle in a slot, and the runs
-# that load it are repeated. A run passes when it ends with BENCH PASS at 16
+# that load it are repeated. So is the freeze run, because at 16 lanes a
+# candidate has one pass and the frozen count takes its tag on the edge right
+# after its readout. A run passes when it ends with BENCH PASS at 16
 # lanes and its log shows that the model was compared on at least the given
 # number of gates, on every word of every candidate (a gate header and 17
 # words per candidate), and with 16 reads and 16 writes of each output buffer
@@ -487,7 +501,7 @@ unit-bad:
 # in every gate.
 BENCH16_DIR := build/bench16
 BENCH16_TIMEOUT := 600
-BENCH16_TESTS := full_load partial_load drain
+BENCH16_TESTS := full_load partial_load drain freeze
 BENCH16_RESULTS = $(BENCH16_TESTS:%=$(BENCH16_DIR)/%.result)
 BENCH16_RTL = $(RTL_FILES)
 BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
@@ -497,6 +511,7 @@ BENCH16_FILES = $(UNIT_CELLS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_
 BENCH16_GATES_full_load := 12
 BENCH16_GATES_partial_load := 12
 BENCH16_GATES_drain := 8
+BENCH16_GATES_freeze := 24
 BENCH16_PER_GATE_full_load := 8
 BENCH16_PER_GATE_partial_load := 2
 
@@ -538,11 +553,12 @@ bench16: $(BENCH16_RESULTS)
 # assertion that a candidate's writes end inside its slot.
 BENCH16_BAD := build/bench16_bad
 
-# The reset, TAP and commit checks of the testbench must each fail on a copy
-# of one RTL file that a sed case changes: an input register that loads in
-# reset, March counters that keep their place through a core reset, a TAP
-# controller that follows TMS under trst_n, and a commit that ends one cycle
-# late. The runs are the same at 8 lanes. Arguments: case, RTL file, run.
+# The reset, TAP, commit and freeze checks of the testbench must each fail on
+# a copy of one RTL file that a sed case changes: an input register that loads
+# in reset, March counters that keep their place through a core reset, a TAP
+# controller that follows TMS under trst_n, a commit that ends one cycle late,
+# and a frozen count that takes the tag of the candidate before. The first
+# four runs are the same at 8 lanes. Arguments: case, RTL file, run.
 define bench16_bad_case
 	@mkdir -p $(BENCH16_BAD)/$(1)
 	sed -f tests/cases/$(1).sed $(2) > $(BENCH16_BAD)/$(1)/$(notdir $(2))
@@ -574,7 +590,10 @@ bench16-bad:
 	$(call bench16_bad_case,commit_ready_one_cycle_late,rtl/ahb_regs.sv,commit)
 	grep -q "^BENCH16 commit FAIL no pass line: FAIL cycle [0-9]*: wait of a write of 1 to COMMIT: expected 5 cycles" \
 		$(BENCH16_BAD)/commit_ready_one_cycle_late/bench16.log
-	@echo "the bench at 16 lanes failed on the starved buffer writes and on every bad reset, TAP and commit case"
+	$(call bench16_bad_case,candidate_tag_when_idle,rtl/score_select.sv,freeze)
+	grep -q "^BENCH16 freeze FAIL no pass line: FAIL cycle [0-9]*: STATUS with a freeze held: expected" \
+		$(BENCH16_BAD)/candidate_tag_when_idle/bench16.log
+	@echo "the bench at 16 lanes failed on the starved buffer writes and on every bad reset, TAP, commit and freeze case"
 
 # SRAM POWER FROM ACCESSES
 # The power check's windows, with each SRAM's reads and writes times the

@@ -469,8 +469,8 @@ module ddma_model_check;
   endtask
 
   // ABOVE-THRESHOLD COUNT
-  // Header bits [28:22] of release 1.1 against the folds that the case sets. A fold equal to the threshold is not
-  // above it, and release 1.0 leaves the field at zero.
+  // Header bits [28:22] at feature level 2 against the folds that the case sets. A fold equal to the threshold is
+  // not above it, and feature level 1 leaves the field at zero.
   task automatic check_above_count();
     int          fold_value [10] = '{5000, 4000, 3000, 3000, 3000, 2500, 2000, 2000, 1001, 1000};
     logic [63:0] expected;
@@ -487,7 +487,7 @@ module ddma_model_check;
     gate_output(spectrum, 256, cfg, 40, 0, 16, words, scores);
     expected[28:22] = 7'd0;
     if (words[0].data !== expected)
-      $error("nine above threshold, version 1: header %h, expected %h", words[0].data, expected);
+      $error("nine above threshold, feature level 1: header %h, expected %h", words[0].data, expected);
 
     // every base bin above, and none
     clear_spectrum();
@@ -508,7 +508,7 @@ module ddma_model_check;
     gate_output(spectrum, 255, cfg, 42, 0, 16, words, scores, 2);
     expected = {35'd0, 7'd0, 1'b0, 1'b1, 4'd0, 16'd42};
     if (words.size() != 1 || words[0].data !== expected)
-      $error("cut short in version 2: header %h, expected %h", words[0].data, expected);
+      $error("cut short at feature level 2: header %h, expected %h", words[0].data, expected);
   endtask
 
   // RUN

@@ -1,7 +1,9 @@
-// Release of the design under test, for the testbench's ID and header checks.
+// Release of the design under test, for the testbench's ID, IDCODE and header checks.
 package ddma_release_pkg;
 
   localparam string NAME = "2.1";
-  localparam int    VERSION = 2;  // ID register [15:8]; header [28:22] holds the above-threshold count
+  localparam int    ID_VERSION = 'h02;      // ID register [15:8]
+  localparam int    IDCODE_VERSION = 'h1;   // IDCODE [31:28]
+  localparam int    FEATURE_LEVEL = 2;      // header [28:22] holds the above-threshold count
 
 endpackage

@@ -165,6 +165,7 @@ module reset_known_tb;
   endtask
 
   // SEQUENCE
+  string       reset_name [3] = '{"rst_n", "hresetn", "trst_n"};
   logic [31:0] data;
   logic        error;
 
@@ -187,7 +188,7 @@ module reset_known_tb;
     ahb_read(12'h020, data, error);
     $display("STATUS %h error %b", data, error);
     tap_read_idcode(data);
-    $display("IDCODE %h", data);
+    $display("IDCODE after all resets %h", data);
 
     // Then each reset alone.
     for (int which = 0; which < 3; which++) begin
@@ -195,6 +196,7 @@ module reset_known_tb;
       repeat (40) @(posedge hclk);
       ahb_read(12'h024, data, error);
       tap_read_idcode(data);
+      $display("IDCODE after %s %h", reset_name[which], data);
     end
     repeat (100) @(posedge clk);
 
