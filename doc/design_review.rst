@@ -9,8 +9,9 @@ came later from a reading of the plan and the requirements. The change after
 release 1.0 (ECO 1, the above-threshold count in the gate header, which makes
 release 1.1) had the same review, in rows E1-1 to E1-5, whose make targets
 stand at release 1.1's commit (``make release-1.1``). The power recovery of
-release 2.0 had it too, in rows P2-1 to P2-5. The plan and the specification
-carry every fix below.
+release 2.0 had it too, in rows P2-1 to P2-5, and so did the spare cells and
+metal revision of release 2.1, in rows S-1 to S-5. The plan and the
+specification carry every fix below.
 
 Each row names the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument.
@@ -298,3 +299,61 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        a moved pin (it also caught the first release 2.0 build, whose pins
        were placed anew), and the arrival tables of both releases in the
        integration notes.
+   * - S-1
+     - The spares were sized from ECO 1's estimate of 28 flops and 60 gates,
+       while its record shows 28 flops, 134 gates, four ``buf_4`` clock
+       leaves, 14 fanout buffers and 11 delay cells at SRAM inputs. A cluster
+       without a clock-capable buffer or a delay cell, and none in the SRAM
+       channels, cannot make the leaf or hold repairs, and a trial of two
+       inverters uses no flop, clock leaf, clock gate, scan hop or hold cell.
+     - serious
+     - The mix is sized from the 191 recorded cells, with a ``buf_4``, a
+       clock gate and a delay cell in every cluster and delay cells and
+       buffers in front of every SRAM's pins. The trial uses each kind of
+       spare once.
+     - The trial metal-only change (``make trial``, run record *Release
+       2.1*) with ``[frozen]`` keeping ``base_layers``, ``pins`` and
+       ``outline``, and the spare map (``make spare-map``) with counts by
+       kind and the farthest register.
+   * - S-2
+     - Spare flops break the project's checks: the gating check fails on a
+       flop clocked from a tie cell, a spare scan twin fails the chain trace
+       and the floorplan check, and plain flops could not be stitched by a
+       metal change.
+     - serious
+     - Spare flops are scan twins with ``SCD`` and ``SCE`` tied low. The
+       checks report spares apart by their prefix, and the gating share is
+       given with and without them.
+     - ``make checks`` and CI on release 2.1. ``checks-bad`` and
+       ``check-floorplan-bad`` fail on a tied flop without the prefix and on
+       a spare renamed out of it.
+   * - S-3
+     - The layout can resize or remove spare flops with an open output, and
+       the tie repair can merge the revision ties onto a shared net, so one
+       wire per bit rests on cells that need not exist.
+     - serious
+     - Spare gates are dont_touch from creation and flops once the tree is
+       built. Both revision ties and the bit's net are dont_touch, and every
+       stage ends by finding each spare and pair.
+     - The ``provisions:`` line at the end of every stage log of the release
+       build (12 revision pairs and 3,952 spares present).
+   * - S-4
+     - 1% to 2% of the cell area gives 60 to 120 clusters, so the farthest
+       register is 125 to 136 um from one, not 100 um, which needs 2.4% to
+       3.7%.
+     - minor
+     - About 3.5% of the standard-cell area and a reach of 120 um, for a
+       utilization of about 63% to 63.5%.
+     - ``make spare-map``: 3.37% of the standard-cell area, farthest register
+       119.0 um from a grid cluster. ``check-utilization``: 63.8% with the
+       spares (62.4% without them).
+   * - S-5
+     - A revised IDCODE fails the reset check and the testbench, which fix
+       ``1dd5a001``, and the AHB ID version stays a folded constant, so a
+       metal change could not revise it.
+     - minor
+     - Both version fields come from ``metal_revision`` tie pairs, and the
+       testbench and the reset check take each version from one constant of
+       the release package.
+     - The trial's bench run and ``check-reset-known`` on the trial netlist
+       read ID 0xDD5A0308 and IDCODE 0x2DD5A001 (run record *Release 2.1*).

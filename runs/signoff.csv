@@ -35,6 +35,24 @@ ddma_sep_2_0,setup_slack_ns,0.635264
 ddma_sep_2_0,synth_cells,90427
 ddma_sep_2_0,timed_endpoints,111841
 ddma_sep_2_0,wire_length_um,5.7516e+06
+ddma_sep_2_1,bench_gate_cycles,512
+ddma_sep_2_1,bench_lanes,8
+ddma_sep_2_1,bench_latency_cycles,432
+ddma_sep_2_1,cell_area_um2,2.03861e+06
+ddma_sep_2_1,core_area_um2,4.745e+06
+ddma_sep_2_1,die_area_um2,5.04316e+06
+ddma_sep_2_1,excepted_endpoints,8110
+ddma_sep_2_1,exceptions,19
+ddma_sep_2_1,gate_latency_excess,-80
+ddma_sep_2_1,gate_throughput,4096
+ddma_sep_2_1,hold_slack_ns,0.076804
+ddma_sep_2_1,max_delays_ns,108.75
+ddma_sep_2_1,period_ns,6.25
+ddma_sep_2_1,power_mw,157.314
+ddma_sep_2_1,setup_slack_ns,0.25559
+ddma_sep_2_1,synth_cells,90933
+ddma_sep_2_1,timed_endpoints,111841
+ddma_sep_2_1,wire_length_um,5.8778e+06
 ddma_sep_eco1,bench_gate_cycles,512
 ddma_sep_eco1,bench_lanes,8
 ddma_sep_eco1,bench_latency_cycles,432
