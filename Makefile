@@ -859,6 +859,61 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 		flow/handoff_timing.tcl flow/settings.tcl
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
+# TRIAL METAL CHANGE
+# A metal-only change on release 2.1's routed layout that uses each kind of
+# spare once and raises both version fields by one. Its RTL change is a patch
+# applied to a copy of rtl/ under build/trial, and its layout goes to
+# build/trial, so every target of release 2.1 stays as it is.
+TRIAL_DIR := build/trial
+TRIAL_PATCH := eco/trial_2_1.patch
+TRIAL_CONFIG := signoff/ddma_sep_2_1_trial.toml
+TRIAL_THREADS ?= 4
+TRIAL_JOBS ?= 4
+TRIAL_RTL_FILES = $(patsubst rtl/%,$(TRIAL_DIR)/rtl/%,$(RTL_FILES))
+
+.PHONY: trial trial-rtl trial-signoff trial-checks
+
+# The patch must apply exactly, without fuzz or offset. A patched file is only
+# replaced when its content changes.
+$(TRIAL_DIR)/rtl.done: $(RTL_FILES) $(TRIAL_PATCH)
+	rm -rf $(TRIAL_DIR)/patching
+	mkdir -p $(TRIAL_DIR)/patching $(TRIAL_DIR)/rtl
+	cp -r rtl $(TRIAL_DIR)/patching/
+	patch -d $(TRIAL_DIR)/patching -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(TRIAL_PATCH) \
+		> $(TRIAL_DIR)/patch.log 2>&1 || { cat $(TRIAL_DIR)/patch.log; exit 1; }
+	@! grep -i 'hunk\|fuzz\|offset\|reject' $(TRIAL_DIR)/patch.log
+	for file in $(TRIAL_DIR)/patching/rtl/*.sv; do \
+		cmp -s $$file $(TRIAL_DIR)/rtl/$${file##*/} || cp $$file $(TRIAL_DIR)/rtl/; \
+	done
+	rm -rf $(TRIAL_DIR)/patching
+	touch $@
+
+$(TRIAL_RTL_FILES): $(TRIAL_DIR)/rtl.done ;
+
+trial-rtl: $(TRIAL_DIR)/rtl.done
+
+# The stage reads release 2.1's routed database and its spare list, and
+# writes final.odb, final.def, final.v and final_pg.v of its own.
+TRIAL_LAYOUT = FLOW_OUT=$(TRIAL_DIR) TRIAL_DATABASE=$(FLOW_DIR)/final.odb TRIAL_THREADS=$(TRIAL_THREADS) \
+	$(LAYOUT) flow/trial.tcl
+
+$(TRIAL_DIR)/final.def: $(FLOW_DIR)/final.def $(TRIAL_PATCH) $(FLOW_COMMON) flow/trial.tcl
+	$(call stage,$^,$(TRIAL_LAYOUT),$(TRIAL_DIR)/trial.log)
+
+trial: $(TRIAL_DIR)/final.def
+
+# The bench on the patched RTL reads the raised versions. The frozen check
+# holds the base layers, pins and outline to release 2.1's final DEF.
+trial-signoff: $(TRIAL_DIR)/rtl.done $(TRIAL_DIR)/final.def
+	signoff run $(TRIAL_CONFIG) -j $(TRIAL_JOBS) --only lock,design,bench,frozen,timing,routing,antenna \
+		--out build/signoff_trial
+
+# The reset check and the bench's BIST run on the trial's netlist, which must
+# read the raised versions of the trial's release package.
+trial-checks: $(TRIAL_DIR)/rtl.done $(TRIAL_DIR)/final.def
+	$(MAKE) check-reset-known check-bist DESIGN_JSON=design_2_1_trial.json CHECK_NETLIST=$(TRIAL_DIR)/final.v \
+		CHECKS_DIR=build/checks_trial
+
 # EARLIER RELEASES
 # Releases 1.0, 1.1 and 2.0 are rebuilt from their release commits, each in
 # a checkout of its own under build/releases with that commit's own targets:
