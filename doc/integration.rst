@@ -7,7 +7,7 @@ Liberty views for the slow, typical and fast corners, the final netlist, SPEF
 and the SDC of each mode. This page lists what the chip level must provide and
 what it can rely on.
 
-Three releases exist. Release 1.1 is release 1.0's routed layout with a
+Four releases exist. Release 1.1 is release 1.0's routed layout with a
 functional ECO that puts the count of base bins above threshold into gate
 header bits [28:22] and raises the ID version to 0x02, so its abstract equals
 release 1.0's. Release 2.0 has release 1.1's function and a new layout with
@@ -18,7 +18,13 @@ a floorplan change, but it is not a drop-in: its route changes the
 abstract's antenna figures and the clock arrival at the port registers, so
 the chip must take release 2.0's own abstract, timing views, netlist and GDS
 together (``views/release_2_0/``) and check its clock balance against the
-table below. Figures below are from release 2.0 unless a release is named.
+table below. Release 2.1 has release 2.0's function and ID in a new layout
+with 3,952 spare cells for metal-only changes and both version fields drawn
+as tie pairs (floorplan document, *Spare cells* and *Metal revision*). Its
+outline, pins, supply pins and obstructions equal release 2.0's (``make
+abstract-compare``), but its route moves the clock arrival again, so the chip
+takes release 2.1's views (``views/release_2_1/``) and the release 2.1 table
+below. Other figures below are from release 2.0 unless a release is named.
 
 Placement and pins
 ==================
@@ -217,6 +223,78 @@ from release 1.1's sign-off run on commit ``86ac4ac`` and release 2.0's):
      - 1.087 / 1.258
      - 0.689 / 0.799
      - 0.462 / 0.536
+
+Release 2.1's arrival at the port registers, in ns, from ``make
+clock-report`` on the build of commit ``4c17961``, whose routed layout the
+release build of commit ``025e939`` repeats byte for byte. The mean arrival
+at the ``clk`` port registers is later than release 2.0's by 0.027, 0.013 and
+0.004 ns, that of ``hclk`` earlier by 0.044, 0.032 and 0.023 ns, and that of
+``tck`` earlier by 0.180, 0.116 and 0.079 ns. The ``clk`` port registers
+spread by 0.372, 0.221 and 0.138 ns, less than in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - mean at port registers
+     - latest
+     - release 2.0, mean at port registers
+   * - ``clk``
+     - slow
+     - 2.245
+     - 2.327
+     - 2.618
+     - 2.300
+   * - ``clk``
+     - typical
+     - 1.393
+     - 1.440
+     - 1.614
+     - 1.427
+   * - ``clk``
+     - fast
+     - 0.913
+     - 0.944
+     - 1.052
+     - 0.940
+   * - ``hclk``
+     - slow
+     - 0.927
+     - 0.977
+     - 1.031
+     - 1.021
+   * - ``hclk``
+     - typical
+     - 0.571
+     - 0.606
+     - 0.644
+     - 0.638
+   * - ``hclk``
+     - fast
+     - 0.368
+     - 0.390
+     - 0.415
+     - 0.413
+   * - ``tck``
+     - slow
+     - 1.050
+     - 1.060
+     - 1.074
+     - 1.240
+   * - ``tck``
+     - typical
+     - 0.653
+     - 0.659
+     - 0.667
+     - 0.775
+   * - ``tck``
+     - fast
+     - 0.429
+     - 0.433
+     - 0.438
+     - 0.512
 
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
 registers at the slow corner on purpose (useful skew for the read paths), so
