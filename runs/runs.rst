@@ -253,3 +253,39 @@ settings that the next commit holds.
      - 62.0%, 109,245
      - 194e93e
      - *Release 2.0*
+   * - R2.1
+     - GDS of release 2.1 with spares and revision ties, sign-off
+       ``--record`` (main figures), checks, hand-off
+     - 0.280 (0.256)
+     - 0
+     - 0.080 (0.077)
+     - 4
+     - 0
+     - 63.8%, 117,057
+     - 4c17961
+     - *Release 2.1*
+   * - T2.1
+     - trial metal-only change on R2.1's routed database (``make trial``):
+       21 nets rerouted, no cell changed, ``[frozen]`` with base layers
+       passes
+     - 0.280 (0.256)
+     - 0
+     - 0.080 (0.077)
+     -
+     - 0
+     - 63.8%, 117,057
+     - b36ea63
+     - *Release 2.1*
+   * - R2.1b
+     - release 2.1 from an empty ``build/`` (``make signoff``, sign-off with
+       3 jobs): routed DEF byte for byte R2.1's, sign-off failed on the
+       mutants item alone (mutant 7 at the model checker's CPU limit),
+       checks pass
+     - 0.280 (0.256)
+     - 0
+     - 0.080 (0.077)
+     - 4
+     - 0
+     - 63.8%, 117,057
+     - 025e939
+     - *Release 2.1*
