@@ -287,8 +287,10 @@ check-bist:
 # Every check must fail on its own bad input, each for the reason given. A
 # tied flop without the spare prefix fails the gating check, and a spare flop
 # renamed out of the prefix fails the scan trace. The utilization band is
-# judged with the spares in, so a band that holds only without them fails.
+# judged with the spares in, so a band that holds only without them fails,
+# and so does the routed layout with every spare doubled.
 BAD := $(CHECKS_DIR)/bad
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
 checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
 	@mkdir -p $(BAD)
 	! python3 scripts/check_clock_gating.py --netlist tests/cases/half_gated.v $(CHECK_LIBERTY) --min-pct 90 \
@@ -364,6 +366,12 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(FLOW_DIR)/4_place.def \
 		--target-pct 58 --tolerance-pct 2 > $(BAD)/utilization_with_spares.log 2>&1
 	grep -q "CHECK utilization FAIL [0-9.]*% of the core with [1-9][0-9]* spare cells" $(BAD)/utilization_with_spares.log
+	awk -v prefix=$(SPARE_PREFIX) -f tests/cases/doubled_spares.awk $(CHECK_DEF) $(CHECK_DEF) \
+		> $(BAD)/doubled_spares.def
+	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(BAD)/doubled_spares.def \
+		--target-pct 63 --tolerance-pct 2 > $(BAD)/doubled_spares.log 2>&1
+	grep -q "CHECK utilization FAIL 6[5-9]\.[0-9]% of the core with [1-9][0-9]* spare cells, 6[1-4]\.[0-9]% without" \
+		$(BAD)/doubled_spares.log
 	@echo "every check failed on its bad input"
 
 # UNIT TESTS

@@ -81,7 +81,7 @@ Running them
 ============
 
 ``make checks`` runs all of them on the final netlist and the slow-corner
-SPEF that sign-off writes under ``build/signoff/ddma_sep_2_0/``, on
+SPEF that sign-off writes under ``build/signoff/ddma_sep_2_1/``, on
 ``build/flow/final.def`` and ``final.odb`` and on sign-off's ``report.json``,
 so it follows a sign-off run. The IR drop with SRAM access power also reads
 the full-load instance power and the SRAM access figures that the power check
@@ -283,7 +283,10 @@ Utilization
 Utilization is the area of every cell except fill and decap, plus the SRAMs,
 over the core, as the floorplan defines it. The outline was sized for 63%, and
 the check allows two points either way. Spare cells count, and the figure
-without them is printed beside it.
+without them is printed beside it. Its bad inputs are a placed layout judged
+against a band that only the figure without spares meets, and the routed
+layout with every spare cell written twice, which reads 65.3% with spares and
+62.4% without them.
 
 Known outputs
 -------------
