@@ -195,6 +195,51 @@ against release 2.0's 67.64 mW, and leakage 0.13 mW. We did not trace the
 rest of the difference, which is within the spread that a new placement and
 clock tree give. The kit's extra DRC rules were not run on this layout.
 
+Power basis
+-----------
+
+Sign-off 1.6d still notes that nothing fails under the ``tool:`` row on its
+power reading, so we compared the two readings again on release 2.1 with
+``make power-basis`` (commit ``eaa0391``, on the release runs' routed layout):
+sign-off's power over the check's nine steady full-load gates, and the check
+over sign-off's whole runs, in mW of standard cells at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - sign-off, check's window
+     - check, check's window
+     - sign-off, whole run
+     - check, whole run
+   * - clock network
+     - 21.31
+     - 21.61
+     - 19.78
+     - 20.06
+   * - sequential
+     - 73.20
+     - 54.29
+     - 67.31
+     - 49.65
+   * - combinational
+     - 29.49
+     - 29.37
+     - 26.83
+     - 26.74
+
+::
+
+   PASS  power        5 of 5 items passed, 703 s
+           note: activity is counted from 7228.12 to 36028.1 ns of the run's 45707.9
+           note: nothing fails under the pending row ddma_sep*:power in signoff 1.6d: remove the row if its fault is mended
+   figures: power_mw=168.19
+
+The clock and combinational classes agree within 0.3 mW, and sequential
+power reads 1.35 times the check's on both windows, as on release 1.1
+(run record *Power of release 1.1 by cause*). The fault is not mended, so
+the row stays with these figures.
+
 Project checks
 ==============
 
