@@ -155,6 +155,21 @@ over all modules, 19 of 20 in the control draw, survivors 5, 13, 20, 22 and
 release verdict, and sign-off noted that nothing failed under the pending
 row in it. Whether the proof of mutant 7 finishes depends on the load.
 
+A second release run, ``make signoff`` on a clean clone of commit
+``2dc43cf`` with an empty ``build/`` and ``HOME`` and nothing else running
+on the machine, took 7,226 s and gave the same layout (SHA-256
+``6a0e399e...``), the same figures and the same verdict: 30 checks passed,
+every project check passed, and the mutants item failed with 25 of 30. The
+proof logs show why three jobs are not enough. For mutant 7 the checker
+first tries a spread proof (``pdr`` under ``prlimit --cpu=22``), started at
+04:43:24 and stopped 22 s later with an empty log, and then ``dprove`` under
+``--cpu=20``, which also ended with an empty log. In the mutants run alone
+with 2 jobs the same spread proof printed ``Property proved. Time = 15.26
+sec`` 21 s after it started, so it finishes within the limit only by about
+a second. In the release run two other proofs and a timing audit ran
+beside it. ``make signoff`` now runs sign-off with 2 jobs (commit
+``eaa0391``).
+
 .. list-table::
    :header-rows: 1
 

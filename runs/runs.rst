@@ -289,3 +289,15 @@ settings that the next commit holds.
      - 63.8%, 117,057
      - 025e939
      - *Release 2.1*
+   * - R2.1c
+     - release 2.1 from an empty ``build/`` again (``make signoff``, sign-off
+       with 3 jobs, machine otherwise idle): the same DEF and figures, and
+       the same failure of the mutants item
+     - 0.280 (0.256)
+     - 0
+     - 0.080 (0.077)
+     - 4
+     - 0
+     - 63.8%, 117,057
+     - 2dc43cf
+     - *Release 2.1*
