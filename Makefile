@@ -160,7 +160,7 @@ slack: $(FLOW_DIR)/final.def
 # checker has a fixed CPU limit per mutant, and with eight jobs sign-off's own
 # checks slowed it enough to leave the equivalent mutant 7 a survivor in a
 # release run from an empty build (run record Release 2.0). Two jobs did not
-# save it either and took an hour longer (run record Release 2.1).
+# save it either, and sign-off took 53 minutes longer (run record Release 2.1).
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 3
 signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds

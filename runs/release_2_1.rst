@@ -155,20 +155,39 @@ over all modules, 19 of 20 in the control draw, survivors 5, 13, 20, 22 and
 release verdict, and sign-off noted that nothing failed under the pending
 row in it. Whether the proof of mutant 7 finishes depends on the load.
 
-A second release run, ``make signoff`` on a clean clone of commit
-``2dc43cf`` with an empty ``build/`` and ``HOME`` and nothing else running
-on the machine, took 7,226 s and gave the same layout (SHA-256
-``6a0e399e...``), the same figures and the same verdict: 30 checks passed,
-every project check passed, and the mutants item failed with 25 of 30. The
-proof logs show why three jobs are not enough. For mutant 7 the checker
-first tries a spread proof (``pdr`` under ``prlimit --cpu=22``), started at
-04:43:24 and stopped 22 s later with an empty log, and then ``dprove`` under
-``--cpu=20``, which also ended with an empty log. In the mutants run alone
-with 2 jobs the same spread proof printed ``Property proved. Time = 15.26
-sec`` 21 s after it started, so it finishes within the limit only by about
-a second. In the release run two other proofs and a timing audit ran
-beside it. ``make signoff`` now runs sign-off with 2 jobs (commit
-``eaa0391``).
+A second release run, ``make signoff`` on a clean clone of commit ``2dc43cf``
+with an empty ``build/`` and ``HOME``, with nothing else running on the
+machine until its proofs of mutant 7 had ended, took 7,226 s and gave the same
+layout (SHA-256 ``6a0e399e...``), the same figures and the same verdict: 30
+checks passed, every project check passed, and the mutants item failed with 25
+of 30. The proof logs show where mutant 7 is lost. For mutant 7 the
+checker first tries a spread proof (``pdr`` under ``prlimit --cpu=22``),
+started at 04:43:24 and stopped 22 s later with an empty log, and then
+``dprove`` under ``--cpu=20``, which also ended with an empty log. In the
+mutants run alone with 2 jobs the same spread proof printed ``Property proved.
+Time = 15.26 sec`` 21 s after it started, so it finishes within the limit only
+by about a second. In the release run two other proofs and a timing audit ran
+beside it.
+
+A third release run, on commit ``eaa0391`` with sign-off at 2 jobs, reached
+the proofs of mutant 7 141 minutes into sign-off, against 81 minutes with 3
+jobs. Only one timing audit ran beside them, and nothing else ran on the
+machine. The spread proof started at 07:32:41 and was again stopped at 22 s
+with an empty log, and the ``dprove`` after it at its limit::
+
+   cd .../mutants/proofs && prlimit --cpu=22 --core=0 yosys-abc -c 'read_blif spread7.blif; strash; scleanup; &get; &lcorr; &scl; &put; pdr'
+   cd .../mutants/proofs && prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof7.blif; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+
+The whole run took 10,419 s, of which sign-off took 9,195 s against 6,005 s
+with 3 jobs. It gave the same layout (SHA-256 ``6a0e399e...``) and figures,
+every project check passed, and sign-off again passed 30 checks and failed
+only the mutants item, with 25 of 30.
+
+Fewer jobs did not save the proof, so ``make signoff`` keeps the three jobs
+of release 2.0 (commit ``356451b``). The proof needs about 21 s of a 22 s
+limit on this machine, and whether it ends in time does not follow from the
+load that we can control. Release 2.1 is not signed off, and the ``tool:``
+row in ``signoff/pending`` gives these runs.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +417,9 @@ and mutants, because the trial is recorded and not released.
 What failed or went unchecked
 =============================
 
-* The release run failed sign-off's mutants item alone, on the equivalent
-  mutant 7 at the model checker's CPU limit (see Sign-off).
+* All three release runs failed sign-off's mutants item alone, on the
+  equivalent mutant 7 at the model checker's CPU limit (see Sign-off), so
+  release 2.1 is not signed off.
 * The kit's extra DRC rules did not run on release 2.1's layout.
 * The trial was not checked for equivalence, DRC, LVS, power or IR, and
   sign-off's ``goals`` did not run on it.

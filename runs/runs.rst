@@ -301,3 +301,15 @@ settings that the next commit holds.
      - 63.8%, 117,057
      - 2dc43cf
      - *Release 2.1*
+   * - R2.1d
+     - release 2.1 from an empty ``build/`` with sign-off at 2 jobs: the same
+       DEF and figures, and the same failure of the mutants item, 53 minutes
+       later
+     - 0.280 (0.256)
+     - 0
+     - 0.080 (0.077)
+     - 4
+     - 0
+     - 63.8%, 117,057
+     - eaa0391
+     - *Release 2.1*
