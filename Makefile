@@ -1,12 +1,20 @@
 include tools/tools.mk
 
-DESIGN_JSON ?= design_2_1.json
+# Release 2.2 is ECO 2 on release 2.1's routed layout. The layout flow builds
+# release 2.1 from rtl/, and the bench, the checks and sign-off judge release
+# 2.2, whose RTL is rtl/ with the ECO 2 patch applied under build/eco2.
+BASE_JSON := design_2_1.json
+DESIGN_JSON ?= design_2_2.json
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/ddma_sep_2_1.toml
+SIGNOFF_CONFIG := signoff/ddma_sep_2_2.toml
 SDC := constraints/ddma_sep_func.sdc
 SYNTH_SDC := constraints/ddma_sep_synth.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+BASE_RTL_FILES = $(call DESIGN_FILES,$(BASE_JSON))
+RTL_FILES = $(call DESIGN_FILES,$(DESIGN_JSON))
+ECO2_DIR := build/eco2
+ECO2_PATCH := eco/eco2_gap_flag.patch
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -38,11 +46,11 @@ define stage
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
+$(SYNTH_DIR)/rtl.f: $(BASE_JSON)
 	@mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) > $@
+	printf '%s\n' $(BASE_RTL_FILES) > $@
 
-$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(BASE_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 	$(call stage,$^,$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(THREADS),$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_DIR)/ddma_sep.v
@@ -91,7 +99,7 @@ eco: $(FLOW_DIR)/8_eco.odb
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/8_eco.odb $(FLOW_COMMON) flow/final.tcl
 	$(call stage,$^,$(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
 
-GDS_INPUTS = -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$(FLOW_DIR)/final.gds \
+GDS_INPUTS = -rd def_file=$(<D)/final.def -rd gds_file=$(@D)/final.gds \
 	-rd tech_file=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	-rd lef_files="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(SRAM).lef" \
 	-rd cell_gds="$(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/$(SRAM).gds"
@@ -177,12 +185,12 @@ exception-table:
 drc-extra: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --out build/signoff_drc_extra
 
-bench:
+bench: $(ECO2_DIR)/rtl.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
 
 # The test command of the README and CI: the bench with its coverage and
 # mutants, from the sources alone.
-test:
+test: $(ECO2_DIR)/rtl.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 ci:
@@ -868,6 +876,69 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 		flow/handoff_timing.tcl flow/settings.tcl
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
+# ECO 2 RTL
+# The patch must apply exactly, without fuzz or offset. A patched file is only
+# replaced when its content changes.
+define apply_patch
+	rm -rf $(1)/patching
+	mkdir -p $(1)/patching $(1)/rtl
+	cp -r rtl $(1)/patching/
+	patch -d $(1)/patching -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(2) \
+		> $(1)/patch.log 2>&1 || { cat $(1)/patch.log; exit 1; }
+	@! grep -i 'hunk\|fuzz\|offset\|reject' $(1)/patch.log
+	for file in $(1)/patching/rtl/*.sv; do \
+		cmp -s $$file $(1)/rtl/$${file##*/} || cp $$file $(1)/rtl/; \
+	done
+	rm -rf $(1)/patching
+	touch $(1)/rtl.done
+endef
+
+.PHONY: eco2-rtl eco2-synth
+
+$(ECO2_DIR)/rtl.done: $(BASE_RTL_FILES) $(ECO2_PATCH)
+	$(call apply_patch,$(ECO2_DIR),$(ECO2_PATCH))
+
+$(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(BASE_RTL_FILES)): $(ECO2_DIR)/rtl.done ;
+
+eco2-rtl: $(ECO2_DIR)/rtl.done
+
+# The patched RTL synthesized anew is sign-off's equivalence reference for
+# the ECO netlist. No layout is made from it.
+ECO2_SYNTH_DIR := build/synth_2_2
+ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(BASE_RTL_FILES))
+
+$(ECO2_SYNTH_DIR)/rtl.f: $(BASE_JSON)
+	@mkdir -p $(@D)
+	printf '%s\n' $(ECO2_RTL_FILES) > $@
+
+$(ECO2_SYNTH_DIR)/ddma_sep.v: $(ECO2_SYNTH_DIR)/rtl.f $(ECO2_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+	$(call stage,$^,$(SYNTHESIS) $(ECO2_SYNTH_DIR) $(ECO2_SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(THREADS),$(ECO2_SYNTH_DIR)/synth.log)
+
+eco2-synth: $(ECO2_SYNTH_DIR)/ddma_sep.v
+
+# ECO 2 STAGE
+# The stage reads release 2.1's routed database and its spare list, and
+# writes final.odb, final.def, final.v, final_pg.v and used_spares.txt of its
+# own. ECO_PLAN=1 prints the spares that it will use and changes nothing.
+ECO2_LAYOUT = FLOW_OUT=$(ECO2_DIR) ECO_DATABASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO2_PATCH) ECO_THREADS=$(THREADS) \
+	$(LAYOUT) flow/eco2.tcl
+
+.PHONY: eco2 eco2-plan
+
+$(ECO2_DIR)/final.def: $(FLOW_DIR)/final.def $(ECO2_PATCH) $(FLOW_COMMON) flow/eco2.tcl flow/metal_eco.tcl
+	$(call stage,$^,$(ECO2_LAYOUT),$(ECO2_DIR)/eco2.log)
+
+$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def flow/stream_gds.py
+	$(call stage,$^,klayout -zz -r flow/stream_gds.py $(GDS_INPUTS),$(ECO2_DIR)/gds.log)
+
+eco2: $(ECO2_DIR)/final.gds
+
+eco2-plan: $(FLOW_DIR)/final.def
+	@mkdir -p build/eco2_plan
+	FLOW_OUT=build/eco2_plan ECO_DATABASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO2_PATCH) ECO_PLAN=1 \
+		$(LAYOUT) flow/eco2.tcl > build/eco2_plan/plan.log 2>&1 || { tail -20 build/eco2_plan/plan.log; exit 1; }
+	@grep '^eco2 plan:' build/eco2_plan/plan.log
+
 # TRIAL METAL CHANGE
 # A metal-only change on release 2.1's routed layout that uses each kind of
 # spare once and raises both version fields by one. Its RTL change is a patch
@@ -878,24 +949,14 @@ TRIAL_PATCH := eco/trial_2_1.patch
 TRIAL_CONFIG := signoff/ddma_sep_2_1_trial.toml
 TRIAL_THREADS ?= 4
 TRIAL_JOBS ?= 4
-TRIAL_RTL_FILES = $(patsubst rtl/%,$(TRIAL_DIR)/rtl/%,$(RTL_FILES))
+TRIAL_RTL_FILES = $(patsubst rtl/%,$(TRIAL_DIR)/rtl/%,$(BASE_RTL_FILES))
 
 .PHONY: trial trial-rtl trial-signoff trial-checks
 
 # The patch must apply exactly, without fuzz or offset. A patched file is only
 # replaced when its content changes.
-$(TRIAL_DIR)/rtl.done: $(RTL_FILES) $(TRIAL_PATCH)
-	rm -rf $(TRIAL_DIR)/patching
-	mkdir -p $(TRIAL_DIR)/patching $(TRIAL_DIR)/rtl
-	cp -r rtl $(TRIAL_DIR)/patching/
-	patch -d $(TRIAL_DIR)/patching -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(TRIAL_PATCH) \
-		> $(TRIAL_DIR)/patch.log 2>&1 || { cat $(TRIAL_DIR)/patch.log; exit 1; }
-	@! grep -i 'hunk\|fuzz\|offset\|reject' $(TRIAL_DIR)/patch.log
-	for file in $(TRIAL_DIR)/patching/rtl/*.sv; do \
-		cmp -s $$file $(TRIAL_DIR)/rtl/$${file##*/} || cp $$file $(TRIAL_DIR)/rtl/; \
-	done
-	rm -rf $(TRIAL_DIR)/patching
-	touch $@
+$(TRIAL_DIR)/rtl.done: $(BASE_RTL_FILES) $(TRIAL_PATCH)
+	$(call apply_patch,$(TRIAL_DIR),$(TRIAL_PATCH))
 
 $(TRIAL_RTL_FILES): $(TRIAL_DIR)/rtl.done ;
 

@@ -334,6 +334,69 @@ and raise the utilization from 62.4% to 63.8%. The farthest register lies
    :width: 600
    :alt: Spare clusters (red), SRAM pin zone groups (green), registers (blue) and SRAMs (grey) of release 2.1
 
+Spares used by ECO 2
+--------------------
+
+ECO 2 (release 2.2) builds the gap record in spare cells only. The stage
+picks, for each group of cells, the grid cluster nearest to the register
+that the group sits beside and that still holds the kinds it needs, and
+``make eco2-plan`` prints the choice without changing the layout. On
+release 2.1's routed layout it gives the spares below. The record sits
+588 um from the parity flops, not the 2.6 mm that the plan allowed for,
+because the capture counters were placed near the middle of the block, so
+the stage adds no repeater beyond the ``buf_4`` of the record's cluster.
+
+.. list-table:: Spares of ECO 2
+   :header-rows: 1
+
+   * - cluster
+     - spare
+     - kind
+     - drives
+   * - r10c10
+     - ``flop0``
+     - ``sdfrbpq_1``
+     - the gap record (low-active), clocked by the leaf of ``count_dropped``, reset by the core reset
+   * - r10c10
+     - ``nor0``
+     - ``nor2_1``
+     - NOR of the record and ``gate_start``
+   * - r10c10
+     - ``nor1``
+     - ``nor2_1``
+     - the record's next state, NOR of ``nor0`` and ``count_dropped``
+   * - r10c10
+     - ``buf0``
+     - ``buf_4``
+     - the record to out_builder
+   * - r09c13
+     - ``flop0``, ``flop1``
+     - ``sdfrbpq_1``
+     - the record per gate parity, clocked by the leaves of ``gate_sets[0]`` and ``gate_sets[1]``
+   * - r08c13
+     - ``mux0``
+     - ``mux2_1``
+     - the parity at the handoff, selected as ``stream_set`` is
+   * - r08c13
+     - ``flop0``
+     - ``sdfrbpq_1``
+     - the stream's record, clocked by the leaf of ``stream_set``
+   * - r05c15
+     - ``inv0``
+     - ``inv_1``
+     - the gap bit
+   * - r05c15
+     - ``aoi0``, ``inv1``
+     - ``a21oi_1``, ``inv_1``
+     - the new ``D`` of ``dout_data[29]``, its old ``D`` or the gap bit on a gate header
+
+Every leaf has room for its new sink under the fanout limit of 8 (the
+busiest, ``stream_set``'s, goes from 7 to 8 sinks), so no spare clock gate
+or clock ``buf_4`` is used. The four flops join clk chains by location.
+Where a new hop or a new input has less than 0.05 ns of hold at the fast
+corner, the nearest free delay cell within 80 um goes before it, and the
+stage lists it. Both version fields are raised by the revision pairs.
+
 Metal revision
 ==============
 
