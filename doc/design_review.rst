@@ -10,7 +10,9 @@ release 1.0 (ECO 1, the above-threshold count in the gate header, which makes
 release 1.1) had the same review, in rows E1-1 to E1-5, whose make targets
 stand at release 1.1's commit (``make release-1.1``). The power recovery of
 release 2.0 had it too, in rows P2-1 to P2-5, and so did the spare cells and
-metal revision of release 2.1, in rows S-1 to S-5. The plan and the
+metal revision of release 2.1, in rows S-1 to S-5. ECO 2, the gap flag in the
+gate header, which makes release 2.2 as a metal-only change on release 2.1's
+layout, had it in rows E2-1 to E2-4, rated medium and low. The plan and the
 specification carry every fix below.
 
 Each row names the failing case, its severity, the fix, and the test or run
@@ -357,3 +359,49 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        the release package.
      - The trial's bench run and ``check-reset-known`` on the trial netlist
        read ID 0xDD5A0308 and IDCODE 0x2DD5A001 (run record *Release 2.1*).
+   * - E2-1
+     - The plan's first wording, a record cleared when a gate starts, allows
+       a clear by ``gate_accept``. A drop sampled at edge e and an acceptance
+       at e+1 put ``count_dropped`` and ``gate_accept`` high in the same
+       cycle. If the clear wins, the drop is never reported, and if the set
+       wins, the next gate reports a false gap.
+     - medium
+     - The record is cleared by the registered ``gate_start``, on the edge at
+       which ``out_builder`` first samples it. ``count_dropped`` and
+       ``gate_start`` are never high together.
+     - The bench cases of release 2.2 with a drop on the edge just before an
+       acceptance and on the edge just after one. ``make bench16-bad``, where
+       a record cleared by the acceptance must fail.
+   * - E2-2
+     - Four spare flops stitched into the scan chains lengthen them (release
+       2.1 has 16 chains of 519 to 1,062 flops), so a pattern set made from
+       release 2.1's netlist fails on every release 2.2 die, while the plan
+       said that nothing else changes at the ports.
+     - medium
+     - The release 2.2 notes in the integration notes list each chain's new
+       length and insertion points and say that patterns are made again from
+       release 2.2's netlist. The scan check holds the traced lengths to that
+       table.
+     - The scan check of ``make checks`` on release 2.2, with the traced
+       lengths held to the table of the integration notes (*Release 2.2*).
+   * - E2-3
+     - A core reset that clears the record loses the gates in flight
+       unflagged. At 16 lanes, gate 0 accepted after gate 65535 is lost at a
+       reset, the next gate is numbered 0 with gap 0, and the angle stage
+       sees a normal wrap.
+     - low
+     - The core reset sets the record, so the first gate accepted after it
+       reports gap 1.
+     - ``reset_core``: the first header after each core reset has bit [29]
+       set.
+   * - E2-4
+     - A cluster has one ``buf_4``, one clock gate and one delay cell,
+       clusters are about 161 x 167 um apart, and the net from ``capture`` to
+       ``out_builder`` (about 2.6 mm in one cycle) and a full clock leaf may
+       both want the same ``buf_4``.
+     - low
+     - The floorplan document lists every spare to be used, by cluster and
+       kind, with the net it drives, before the first run. The path stays
+       single-cycle with no exception.
+     - The ECO stage's list of used spares, and sign-off timing of release
+       2.2 with no new exception.

@@ -7,7 +7,7 @@ Liberty views for the slow, typical and fast corners, the final netlist, SPEF
 and the SDC of each mode. This page lists what the chip level must provide and
 what it can rely on.
 
-Four releases exist. Release 1.1 is release 1.0's routed layout with a
+Five releases exist. Release 1.1 is release 1.0's routed layout with a
 functional ECO that puts the count of base bins above threshold into gate
 header bits [28:22] and raises the ID version to 0x02, so its abstract equals
 release 1.0's. Release 2.0 has release 1.1's function and a new layout with
@@ -24,7 +24,11 @@ as tie pairs (floorplan document, *Spare cells* and *Metal revision*). Its
 outline, pins, supply pins and obstructions equal release 2.0's (``make
 abstract-compare``), but its route moves the clock arrival again, so the chip
 takes release 2.1's views (``views/release_2_1/``) and the release 2.1 table
-below. Other figures below are from release 2.0 unless a release is named.
+below. Release 2.2 is release 2.1's layout with a metal-only change that
+adds a gap flag to the gate header and raises both version fields. Its
+abstract equals release 2.1's, but the chip takes its timing views and makes
+its scan patterns again (see Release 2.2). Other figures below are from
+release 2.0 unless a release is named.
 
 Placement and pins
 ==================
@@ -296,6 +300,13 @@ spread by 0.372, 0.221 and 0.138 ns, less than in release 2.0.
      - 0.438
      - 0.512
 
+Release 2.2 keeps release 2.1's clock tree. Its used spare flops load leaves
+of their neighbour registers' clocks, or take a spare clock gate and
+``buf_4`` of their own, and the touched nets are routed again, so the
+arrival at the port registers is given again, beside release 2.1's.
+
+.. figure pending: clock arrival
+
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
 registers at the slow corner on purpose (useful skew for the read paths), so
 they are left out of the table.
@@ -351,7 +362,8 @@ Test
 
 * Scan uses 16 chains, each within ``clk`` or ``hclk``. In shift mode
   ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz. In
-  functional and BIST use both must be held low.
+  functional and BIST use both must be held low. Release 2.2 lengthens the
+  chains that take its new flops (see Release 2.2, Scan).
 * Memory BIST is started and read through the TAP instructions MBIST_CTRL
   and MBIST_STATUS. A run fences the datapath first, so it can be started
   during traffic; the gates that arrive during the run are dropped and
@@ -360,7 +372,8 @@ Test
 The BIST procedure through the TAP, with ``clk`` running and ``rst_n`` high:
 
 #. Reset the TAP with ``trst_n`` or five TCK cycles with TMS high. IDCODE
-   (0x1DD5A001) is then selected and can be read to check the scan path.
+   (0x1DD5A001, or 0x2DD5A001 from release 2.2 on) is then selected and can
+   be read to check the scan path.
 #. Load the instruction MBIST_CTRL (``1000``), shift 1 into its single data
    bit and pass Update-DR. This raises the start request. If ``rst_n`` is low
    the start is refused and MBIST_STATUS bit 2 is set.
@@ -397,11 +410,11 @@ views the same way, each in a checkout of its release commit under
 ``build/releases/``.
 
 The abstract and the three timing views of each release are also committed,
-under ``views/release_1_0/``, ``views/release_1_1/`` and
-``views/release_2_0/``, each naming the
-script that wrote it in its first line. Each release's sign-off configuration
-holds them to the views that ``make signoff`` builds again, so the committed
-copies are those of the signed-off layouts. The GDS, the netlists and the
+in one folder per release, from ``views/release_1_0/`` to
+``views/release_2_2/``, each naming the script that wrote it in its first
+line. Each release's sign-off configuration holds them to the views that
+``make signoff`` builds again, so the committed copies are those of the
+signed-off layouts. The GDS, the netlists and the
 SPEF files are only built.
 
 .. list-table::
@@ -531,6 +544,77 @@ nearest SRAM, the current through each tap and the drop at each SRAM's pins.
 The picture shows the drop at every pin at 1.25 times over the die, both
 cases on one colour scale, with the SRAMs, the taps and the worst pin drawn
 in. The four solves take about 25 seconds once the inputs exist.
+
+Release 2.2
+===========
+
+Release 2.2 is ECO 2 on release 2.1's routed layout. Bit [29] of every gate
+header (gap) now shows that at least one ``din_first`` was dropped since the
+previous accepted gate, or that the gate is the first after a core reset.
+The ID version goes from 0x02 to 0x03 (ID 0xDD5A0308) and the IDCODE version
+from 0x1 to 0x2 (IDCODE 0x2DD5A001), both by the metal revision pairs.
+Nothing else changes at the ports, in the registers, in the output schedule
+or in the latency. The exact rules for the bit, edge by edge, are in the
+interface document (*Gate header*).
+
+The change uses only release 2.1's spare cells and revision ties. No cell is
+added, removed, resized or moved, and only metal and via layers differ from
+release 2.1.
+
+Angle stage
+-----------
+
+The gate number counts accepted gates only, so the gates on each side of a
+drop carry consecutive numbers, and the drop itself shows only in
+GATES_DROPPED, which the angle stage does not read. When a gate header has
+gap 1, the angle stage should treat the range gate before it as missing:
+
+* It must not assume that this gate and the one before it are consecutive
+  ranges, whatever their numbers. One or more range gates of the upstream
+  stage are missing between them, and the header does not say how many.
+* It should reset any history that it keeps from gate to gate before it uses
+  this gate.
+* It must not read a gate numbered 0 with gap 1 as a wrap that continues
+  the gate before. After a core reset the number starts again at 0 with
+  gap 1.
+
+The gate with gap 1 is itself a normal gate, and its candidates are valid. A
+gate with the error bit set can also have gap 1. A step from 65535 to 0 with
+gap 0 is an ordinary wrap.
+
+Software
+--------
+
+Release 2.2 reads ID version 0x03 and IDCODE version 0x2. Software and test
+programs that check the versions must accept both values. The register map
+is release 1.1's, and GATES_DROPPED counts the same events as before.
+Releases up to 2.1 send 0 in header bit [29], so software that serves several
+releases reads the bit as the gap flag only from ID version 0x03 on.
+
+Abstract and views
+------------------
+
+Pins, outline and every cell are kept, so the abstract equals release 2.1's
+in pins, outline, obstructions and supply pins. A chip floorplanned for
+release 2.1 takes release 2.2 without a floorplan change. The new wires do
+change the timing, so the chip takes release 2.2's timing views, netlist and
+GDS together (``views/release_2_2/``) and checks its clock balance against
+the release 2.2 table under Clocks and resets.
+
+Scan
+----
+
+The spare flops that the change uses are scan twins, and each joins the
+scan chain of its clock by location, rewired in metal. The chains that take
+them grow, so scan patterns made from release 2.1's netlist fail on release
+2.2. Patterns must be made again from release 2.2's netlist. The chains of
+release 2.2, with each chain's length and the place where each flop was
+inserted:
+
+.. figure pending: chain lengths
+
+The scan check of the project's checks traces the chains of release 2.2 and
+holds their lengths to this table.
 
 Known limits of the release
 ===========================

@@ -140,6 +140,82 @@ Scan ports exist in the RTL with ``scan_out`` tied low. The chains are
 stitched in layout. In functional and BIST use ``scan_en`` and ``scan_mode``
 must be held low.
 
+Gate header
+===========
+
+Every gate header on ``dout_data`` (the word with ``dout_first`` high) holds
+the fields below. How the fields are found, the candidate words that follow
+and their schedule are in the specification (*Output stream*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+     - releases
+   * - [15:0]
+     - gate number, counted from 0 after a core reset, modulo 65536
+     - all
+   * - [19:16]
+     - candidate count, 0 to 8
+     - all
+   * - [20]
+     - error: the gate was cut short and has no candidates
+     - all
+   * - [21]
+     - index of the configuration set the gate used
+     - all
+   * - [28:22]
+     - number of base bins above threshold, 0 to 64, and 0 in a gate cut
+       short
+     - 1.1 on, zero in 1.0
+   * - [29]
+     - gap, as defined below
+     - 2.2 on, zero in earlier releases
+   * - [63:30]
+     - zero
+     - all
+
+Gap flag
+--------
+
+We call a drop every ``din_first`` sampled with ``din_valid`` high that is
+not accepted. These are exactly the events that GATES_DROPPED counts: a
+``din_first`` that comes early, one before a commit has completed after a
+core reset, one while BIST fences the datapath or runs, and one inside an
+accepted gate, which cuts that gate short (specification, *Gate
+acceptance*). A ``din_first`` with ``din_valid`` low is no drop, and neither
+is a gate cut short by ``din_valid`` low.
+
+Bit [29] of a gate header is 1 when at least one drop was sampled after the
+edge that sampled the previous accepted gate's ``din_first`` and before the
+edge that samples this gate's own. It is also 1 in the first gate accepted
+after a core reset, and 0 in every other case. Edges here are the ``clk``
+edges that sample ``din_first`` at the port.
+
+* A drop on the edge just before an accepted ``din_first`` counts for that
+  gate.
+* A drop on any edge after an accepted ``din_first`` counts for the next
+  accepted gate, even when it comes before the first gate's header has left.
+  A drop on the edge just after the acceptance is the earliest such case. At
+  16 lanes the next gate can be accepted ``G`` = 256 edges after a gate, before
+  that gate's header at ``LATENCY`` = 368, so two headers with different gap
+  bits can be pending at once.
+* Several drops between two acceptances set the bit once. Their number is
+  only in GATES_DROPPED.
+* A gate cut short reports its own bit, from the drops before its
+  ``din_first``. The ``din_first`` that cut it is a drop, so the next
+  accepted gate reports 1.
+* The first gate accepted after a core reset reports 1, whether or not a drop
+  came, because the gates in flight at the reset are lost and its number is
+  0, which after 65535 would look like a wrap. The drops before the first
+  commit after the reset therefore add nothing.
+* A fabric reset (``hresetn``) and a TAP reset (``trst_n``) change nothing
+  here. A drop before either still counts for the next accepted gate.
+* A BIST run acts on the bit only through the drops under its fence, so the
+  first gate after a run reports 1 if a ``din_first`` with ``din_valid``
+  came while BIST fenced the datapath or ran.
+
 AHB-Lite slave
 ==============
 
@@ -175,9 +251,9 @@ Register map
      - ID
      - R
      - hclk
-     - 0xDD5A01xx, 0xDD5A02xx
+     - 0xDD5A01xx, 0xDD5A02xx, 0xDD5A03xx
      - [31:16] 0xDD5A, [15:8] version (0x01 in release 1.0, 0x02 in
-       releases 1.1, 2.0 and 2.1), [7:0] ``LANES``
+       releases 1.1, 2.0 and 2.1, 0x03 in release 2.2), [7:0] ``LANES``
    * - 0x004
      - THRESHOLD
      - RW
@@ -269,6 +345,14 @@ version, and the IDCODE version with it, so that software and the TAP tell
 the silicon apart. Software must therefore accept any ID version from 0x02
 on as release 1.1's register map, unless the release notes of that revision
 say otherwise.
+
+Release 2.2 is the first such revision. It reads ID 0xDD5A0308 at eight lanes
+(version 0x03) and IDCODE 0x2DD5A001 (version 0x2), and its register map is
+release 1.1's. Bit [29] of a gate header may be 1 in release 2.2 (see Gate
+header), while earlier releases always send 0 there. Software and test
+programs must accept ID version 0x03 and IDCODE version 0x2. Software that
+serves several releases reads bit [29] as the gap flag from ID version 0x03
+on.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -409,8 +493,9 @@ has no boundary-scan register, because the block has no pads.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1DD5A001 ([31:28] version 0x1, revised by a metal
-       change); selected after Test-Logic-Reset
+     - 32 bits, 0x1DD5A001 up to release 2.1 and 0x2DD5A001 in release 2.2
+       ([31:28] version, revised by a metal change); selected after
+       Test-Logic-Reset
    * - MBIST_CTRL
      - 1000
      - 1 bit: [0] start request
@@ -483,6 +568,9 @@ Shared resources
        other cycles
    * - a ``din_first`` inside a gate
      - the gate is cut short and the ``din_first`` is dropped
+   * - a dropped and an accepted ``din_first``, for the gap bit
+     - They never meet on one edge. A drop counts for the first gate
+       accepted on a later edge (see Gate header).
 
 Resets
 ======
@@ -502,7 +590,8 @@ alone.
        becomes 0 and gates are dropped until a commit completes. Core reads
        and commits that wait when it falls end with ERROR. A BIST run is
        abandoned, and a start during the reset is refused. ``hclk`` and
-       ``tck`` registers keep their values.
+       ``tck`` registers keep their values. From release 2.2 the first gate
+       accepted after the reset reports a gap (Gate header).
      - The core is out of reset from the third rising edge of ``clk`` after
        ``rst_n`` rises. A ``din_first`` on that edge or later is dropped and
        counted until a commit completes, and is accepted on the first edge

@@ -207,7 +207,11 @@ short, still sends its gate header.
    * - [28:22]
      - number of base bins above threshold, 0 to 64 (release 1.1, zero in
        release 1.0)
-   * - [63:29]
+   * - [29]
+     - gap: a ``din_first`` was dropped since the previous accepted gate, or
+       this is the first gate after a core reset (release 2.2 on, zero in
+       earlier releases)
+   * - [63:30]
      - zero
 
 In release 1.1 bits [28:22] count every base bin whose ``F(b)`` is strictly
@@ -221,6 +225,21 @@ registers, in the output schedule or in the latency differs between them.
 Releases 2.0 and 2.1 keep release 1.1's function and version. In release 2.1
 both version fields, ID [15:8] and IDCODE [31:28], come from tie pairs, so a
 metal-only change can revise them (interface document, *Register map*).
+
+In release 2.2 bit [29] is 1 when at least one ``din_first`` was dropped
+(see Gate acceptance) after the previous accepted gate's ``din_first`` and
+before this gate's own, and 0 otherwise. The gate number counts accepted
+gates only, so the bit lets the angle stage tell that a range gate of the
+upstream stage is missing between two consecutive numbers. The first gate
+accepted after a core reset reports 1, because the gates in flight at the
+reset are lost and the gate number's return to 0 would otherwise look like a
+wrap after 65535. A gate cut short reports its own bit like any other gate,
+and the restart that cut it is a drop that the next accepted gate reports.
+Which gate a drop counts for, edge by edge, is in the interface document
+(*Gate header*). Earlier releases send zero in this bit. Release 2.2 reads
+ID version 0x03 and IDCODE version 0x2, both raised by the metal revision
+pairs. Nothing else at the ports, in the registers, in the output schedule or
+in the latency differs from release 2.1.
 
 .. list-table:: Candidate header
    :header-rows: 1
@@ -299,7 +318,9 @@ of these hold:
   none was accepted since the core reset.
 
 A ``din_first`` that is not accepted is dropped and counted in
-``GATES_DROPPED``. Bins that are not part of an accepted gate are ignored.
+``GATES_DROPPED``, and from release 2.2 on the next accepted gate shows the
+drop in the gap bit of its header (see Output stream). Bins that are not part
+of an accepted gate are ignored.
 ``din_first`` with ``din_valid`` low means nothing and is not counted.
 
 An accepted gate expects bins 1 to 255 on the following 255 cycles with

@@ -56,3 +56,10 @@ max = 0
 [[goal]]
 figure = "power_mw"
 max = 158.9
+
+# The trial run of flow/eco2.tcl, before any change to it, rewired 42 nets
+# for the gap record, its copies, the header bit, the scan hops and the
+# three revision bits, and sign-off counted 43. Not to be raised.
+[[goal]]
+figure = "nets_rerouted"
+max = 43
