@@ -15,6 +15,10 @@ BASE_RTL_FILES = $(call DESIGN_FILES,$(BASE_JSON))
 RTL_FILES = $(call DESIGN_FILES,$(DESIGN_JSON))
 ECO2_DIR := build/eco2
 ECO2_PATCH := eco/eco2_gap_flag.patch
+ECO2_SYNTH_DIR := build/synth_2_2
+
+# The released layout: release 2.2, written by the ECO 2 stage.
+RELEASE_DIR := $(ECO2_DIR)
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -111,10 +115,10 @@ finish: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 
 # Picture of the routed block, without the supply grid, for the README.
-picture: $(FLOW_DIR)/final.def
-	FLOW_OUT=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
-		> $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	cp $(FLOW_DIR)/layout.png doc/layout.png
+picture: $(RELEASE_DIR)/final.def
+	FLOW_OUT=$(RELEASE_DIR) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+		> $(RELEASE_DIR)/picture.log 2>&1 || { tail -20 $(RELEASE_DIR)/picture.log; exit 1; }
+	cp $(RELEASE_DIR)/layout.png doc/layout.png
 	$(MAKE) spare-map
 	cp $(CHECKS_DIR)/spares.png doc/spares.png
 
@@ -122,29 +126,36 @@ picture: $(FLOW_DIR)/final.def
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/4_place.def --out build/signoff_early
 
+# The placement comes before every metal change, so the check takes no list
+# of used spares here.
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --settings flow/settings.tcl
 
 # The check must fail on an SRAM turned by 90 degrees, on a missing layout,
-# on a die that is not the frozen one and on a spare flop that has lost its
-# prefix.
+# on a die that is not the frozen one, on a spare flop that has lost its
+# prefix and on the trial metal change's spares without their list. The
+# trial's layout is read as it stands, so that no check starts its stage.
 check-floorplan-bad: $(FLOW_DIR)/4_place.odb
-	mkdir -p build/checks
-	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > build/checks/rotated_sram.def
-	! python3 scripts/check_floorplan.py --def build/checks/rotated_sram.def --settings flow/settings.tcl \
-		> build/checks/rotated_sram.txt
-	grep "has orientation E" build/checks/rotated_sram.txt
-	! python3 scripts/check_floorplan.py --def build/checks/missing.def --settings flow/settings.tcl \
-		> build/checks/missing.txt
-	grep "no layout" build/checks/missing.txt
-	sed -f tests/cases/narrow_die.sed $(FLOW_DIR)/4_place.def > build/checks/narrow_die.def
-	! python3 scripts/check_floorplan.py --def build/checks/narrow_die.def --settings flow/settings.tcl \
-		> build/checks/narrow_die.txt
-	grep "not the frozen" build/checks/narrow_die.txt
-	sed -f tests/cases/unchained_spare.sed $(FLOW_DIR)/4_place.def > build/checks/unchained_spare.def
-	! python3 scripts/check_floorplan.py --def build/checks/unchained_spare.def --settings flow/settings.tcl \
-		> build/checks/unchained_spare.txt
-	grep "1 scan flops are on no chain, such as unchained_r00c00_flop0" build/checks/unchained_spare.txt
+	mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/rotated_sram.def
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/rotated_sram.def --settings flow/settings.tcl \
+		> $(CHECKS_DIR)/rotated_sram.txt
+	grep "has orientation E" $(CHECKS_DIR)/rotated_sram.txt
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/missing.def --settings flow/settings.tcl \
+		> $(CHECKS_DIR)/missing.txt
+	grep "no layout" $(CHECKS_DIR)/missing.txt
+	sed -f tests/cases/narrow_die.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/narrow_die.def
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/narrow_die.def --settings flow/settings.tcl \
+		> $(CHECKS_DIR)/narrow_die.txt
+	grep "not the frozen" $(CHECKS_DIR)/narrow_die.txt
+	sed -f tests/cases/unchained_spare.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/unchained_spare.def
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/unchained_spare.def --settings flow/settings.tcl \
+		> $(CHECKS_DIR)/unchained_spare.txt
+	grep "1 scan flops are on no chain, such as unchained_r00c00_flop0" $(CHECKS_DIR)/unchained_spare.txt
+	! python3 scripts/check_floorplan.py --def $(TRIAL_DIR)/final.def --settings flow/settings.tcl \
+		--used-spares tests/cases/no_used_spares.txt > $(CHECKS_DIR)/trial_unlisted.txt
+	grep "FAIL: 6 spares in $(TRIAL_DIR)/final.def are in use but not listed as used .*spare_r04c10_flop0" \
+		$(CHECKS_DIR)/trial_unlisted.txt
 
 # Skew and insertion delay of every clock, by group, on the last database.
 clock-report: $(FLOW_DIR)/8_eco.odb
@@ -153,10 +164,11 @@ clock-report: $(FLOW_DIR)/8_eco.odb
 	sed -n '/^clock /,$$p' $(FLOW_DIR)/clock_skew.log | tee $(FLOW_DIR)/clock_skew.txt
 
 # The flow's own figures against the open items of the sign-off list.
-check-flow: $(FLOW_DIR)/8_eco.odb
+check-flow: $(FLOW_DIR)/8_eco.odb $(ECO2_DIR)/final.def
 	python3 scripts/check_flow.py --summary $(FLOW_DIR)/8_eco.summary --pending signoff/pending
+	python3 scripts/check_flow.py --summary $(ECO2_DIR)/eco2.summary --pending signoff/pending
 
-slack: $(FLOW_DIR)/final.def
+slack: $(RELEASE_DIR)/final.def $(ECO2_DIR)/rtl.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out build/signoff_slack
 
 # The whole sign-off at the release bars, then the project's own checks on
@@ -171,7 +183,7 @@ slack: $(FLOW_DIR)/final.def
 # save it either, and sign-off took 53 minutes longer (run record Release 2.1).
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 3
-signoff: $(SYNTH_DIR)/ddma_sep.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+signoff: $(ECO2_SYNTH_DIR)/ddma_sep.v $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.gds $(ECO2_DIR)/rtl.done
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 		$(MAKE) checks || status=1; exit $$status
 
@@ -181,9 +193,13 @@ exception-table:
 	python3 scripts/exception_table.py --signoff $(SIGNOFF_OUT) --run '$(EXCEPTION_RUN)' --out doc/exceptions.rst
 
 # The kit's extra DRC rules, which a release leaves out at this size, on the
-# same layout. They run on one core for about 41 minutes.
-drc-extra: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --out build/signoff_drc_extra
+# same layout. They run in six parts of one core each, for about two hours.
+drc-extra: $(RELEASE_DIR)/final.gds $(ECO2_DIR)/rtl.done
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --out build/signoff_drc_extra_2_2
+
+# The same rules on release 2.1's layout, which ECO 2 starts from.
+drc-extra-2.1: $(FLOW_DIR)/final.gds
+	signoff run signoff/ddma_sep_2_1.toml -j $(THREADS) --only drc --out build/signoff_drc_extra
 
 bench: $(ECO2_DIR)/rtl.done
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
@@ -205,11 +221,17 @@ include tools/checks.mk
 export PYTHONDONTWRITEBYTECODE := 1
 
 CHECKS_DIR := build/checks
-SIGNOFF_OUT := build/signoff/ddma_sep_2_1
+SIGNOFF_OUT := build/signoff/ddma_sep_2_2
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-CHECK_DEF ?= $(FLOW_DIR)/final.def
+CHECK_DEF ?= $(RELEASE_DIR)/final.def
 CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
+# The spares that a metal change has put to use, one name a line. Empty means
+# that none is in use, and the checks fail on any spare that is.
+USED_SPARES ?= $(ECO2_DIR)/used_spares.txt
+
+# The chain lengths of the released netlist, which scan patterns are made for.
+SCAN_LENGTHS ?= views/release_2_2/scan_chains.tsv
 # The version fields that the reset check expects are the bench's, read from
 # the release package in the bench's list of the design description.
 CHECK_RELEASE = $(filter tb/release_%,$(BENCH_FILES))
@@ -265,7 +287,8 @@ check-sram-macro-power:
 		--cell $(SRAM_CELL) --config $(SIGNOFF_CONFIG))
 
 check-clock-gating:
-	$(call check,clock_gating,scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) --min-pct 90)
+	$(call check,clock_gating,scripts/check_clock_gating.py --netlist $(CHECK_NETLIST) $(CHECK_LIBERTY) --min-pct 90 \
+		$(if $(USED_SPARES),--used-spares $(USED_SPARES)))
 
 check-sram-enables:
 	$(call check,sram_enables,scripts/check_sram_enables.py $(CHECK_BENCH) --netlist $(CHECK_NETLIST) \
@@ -276,7 +299,8 @@ check-ir:
 
 check-utilization:
 	$(call check,utilization,scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(CHECK_DEF) \
-		--target-pct 63 --tolerance-pct 2 --log $(CHECKS_DIR)/utilization.session.log)
+		--target-pct 63 --tolerance-pct 2 --log $(CHECKS_DIR)/utilization.session.log \
+		$(if $(USED_SPARES),--used-spares $(USED_SPARES)))
 
 check-reset-known:
 	$(call check,reset_known,scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
@@ -287,16 +311,23 @@ check-reset-known:
 check-scan:
 	$(call check,scan_shift,scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
 		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(CHECKS_DIR)/scan)
+		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(CHECKS_DIR)/scan \
+		$(if $(USED_SPARES),--used-spares $(USED_SPARES)) $(if $(SCAN_LENGTHS),--lengths $(SCAN_LENGTHS)))
 
 check-bist:
-	$(call check,bist,scripts/check_bist.py $(CHECK_BENCH) --netlist $(CHECK_NETLIST) --test bist --srams 20)
+	$(call check,bist,scripts/check_bist.py $(CHECK_BENCH) $(CHECK_LIBERTY) --netlist $(CHECK_NETLIST) --test bist \
+		--srams 20 $(if $(USED_SPARES),--used-spares $(USED_SPARES)))
 
 # Every check must fail on its own bad input, each for the reason given. A
 # tied flop without the spare prefix fails the gating check, and a spare flop
 # renamed out of the prefix fails the scan trace. The utilization band is
 # judged with the spares in, so a band that holds only without them fails,
-# and so does the routed layout with every spare doubled.
+# and so does the routed layout with every spare doubled. A list of used
+# spares must name only spares of the netlist, each once and each in use, and
+# the trial metal change's spares in use must fail the checks without their
+# list. The trial's netlist and layout are read as they stand, so that no
+# check starts its stage. The scan trace must fail on a table of chain
+# lengths with one chain a flop short.
 BAD := $(CHECKS_DIR)/bad
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
 checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
@@ -338,7 +369,8 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 	grep -q "FAIL full_load: SRAM 5 enabled [1-9][0-9]* times without access" $(BAD)/sram_read_enable_low.log
 	sed -f tests/cases/bist_write_enable_low.sed $(PLACED_NETLIST) > $(BAD)/bist_write_enable_low.v
 	! python3 scripts/check_bist.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
-		--netlist $(BAD)/bist_write_enable_low.v --test bist --srams 20 > $(BAD)/bist_write_enable_low.log 2>&1
+		$(CHECK_LIBERTY) --netlist $(BAD)/bist_write_enable_low.v --test bist --srams 20 \
+		> $(BAD)/bist_write_enable_low.log 2>&1
 	grep -q "CHECK bist FAIL .* 19 of 20 SRAMs" $(BAD)/bist_write_enable_low.log
 	! python3 scripts/check_power.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
 		--activity '$(CHECK_ACTIVITY)' --layout-command '$(CHECK_LAYOUT)' --netlist $(PLACED_NETLIST) \
@@ -377,9 +409,41 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 	awk -v prefix=$(SPARE_PREFIX) -f tests/cases/doubled_spares.awk $(CHECK_DEF) $(CHECK_DEF) \
 		> $(BAD)/doubled_spares.def
 	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(BAD)/doubled_spares.def \
-		--target-pct 63 --tolerance-pct 2 > $(BAD)/doubled_spares.log 2>&1
+		--target-pct 63 --tolerance-pct 2 $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
+		> $(BAD)/doubled_spares.log 2>&1
 	grep -q "CHECK utilization FAIL 6[5-9]\.[0-9]% of the core with [1-9][0-9]* spare cells, 6[1-4]\.[0-9]% without" \
 		$(BAD)/doubled_spares.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
+		--used-spares tests/cases/used_not_spare.txt > $(BAD)/used_not_spare.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: .* u_unit.count_reg\[0\] is no spare" $(BAD)/used_not_spare.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
+		--used-spares tests/cases/used_missing_spare.txt > $(BAD)/used_missing_spare.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: .* spare spare_r99c99_flop0 is not in" $(BAD)/used_missing_spare.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
+		--used-spares tests/cases/used_spare_twice.txt > $(BAD)/used_spare_twice.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: .* spare_r00c00_flop0 is listed again" $(BAD)/used_spare_twice.log
+	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
+		--used-spares tests/cases/used_idle_spare.txt > $(BAD)/used_idle_spare.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: 1 spares listed as used .* still tied off .*: spare_r00c00_gate0$$" \
+		$(BAD)/used_idle_spare.log
+	! python3 scripts/check_clock_gating.py --netlist $(TRIAL_DIR)/final.v $(CHECK_LIBERTY) --min-pct 90 \
+		--used-spares tests/cases/no_used_spares.txt > $(BAD)/trial_unlisted_gating.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: 6 spares in .* in use but not listed as used .*spare_r04c10_flop0" \
+		$(BAD)/trial_unlisted_gating.log
+	! python3 scripts/check_bist.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) $(CHECK_LIBERTY) \
+		--netlist $(TRIAL_DIR)/final.v --test bist --srams 20 > $(BAD)/trial_unlisted_bist.log 2>&1
+	grep -q "CHECK bist FAIL error: 6 spares in .* in use but not listed as used (no list given)" \
+		$(BAD)/trial_unlisted_bist.log
+	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(TRIAL_DIR)/final.def \
+		--target-pct 63 --tolerance-pct 2 > $(BAD)/trial_unlisted_utilization.log 2>&1
+	grep -q "CHECK utilization FAIL error: 6 spares in .* in use but not listed as used" \
+		$(BAD)/trial_unlisted_utilization.log
+	! python3 scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(PLACED_NETLIST) \
+		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(BAD)/scan --lengths tests/cases/scan_lengths_short.tsv \
+		> $(BAD)/scan_lengths_short.log 2>&1
+	grep -q "CHECK scan_shift FAIL error: chain 3 traced with 1062 flops, tests/cases/scan_lengths_short.tsv gives 1061$$" \
+		$(BAD)/scan_lengths_short.log
 	@echo "every check failed on its bad input"
 
 # UNIT TESTS
@@ -515,7 +579,9 @@ unit-bad:
 # number of gates, on every word of every candidate (a gate header and 17
 # words per candidate), and with 16 reads and 16 writes of each output buffer
 # SRAM per candidate. A run that sets a count of candidates per gate needs it
-# in every gate.
+# in every gate. Every run must count the gate headers by gap flag, and the
+# drain run must show a header of the case in which a din_first is dropped
+# while the headers of both parities are due.
 BENCH16_DIR := build/bench16
 BENCH16_TIMEOUT := 600
 BENCH16_TESTS := full_load partial_load drain freeze
@@ -531,10 +597,12 @@ BENCH16_GATES_drain := 8
 BENCH16_GATES_freeze := 24
 BENCH16_PER_GATE_full_load := 8
 BENCH16_PER_GATE_partial_load := 2
+BENCH16_GAP_CASE_drain := drop with the headers of both parities pending
+RTL_FILE = $(filter %/$(1),$(RTL_FILES))
 
 .PHONY: bench16 bench16-bad
 
-$(BENCH16_DIR)/%.result: always-run
+$(BENCH16_DIR)/%.result: always-run $(BENCH16_RTL)
 	@mkdir -p $(@D)
 	@log=$(BENCH16_DIR)/$*.log; start=$$(date +%s); status=0; reason=; \
 	timeout $(BENCH16_TIMEOUT) $(call SIMULATE_TOPS,ddma_sep_tb lanes_16) $(BENCH16_FILES) +test=$* > $$log 2>&1 \
@@ -542,6 +610,9 @@ $(BENCH16_DIR)/%.result: always-run
 	set -- $$(sed -nE 's/^compared ([0-9]+) gates, ([0-9]+) candidates and ([0-9]+) words with the model$$/\1 \2 \3/p' $$log) \
 		$$(sed -nE 's/^counted [0-9]+ SRAM reads and [0-9]+ writes, output buffer ([0-9]+) reads and ([0-9]+) writes$$/\1 \2/p' $$log); \
 	per_gate=$(or $(BENCH16_PER_GATE_$*),0); \
+	gaps=$$(sed -nE 's/^gap flag 1 in ([0-9]+) headers and 0 in ([0-9]+)$$/1 in \1 and 0 in \2 headers/p' $$log); \
+	gap_case="$(BENCH16_GAP_CASE_$*)"; \
+	gap_count=$$(sed -nE "s/^gap case $$gap_case: ([0-9]+) headers$$/\1/p" $$log); \
 	if test $$status -eq 124; then reason="timed out after $(BENCH16_TIMEOUT) s"; \
 	elif test $$status -ne 0; then reason="exit $$status"; \
 	elif ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log; then reason="no pass line"; \
@@ -553,10 +624,12 @@ $(BENCH16_DIR)/%.result: always-run
 		reason="output buffer took $$4 reads and $$5 writes for $$2 candidates"; \
 	elif test $$per_gate -ne 0 && test $$2 -ne $$(($$per_gate * $$1)); then \
 		reason="$$2 candidates in $$1 gates, not $$per_gate in each"; \
+	elif test -z "$$gaps"; then reason="no count of gap flags"; \
+	elif test -n "$$gap_case" && test -z "$$gap_count"; then reason="no header of the gap case: $$gap_case"; \
 	fi; \
 	seconds=$$(($$(date +%s) - start)); \
 	if test -z "$$reason"; then \
-		echo "BENCH16 $* PASS $$seconds s: $$1 gates, $$2 candidates and $$3 words compared, output buffer $$4 reads and $$5 writes"; \
+		echo "BENCH16 $* PASS $$seconds s: $$1 gates, $$2 candidates and $$3 words compared, output buffer $$4 reads and $$5 writes, gap flag $$gaps$${gap_case:+, $$gap_count with a $$gap_case}"; \
 	else \
 		detail=$$(grep -Eim1 'fail|error|fatal|watchdog' $$log); \
 		echo "BENCH16 $* FAIL $$reason$${detail:+: $$detail}"; \
@@ -574,8 +647,9 @@ BENCH16_BAD := build/bench16_bad
 # a copy of one RTL file that a sed case changes: an input register that loads
 # in reset, March counters that keep their place through a core reset, a TAP
 # controller that follows TMS under trst_n, a commit that ends one cycle late,
-# and a frozen count that takes the tag of the candidate before. The first
-# four runs are the same at 8 lanes. Arguments: case, RTL file, run.
+# a frozen count that takes the tag of the candidate before, and a gap record
+# that the acceptance clears one edge early. The first four runs are the same
+# at 8 lanes. Arguments: case, RTL file, run.
 define bench16_bad_case
 	@mkdir -p $(BENCH16_BAD)/$(1)
 	sed -f tests/cases/$(1).sed $(2) > $(BENCH16_BAD)/$(1)/$(notdir $(2))
@@ -585,32 +659,35 @@ define bench16_bad_case
 		> $(BENCH16_BAD)/$(1)/bench16.log 2>&1
 endef
 
-bench16-bad:
+bench16-bad: $(RTL_FILES)
 	@rm -rf $(BENCH16_BAD)
 	@mkdir -p $(BENCH16_BAD)
-	sed -f tests/cases/buffer_write_after_access.sed rtl/out_builder.sv > $(BENCH16_BAD)/out_builder.sv
-	! cmp -s rtl/out_builder.sv $(BENCH16_BAD)/out_builder.sv
+	sed -f tests/cases/buffer_write_after_access.sed $(call RTL_FILE,out_builder.sv) > $(BENCH16_BAD)/out_builder.sv
+	! cmp -s $(call RTL_FILE,out_builder.sv) $(BENCH16_BAD)/out_builder.sv
 	! $(MAKE) --no-print-directory bench16 BENCH16_DIR=$(BENCH16_BAD) BENCH16_TESTS=full_load \
-		BENCH16_RTL="$(filter-out rtl/out_builder.sv,$(RTL_FILES)) $(BENCH16_BAD)/out_builder.sv" \
+		BENCH16_RTL="$(filter-out $(call RTL_FILE,out_builder.sv),$(RTL_FILES)) $(BENCH16_BAD)/out_builder.sv" \
 		> $(BENCH16_BAD)/bench16.log 2>&1
 	grep -q "^BENCH16 full_load FAIL exit 1" $(BENCH16_BAD)/bench16.log
 	grep -q "u_out_builder.writes_in_slot" $(BENCH16_BAD)/full_load.log
-	$(call bench16_bad_case,capture_input_in_reset,rtl/capture.sv,reset_core)
+	$(call bench16_bad_case,capture_input_in_reset,$(call RTL_FILE,capture.sv),reset_core)
 	grep -q "^BENCH16 reset_core FAIL no pass line: FAIL cycle [0-9]*: register 0x028: expected" \
 		$(BENCH16_BAD)/capture_input_in_reset/bench16.log
-	$(call bench16_bad_case,march_counters_kept_in_reset,rtl/mbist.sv,reset_core)
+	$(call bench16_bad_case,march_counters_kept_in_reset,$(call RTL_FILE,mbist.sv),reset_core)
 	grep -q "^BENCH16 reset_core FAIL no pass line: FAIL cycle [0-9]*: MBIST_STATUS after a run cut by a core reset" \
 		$(BENCH16_BAD)/march_counters_kept_in_reset/bench16.log
-	$(call bench16_bad_case,tap_state_free_in_reset,rtl/tap.sv,reset_tap)
+	$(call bench16_bad_case,tap_state_free_in_reset,$(call RTL_FILE,tap.sv),reset_tap)
 	grep -q "^BENCH16 reset_tap FAIL no pass line: FAIL cycle [0-9]*: IDCODE after a scan during trst_n" \
 		$(BENCH16_BAD)/tap_state_free_in_reset/bench16.log
-	$(call bench16_bad_case,commit_ready_one_cycle_late,rtl/ahb_regs.sv,commit)
+	$(call bench16_bad_case,commit_ready_one_cycle_late,$(call RTL_FILE,ahb_regs.sv),commit)
 	grep -q "^BENCH16 commit FAIL no pass line: FAIL cycle [0-9]*: wait of a write of 1 to COMMIT: expected 5 cycles" \
 		$(BENCH16_BAD)/commit_ready_one_cycle_late/bench16.log
-	$(call bench16_bad_case,candidate_tag_when_idle,rtl/score_select.sv,freeze)
+	$(call bench16_bad_case,candidate_tag_when_idle,$(call RTL_FILE,score_select.sv),freeze)
 	grep -q "^BENCH16 freeze FAIL no pass line: FAIL cycle [0-9]*: STATUS with a freeze held: expected" \
 		$(BENCH16_BAD)/candidate_tag_when_idle/bench16.log
-	@echo "the bench at 16 lanes failed on the starved buffer writes and on every bad reset, TAP, commit and freeze case"
+	$(call bench16_bad_case,gap_record_cleared_on_accept,$(call RTL_FILE,capture.sv),drain)
+	grep -q "^BENCH16 drain FAIL no pass line: FAIL cycle [0-9]*: gap flag in the header of gate 0: expected 1, seen 0" \
+		$(BENCH16_BAD)/gap_record_cleared_on_accept/bench16.log
+	@echo "the bench at 16 lanes failed on the starved buffer writes and on every bad reset, TAP, commit, freeze and gap case"
 
 # SRAM POWER FROM ACCESSES
 # The power check's windows, with each SRAM's reads and writes times the
@@ -624,21 +701,27 @@ SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-di
 # SPARE MAP
 # Spares by kind and area, and the farthest register from a grid cluster, on
 # the routed layout, with the picture of the floorplan document. The map must
-# fail on a layout without spares.
+# fail on a layout without spares and on the trial metal change's layout
+# without its list of used spares.
 SPARE_LEFS = --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAM_VIEWS)/lef/$(SRAM).lef
 SPARE_MAP_ARGUMENTS = $(SPARE_LEFS) --prefix spare_ --max-reach 120
 
 .PHONY: spare-map spare-map-bad
 
 spare-map:
-	$(call check,spare_map,scripts/spare_map.py --def $(CHECK_DEF) $(SPARE_MAP_ARGUMENTS) \
-		--picture $(CHECKS_DIR)/spares.png)
+	$(call check,spare_map,scripts/spare_map.py --def $(CHECK_DEF) $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
+		--picture $(CHECKS_DIR)/spares.png $(if $(USED_SPARES),--used-spares $(USED_SPARES)))
 
 spare-map-bad: $(FLOW_DIR)/4_place.odb
 	@mkdir -p $(BAD)
-	sed 's/ spare_/ other_/' $(FLOW_DIR)/4_place.def > $(BAD)/no_spares.def
-	! python3 scripts/spare_map.py --def $(BAD)/no_spares.def $(SPARE_MAP_ARGUMENTS) > $(BAD)/no_spares.log 2>&1
+	sed 's/ spare_/ other_/g' $(FLOW_DIR)/4_place.def > $(BAD)/no_spares.def
+	! python3 scripts/spare_map.py --def $(BAD)/no_spares.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
+		> $(BAD)/no_spares.log 2>&1
 	grep -q "CHECK spare_map FAIL error: no cell has the prefix spare_" $(BAD)/no_spares.log
+	! python3 scripts/spare_map.py --def $(TRIAL_DIR)/final.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
+		--used-spares tests/cases/no_used_spares.txt > $(BAD)/trial_unlisted.log 2>&1
+	grep -q "CHECK spare_map FAIL error: 6 spares in .* in use but not listed as used .*spare_r04c10_flop0" \
+		$(BAD)/trial_unlisted.log
 
 # HANDSHAKE BOUNDS
 # Synthesis reads the commit and readback bounds on the whole clock pair, and
@@ -736,7 +819,7 @@ power-reports-bad:
 # configuration alone. The check draws each SRAM's power from its access
 # counts at its own supply pins, because the Liberty's SRAM power is low at
 # full load. The reports give both cases at full load and at 1.25 times.
-IR_DATABASE ?= $(FLOW_DIR)/final.odb
+IR_DATABASE ?= $(RELEASE_DIR)/final.odb
 IR_WORK ?= build/ir
 IR_POWER ?= $(CHECKS_DIR)/power/full_load.instances.tsv
 IR_SRAM_ACCESS ?= $(CHECKS_DIR)/power/sram_access.json
@@ -773,23 +856,23 @@ EQUIV_DIR := build/eq
 
 .PHONY: equiv equiv-bad
 
-equiv: $(FLOW_DIR)/final.def
-	$(EQUIVALENCE) $(EQUIV_DIR)/final $(FLOW_DIR)/final.v $(RTL_FILES)
+equiv: $(RELEASE_DIR)/final.def
+	$(EQUIVALENCE) $(EQUIV_DIR)/final $(RELEASE_DIR)/final.v $(RTL_FILES)
 
-equiv-bad: $(FLOW_DIR)/final.def
+equiv-bad: $(RELEASE_DIR)/final.def
 	@mkdir -p $(EQUIV_DIR)
-	sed -f tests/cases/nand_to_nor.sed $(FLOW_DIR)/final.v > $(EQUIV_DIR)/nand_to_nor.v
-	! cmp -s $(FLOW_DIR)/final.v $(EQUIV_DIR)/nand_to_nor.v
+	sed -f tests/cases/nand_to_nor.sed $(RELEASE_DIR)/final.v > $(EQUIV_DIR)/nand_to_nor.v
+	! cmp -s $(RELEASE_DIR)/final.v $(EQUIV_DIR)/nand_to_nor.v
 	status=0; $(EQUIVALENCE) $(EQUIV_DIR)/nand_to_nor $(EQUIV_DIR)/nand_to_nor.v $(RTL_FILES) || status=$$?; \
 		test $$status -eq 1
 
 # HAND-OFF
 # The views of the routed block for the chip, each checked for presence and
 # read back at the end.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := build/handoff_2_2
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_ENV = FLOW_OUT=$(FLOW_DIR) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV = FLOW_OUT=$(RELEASE_DIR) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
 HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/ddma_sep_,typ_1p20V_25C.spef func.sdc shift.sdc bist.sdc clocks.txt) \
 	$(HANDOFF_DIR)/work/ports.txt
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/ddma_sep,.gds .lef .v _pg.v) $(HANDOFF_SESSION) \
@@ -807,19 +890,19 @@ handoff: $(HANDOFF_VIEWS)
 	$(MAKE) power-reports ir-reports
 	@ls -l $(filter-out %/ports.txt,$^) $(POWER_REPORT_DIR)/* $(HANDOFF_DIR)/ir/*
 
-$(HANDOFF_DIR)/ddma_sep.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/ddma_sep.gds: $(RELEASE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/ddma_sep.v: $(FLOW_DIR)/final.def
+$(HANDOFF_DIR)/ddma_sep.v: $(RELEASE_DIR)/final.def
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(RELEASE_DIR)/final.v $@
 
-$(HANDOFF_DIR)/ddma_sep_pg.v: $(FLOW_DIR)/final.def
+$(HANDOFF_DIR)/ddma_sep_pg.v: $(RELEASE_DIR)/final.def
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final_pg.v $@
+	cp $(RELEASE_DIR)/final_pg.v $@
 
-$(HANDOFF_DIR)/ddma_sep.lef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)
+$(HANDOFF_DIR)/ddma_sep.lef: $(RELEASE_DIR)/final.def flow/handoff.tcl flow/settings.tcl $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF_DIR)/work
 	$(call stage,$^,$(HANDOFF_ENV) $(LAYOUT) flow/handoff.tcl,$(HANDOFF_DIR)/handoff.log)
 
@@ -829,10 +912,11 @@ $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
 # holds them to the ones built here.
 signoff: $(HANDOFF_DIR)/ddma_sep.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib)
 
-# Release 2.1 is routed anew, so the chip takes its own abstract. Its outline,
-# pins, supply pins and obstructions must still equal release 2.0's; antenna
-# figures may differ. The comparison must fail on a clock pin moved by 1 um.
-ABSTRACT_REFERENCE := views/release_2_0/ddma_sep.lef
+# Release 2.2 changes only metal on release 2.1's layout, and its abstract's
+# outline, pins, supply pins and obstructions must equal release 2.1's;
+# antenna figures may differ. The comparison must fail on a clock pin moved
+# by 1 um.
+ABSTRACT_REFERENCE := views/release_2_1/ddma_sep.lef
 
 .PHONY: abstract-compare abstract-compare-bad
 
@@ -985,17 +1069,18 @@ trial-checks: $(TRIAL_DIR)/rtl.done $(TRIAL_DIR)/final.def
 		CHECKS_DIR=build/checks_trial
 
 # EARLIER RELEASES
-# Releases 1.0, 1.1 and 2.0 are rebuilt from their release commits, each in
+# Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their release commits, each in
 # a checkout of its own under build/releases with that commit's own targets:
-# releases 1.0 and 2.0 from synthesis, release 1.1 as ECO 1 on release 1.0's
+# releases 1.0, 2.0 and 2.1 from synthesis, release 1.1 as ECO 1 on release 1.0's
 # routed database. Each ends with its sign-off at the release bars, its
 # checks and its hand-off views. The checkout needs the repository's history.
 RELEASES_DIR := build/releases
 RELEASE_1_0_COMMIT := b27b50d
 RELEASE_1_1_COMMIT := 86ac4ac
 RELEASE_2_0_COMMIT := 194e93e
+RELEASE_2_1_COMMIT := 6e31028
 
-.PHONY: release-1.0 release-1.1 release-2.0
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
 
 $(RELEASES_DIR)/%/Makefile:
 	@mkdir -p $(@D)
@@ -1009,3 +1094,6 @@ release-1.1: $(RELEASES_DIR)/1.1/Makefile
 
 release-2.0: $(RELEASES_DIR)/2.0/Makefile
 	$(MAKE) -C $(RELEASES_DIR)/2.0 THREADS=$(THREADS) signoff handoff
+
+release-2.1: $(RELEASES_DIR)/2.1/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/2.1 THREADS=$(THREADS) signoff handoff

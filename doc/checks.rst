@@ -65,7 +65,8 @@ Checks
    * - scan shift
      - ``check-scan``
      - ``tests/checks/scan_shift_tb.sv`` on the netlist
-     - every bit out of every chain after exactly its length
+     - every bit out of every chain after exactly its length, and with a
+       table of lengths every traced length equal to its row
    * - BIST
      - ``check-bist``
      - bench run ``bist`` on the netlist
@@ -208,11 +209,12 @@ other cell on a clock path fails the check. Ungated flops are listed by their
 place in the RTL hierarchy, with their register names, so that their owners
 can act.
 
-A flop whose clock pin is tied low is a spare if its name starts with the
-spare prefix of ``flow/settings.tcl`` (``spare_``), and an error otherwise.
-The share is given twice, without the spare flops and with them counted as
-flops without a clock gate, and both must reach 90%. A spare that a metal
-change has clocked counts as function.
+A flop whose clock pin is tied low is an unused spare if its name starts
+with the spare prefix of ``flow/settings.tcl`` (``spare_``), and an error
+otherwise. The share is given twice, without the unused spare flops and with
+them counted as flops without a clock gate, and both must reach 90%. A used
+spare flop (see *Spare cells after a metal change*) is judged like every
+other flop, by the source of its clock net.
 
 SRAM enables
 ------------
@@ -283,7 +285,8 @@ Utilization
 Utilization is the area of every cell except fill and decap, plus the SRAMs,
 over the core, as the floorplan defines it. The outline was sized for 63%, and
 the check allows two points either way. Spare cells count, and the figure
-without them is printed beside it. Its bad inputs are a placed layout judged
+without the unused ones is printed beside it. Used spares are counted as
+cells of the function. Its bad inputs are a placed layout judged
 against a band that only the figure without spares meets, and the routed
 layout with every spare cell written twice, which reads 65.3% with spares and
 62.4% without them.
@@ -304,11 +307,59 @@ Scan shift
 The stitch step writes no chain list, so the chains are traced in the netlist
 from each ``scan_in`` through buffers to ``SCD`` pins and on to the
 ``scan_mode`` gate in front of each ``scan_out``. Every scan flop must be on
-exactly one chain, except spare flops with a tied clock, which are counted
-apart. The gate-level runs count the spare cells apart from the function,
-and their open outputs are no fault. The bench then shifts a random pattern into all 16 chains
-at once with ``scan_en`` and ``scan_mode`` high and ``clk`` and ``hclk`` at
-25 MHz, and each output must repeat its input exactly one chain length later.
+exactly one chain, except unused spare flops, which are counted apart. A used
+spare flop must be on a chain, and the check prints its chain, its place and
+the flop before it. The gate-level runs count the unused spare cells apart
+from the function, and their open outputs are no fault. The bench then shifts
+a random pattern into all 16 chains at once with ``scan_en`` and
+``scan_mode`` high and ``clk`` and ``hclk`` at 25 MHz, and each output must
+repeat its input exactly one chain length later.
+
+A metal change that stitches spare flops into chains lengthens them, so the
+check can hold the traced lengths to a table (``--lengths``). The table is
+tab-separated, begins with the header line ``chain`` ``flops`` and has one
+row per chain, for example::
+
+   chain	flops
+   0	1062
+   9	1062
+
+The check fails before the shift when a traced length differs from its row,
+when a chain has no row or when a row names a chain that the netlist lacks,
+and it names the chain with both lengths. ``make checks-bad`` shows it
+failing on release 2.1's placed netlist with a table in which chain 3 is one
+flop short.
+
+Spare cells after a metal change
+--------------------------------
+
+A metal change puts some spares to use and keeps their names. Its stage
+writes their names to a list, one a line, in which ``#`` starts a comment.
+The clock gating, scan, utilization, floorplan, BIST and spare map checks
+take that list (``--used-spares``, or ``USED_SPARES`` for the make targets)
+and count a listed spare as function and only the others as spares. Without
+a list no spare may be in use. Every name on the list must carry the spare
+prefix, be present in the netlist or DEF judged, and appear once.
+
+The same rule decides, on a netlist and on a DEF, whether a spare is in use:
+
+* a spare flop whose clock pin is on a net that is not tied low;
+* any spare whose output drives a cell input or a port;
+* a spare tie that drives a cell outside the spares, because ties feed the
+  inputs of the spares by design.
+
+A spare in use that the list lacks, and a listed spare that is still tied
+off, fail the check with their names, so that the list cannot fall behind
+the layout. The floorplan check judges the placement, which comes before
+every metal change, so ``make check-floorplan`` passes no list.
+
+The spare map then gives, per cell kind, the unused spares with their area
+and the used ones apart, and the farthest register's distance to a grid
+cluster that still holds an unused spare other than its ties.
+``make checks-bad``, ``make spare-map-bad`` and ``make check-floorplan-bad``
+show the checks failing on a list that names a cell outside the spares, a
+spare that does not exist, a spare twice and a spare still tied off, and on
+the trial metal change's netlist and DEF, whose six used spares have no list.
 
 BIST
 ----

@@ -24,10 +24,13 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
     parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
+    parser.add_argument('--liberty', action='append', required=True, help='cell and SRAM Liberty views')
+    parser.add_argument('--used-spares', help='the spares that a metal change has put to use, one a line')
     arguments = parser.parse_args()
 
     def body():
-        print(gate_sim.census(arguments.netlist, checklib.spare_prefix(arguments.settings)))
+        print(gate_sim.census(arguments.netlist, checklib.spare_prefix(arguments.settings), arguments.used_spares,
+                              arguments.liberty))
         summary = gate_sim.run(types.SimpleNamespace(
             simulate=arguments.simulate, activity=None, design=arguments.design, netlist=arguments.netlist,
             model=arguments.model, sram_model=arguments.sram_model, macro=arguments.macro, test=arguments.test,

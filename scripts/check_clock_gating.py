@@ -51,12 +51,15 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--min-pct', type=float, required=True)
     parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
+    parser.add_argument('--used-spares', help='the spares that a metal change has put to use, one a line')
     arguments = parser.parse_args()
 
     def body():
         prefix = checklib.spare_prefix(arguments.settings)
         netlist, cells = netlists.load(arguments.netlist, arguments.liberty)
-        spares = netlists.spare_flops(netlist, cells, prefix)
+        used, unused, fault = netlists.sort_spares(netlist, cells, prefix, arguments.used_spares, arguments.netlist)
+        spares = netlists.spare_flops(netlist, cells, unused)
+        used_flops = netlists.spare_flops(netlist, cells, used)
         known = {}
         gated = 0
         ungated = {}
@@ -70,10 +73,10 @@ def main():
                 raise checklib.CheckError(f'flop {instance} ({cell_name}) has no single connected clock pin')
             clock = pins[cell.clock_pins[0]]
 
-            # A tied clock is allowed on a spare alone, and a spare's is tied low.
+            # A tied clock is allowed on an unused spare alone.
             tied = netlists.tied_value(netlist, cells, clock)
-            if tied is not None and instance.startswith(prefix):
-                raise checklib.CheckError(f'spare flop {instance} has its clock tied to {tied}, not to 0')
+            if tied is not None and instance in used:
+                raise checklib.CheckError(f'used spare flop {instance} has its clock tied to {tied}')
             if tied is not None:
                 raise checklib.CheckError(f'flop {instance} ({cell_name}) has its clock tied to {tied} '
                                           f'and is no spare, since its name does not start with {prefix}')
@@ -85,9 +88,16 @@ def main():
         if flops == 0:
             raise checklib.CheckError('the netlist has no flops')
 
+        # A fault of the spare list is raised after the flops, because a tied
+        # flop outside the prefix names the cause more closely.
+        if fault:
+            raise checklib.CheckError(fault)
+
         # UNGATED FLOPS BY HIERARCHY
         print(f'{flops} flops, {gated} behind a clock gate, {flops - gated} on a free clock')
-        print(f'{len(spares)} spare flops ({prefix}*) with the clock tied low, counted apart')
+        print(f'{len(spares)} unused spare flops ({prefix}*) with the clock tied low, counted apart')
+        print(f'{len(used_flops)} used spare flops judged by their clock like the others, '
+              f'{len(used) - len(used_flops)} other used spare cells')
         for scope, members in sorted(ungated.items(), key=lambda item: (-len(item[1]), item[0])):
             clocks = sorted({source for _, source in members})
             names = collections.Counter(register_name(instance) for instance, _ in members).most_common()
@@ -96,12 +106,13 @@ def main():
                 shown += f' and {len(names) - 12} more'
             print(f'  {len(members):6d}  {scope}  (clock {", ".join(clocks)}): {shown}')
 
-        # Spare flops count as flops without a clock gate in the second figure.
+        # Unused spare flops count as flops without a clock gate in the second figure.
         share = 100.0 * gated / flops
         with_spares = 100.0 * gated / (flops + len(spares))
         passed = share >= arguments.min_pct and with_spares >= arguments.min_pct
         return passed, (f'{share:.1f}% of {flops} flops behind a clock gate, {with_spares:.1f}% of '
-                        f'{flops + len(spares)} with the {len(spares)} spare flops (each at least {arguments.min_pct:g}%)')
+                        f'{flops + len(spares)} with the {len(spares)} spare flops still unused '
+                        f'(each at least {arguments.min_pct:g}%), {len(used_flops)} used spare flops among the function')
 
     checklib.run('clock_gating', body)
 

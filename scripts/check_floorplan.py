@@ -9,6 +9,9 @@ import re
 import subprocess
 import sys
 
+import checklib
+import netlists
+
 
 class Fault(Exception):
     pass
@@ -25,7 +28,7 @@ NUMBERS = ["utilization", "aspect", "tree_and_repair", "hold_cell_area", "macro_
            "channel_least", "scan_chains", "taps_per_edge"]
 BOXES = ["die_area", "core_area"]
 WORDS = ["signal_layers", "top_signal_layer", "sram_master", "first_stage_pattern", "hclk_chains",
-         "cell_lef", "sram_lef", "spare_prefix"]
+         "cell_lef", "sram_lef", "slow_libs", "spare_prefix"]
 
 
 def read_settings(path):
@@ -225,7 +228,7 @@ def orient_size(size, orient):
     return (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
 
 
-def check(layout, settings, masters, failures):
+def check(layout, settings, masters, used, unused, failures):
     units = layout.units
 
     def um(value):
@@ -330,10 +333,11 @@ def check(layout, settings, masters, failures):
                         f"which grows to {settings['utilization']:.0%} with tree, repair and hold cells")
     print(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f}, placed utilization {placed:.1%} "
           f"(expected {expected:.1%} before the tree)")
-    spares = [master for name, master, _ in cells if name.startswith(settings["spare_prefix"])]
+    spares = [master for name, master, _ in cells if name in unused]
     spare_area = sum(masters[master]["size"][0] * masters[master]["size"][1] for master in spares)
-    print(f"spares: {len(spares)} cells ({settings['spare_prefix']}*) of {spare_area:.0f} um2, "
-          f"placed utilization {(cell_area + macro_area - spare_area) / core_area:.1%} without them")
+    print(f"spares: {len(spares)} unused cells ({settings['spare_prefix']}*) of {spare_area:.0f} um2, "
+          f"placed utilization {(cell_area + macro_area - spare_area) / core_area:.1%} without them, "
+          f"{len(used)} used spares counted as function")
 
     # PINS
     die_x0, die_y0, die_x1, die_y1 = layout.die
@@ -382,10 +386,10 @@ def check(layout, settings, masters, failures):
         if len(clocks) != 1 or None in clocks:
             failures.append(f"SRAM {name} has A_CLK and A_BIST_CLK on different nets")
 
-    check_scan(layout, settings, masters, failures)
+    check_scan(layout, settings, masters, used, unused, failures)
 
 
-def check_scan(layout, settings, masters, failures):
+def check_scan(layout, settings, masters, used, unused, failures):
     for name, (master, _) in layout.components.items():
         if master not in masters:
             raise Fault(f"no LEF for cell {master} of {name}")
@@ -442,17 +446,6 @@ def check_scan(layout, settings, masters, failures):
                     found.append((inst, pin))
         return [load for load in found if load[0] is not None]
 
-    def tied(inst, pin):
-        """Driven straight from a tie cell, which has no input."""
-        net = layout.pin_net.get((inst, pin))
-        if net is None:
-            return False
-        owner, _ = driver(net)
-        if owner == "PIN":
-            return False
-        pins = masters[layout.components[owner][0]]["pins"]
-        return "INPUT" not in pins.values() and list(pins.values()).count("OUTPUT") == 1
-
     scan_flops = {name for name, (master, _) in layout.components.items() if "SCD" in masters[master]["pins"]}
     first_stages = {name for name in scan_flops if fnmatch.fnmatchcase(name, settings["first_stage_pattern"])}
     chained = set()
@@ -499,9 +492,10 @@ def check_scan(layout, settings, masters, failures):
             failures.append(f"chain {chain} ends on the synchronizer stage {flops[-1]}")
         print(f"chain {chain}: {len(flops)} flops on {'/'.join(sorted(domains))}")
 
-    # Spare flops join no chain. One named as a spare that has a clock is function.
-    spares = {name for name in scan_flops - chained if name.startswith(settings["spare_prefix"]) and tied(name, "CLK")}
-    print(f"spares: {len(spares)} spare scan flops with a tied clock on no chain")
+    # Unused spare flops join no chain, and used ones are function.
+    spares = (scan_flops - chained) & unused
+    print(f"spares: {len(spares)} unused spare scan flops with a tied clock on no chain, "
+          f"{len(scan_flops & chained & used)} used spare flops on chains")
     if unchained := scan_flops - chained - spares:
         failures.append(f"{len(unchained)} scan flops are on no chain, such as {sorted(unchained)[0]}")
 
@@ -510,6 +504,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--used-spares", help="the spares that a metal change has put to use, one a line")
     args = parser.parse_args()
     failures = []
     try:
@@ -517,8 +512,20 @@ def main():
         masters = read_lef(settings["cell_lef"])
         masters.update(read_lef(settings["sram_lef"]))
         layout = Layout(args.layout)
-        check(layout, settings, masters, failures)
-    except Fault as fault:
+
+        # USED SPARES
+        cells = netlists.read_liberty(settings["slow_libs"].split())
+        pins = {name: (pin["direction"], pin["net"]) for name, pin in layout.pins.items()
+                if pin["net"] and pin["use"] not in ("POWER", "GROUND")}
+        components = {name: master for name, (master, _) in layout.components.items()}
+        connections = netlists.from_layout(components, layout.nets, pins, cells)
+        used, unused, fault = netlists.sort_spares(connections, cells, settings["spare_prefix"], args.used_spares,
+                                                   args.layout)
+
+        check(layout, settings, masters, used, unused, failures)
+        if fault:
+            failures.append(fault)
+    except (Fault, checklib.CheckError) as fault:
         print(f"FAIL: {fault}")
         return 1
     for failure in failures:

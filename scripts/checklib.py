@@ -122,3 +122,33 @@ def spare_prefix(settings):
     if not re.fullmatch(r'[A-Za-z_][A-Za-z0-9_]*', prefix):
         raise CheckError(f'{settings} sets spare_prefix to {prefix!r}, which names no spare')
     return prefix
+
+
+def read_used_spares(path, prefix, present, design):
+    """The spares that a metal change has put to use, from a file of instance names, one a line.
+
+    A '#' starts a comment. No file means that no spare is in use.
+    """
+    if not path:
+        return set()
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f'cannot read the list of used spares {path}: {error}')
+    first = {}
+    for number, line in enumerate(lines, 1):
+        words = line.split('#', 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 1:
+            raise CheckError(f'{path} line {number} holds {len(words)} words, not one instance name')
+        name = words[0]
+        if not name.startswith(prefix):
+            raise CheckError(f'{path} line {number}: {name} is no spare, since its name does not start with {prefix}')
+        if name in first:
+            raise CheckError(f'{path} line {number}: {name} is listed again, first on line {first[name]}')
+        if name not in present:
+            raise CheckError(f'{path} line {number}: spare {name} is not in {design}')
+        first[name] = number
+    return set(first)

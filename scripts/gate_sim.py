@@ -7,6 +7,7 @@ import re
 import sys
 
 import checklib
+import netlists
 import vcd
 
 PORTS = ['clk', 'rst_n', 'din_valid', 'din_first', 'dout_valid', 'dout_first', 'dout_data',
@@ -27,12 +28,18 @@ def macro_instances(netlist_path, macro):
     return sorted((name[1:] if name.startswith('\\') else name for name in names), key=sram_order)
 
 
-def census(netlist_path, prefix):
-    """One line with the cells of a flat netlist, the spares that the prefix names apart from the function.
+def census(netlist_path, prefix, used_spares=None, liberty=None):
+    """One line with the cells of a flat netlist, the unused spares that the prefix names apart from the function.
 
-    Spares hold tied inputs and open outputs, so an unknown value on one of
-    them reaches nothing that the bench or a check reads.
+    Unused spares hold tied inputs and open outputs, so an unknown value on one
+    of them reaches nothing that the bench or a check reads. With the Liberty
+    views the used spares are read from their list and counted as function.
     """
+    if liberty:
+        netlist, cells = netlists.load(netlist_path, liberty)
+        used, unused = netlists.split_spares(netlist, cells, prefix, used_spares, netlist_path)
+        return (f'{os.path.basename(netlist_path)}: {len(netlist.instances) - len(unused)} cells of the function '
+                f'({len(used)} used spares among them), {len(unused)} spare cells ({prefix}*) apart')
     try:
         with open(netlist_path) as handle:
             text = handle.read()
@@ -186,10 +193,13 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=3600)
     parser.add_argument('--settings', default='flow/settings.tcl', help='the flow settings that name the spares')
+    parser.add_argument('--liberty', action='append', required=True, help='cell and SRAM Liberty views')
+    parser.add_argument('--used-spares', help='the spares that a metal change has put to use, one a line')
     arguments = parser.parse_args()
 
     def body():
-        print(census(arguments.netlist, checklib.spare_prefix(arguments.settings)))
+        print(census(arguments.netlist, checklib.spare_prefix(arguments.settings), arguments.used_spares,
+                     arguments.liberty))
         summary = run(arguments)
         figure = (f'{arguments.test}: bench {summary["bench"]}, {len(summary["gates"])} gates, '
                   f'{len(summary["headers"])} headers, {summary["end_ps"] / 1e6:.1f} us in {summary["seconds"]:.0f} s')

@@ -1,5 +1,6 @@
 import re
 
+import checklib
 from checklib import CheckError
 
 
@@ -391,17 +392,144 @@ def spare_cells(netlist, prefix):
     return {instance for instance in netlist.instances if instance.startswith(prefix)}
 
 
-def spare_flops(netlist, cells, prefix):
-    """Flops named as spares whose clock pin is tied low, so that they are no clock sink.
+def spare_use(netlist, cells, prefix, instance, port_nets):
+    """Why a spare cell is in use, or None while it is still tied off.
 
-    A spare flop that a metal change has put on a clock is function again.
+    A flop is in use once its clock pin is on a net that is not tied low, and
+    any cell once an output drives a load. An open pin is no use. Ties drive
+    the inputs of spares by design, so a tie is in use only when it drives a
+    cell that is no spare.
     """
-    found = set()
-    for instance in spare_cells(netlist, prefix):
-        cell_name, pins = netlist.instances[instance]
-        cell = cells[cell_name]
-        if not cell.flop or len(cell.clock_pins) != 1 or cell.clock_pins[0] not in pins:
+    cell_name, pins = netlist.instances[instance]
+    cell = cells[cell_name]
+    if cell.flop:
+        clock = pins.get(cell.clock_pins[0]) if len(cell.clock_pins) == 1 else None
+        tied = tied_value(netlist, cells, clock) if clock else None
+        if clock and tied == '1':
+            return 'its clock is tied high'
+        if clock and tied is None:
+            return f'its clock is on {clock}'
+    for output in cell.outputs:
+        net = pins.get(output)
+        if net is None:
             continue
-        if tied_value(netlist, cells, pins[cell.clock_pins[0]]) == '0':
-            found.add(instance)
-    return found
+        loads = netlist.loads.get(net, [])
+        if cell.tie_value is not None:
+            loads = [load for load in loads if not load[0].startswith(prefix)]
+        if loads:
+            return f'{output} drives {loads[0][0]}/{loads[0][1]}'
+        if net in port_nets:
+            return f'{output} drives the port on {net}'
+    return None
+
+
+def sort_spares(netlist, cells, prefix, used_path, design):
+    """The listed spares, the unlisted ones that are still tied off, and any fault between the list and the netlist.
+
+    A spare in use that the list lacks, and a listed one that is still tied
+    off, are faults, so that the list cannot fall behind the layout.
+    """
+    used = checklib.read_used_spares(used_path, prefix, netlist.instances, design)
+    port_nets = {netlist.net(port) for port, direction in netlist.ports.items() if direction != 'input'}
+    unused = set()
+    unlisted = []
+    idle = []
+    for instance in sorted(spare_cells(netlist, prefix)):
+        reason = spare_use(netlist, cells, prefix, instance, port_nets)
+        if reason and instance not in used:
+            unlisted.append(f'{instance} ({reason})')
+        if not reason and instance in used:
+            idle.append(instance)
+        if not reason and instance not in used:
+            unused.add(instance)
+    fault = None
+    if unlisted:
+        shown = ', '.join(unlisted[:8]) + (f' and {len(unlisted) - 8} more' if len(unlisted) > 8 else '')
+        source = used_path or 'no list given'
+        fault = f'{len(unlisted)} spares in {design} are in use but not listed as used ({source}): {shown}'
+    elif idle:
+        shown = ', '.join(idle[:8]) + (f' and {len(idle) - 8} more' if len(idle) > 8 else '')
+        fault = f'{len(idle)} spares listed as used in {used_path} are still tied off in {design}: {shown}'
+    return used, unused, fault
+
+
+def split_spares(netlist, cells, prefix, used_path, design):
+    """The used and the unused spares, or a CheckError on any fault of the list."""
+    used, unused, fault = sort_spares(netlist, cells, prefix, used_path, design)
+    if fault:
+        raise CheckError(fault)
+    return used, unused
+
+
+def spare_flops(netlist, cells, spares):
+    return {instance for instance in spares if cells[netlist.instances[instance][0]].flop}
+
+
+# DEF
+
+def unescape(name):
+    return name.replace('\\', '')
+
+
+def from_layout(components, nets, pins, cells):
+    """A netlist from a layout: components {name: master}, nets {net: [(instance or 'PIN', pin)]}
+    and signal pins {name: (direction, net)}."""
+    netlist = Netlist()
+    for name, master in components.items():
+        if master not in cells:
+            raise CheckError(f'layout: cell {master} of {name} has no Liberty view')
+        netlist.instances[name] = (master, {})
+    for name, (direction, net) in pins.items():
+        direction = direction.lower()
+        netlist.ports[name] = direction
+        if net != name:
+            netlist.aliases[name] = net
+        if direction == 'input':
+            netlist.drivers[net] = ('port', net)
+    for net, members in nets.items():
+        for instance, pin in members:
+            if instance == 'PIN':
+                continue
+            if instance not in netlist.instances:
+                raise CheckError(f'layout: net {net} reaches {instance}, which is no component')
+            netlist.instances[instance][1][pin] = net
+    connect(netlist, cells)
+    return netlist
+
+
+def read_def(path, cells):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError(f'cannot read layout {path}: {error}')
+
+    def statements(section):
+        start = text.find(f'\n{section} ')
+        end = text.find(f'\nEND {section}', start)
+        if start < 0 or end < 0:
+            raise CheckError(f'{path} has no {section} section')
+        for statement in text[start:end].split(';')[1:]:
+            words = statement.split('+', 1)[0].split()
+            if len(words) >= 2 and words[0] == '-':
+                yield words, statement
+
+    components = {unescape(words[1]): words[2] for words, _ in statements('COMPONENTS') if len(words) >= 3}
+    pins = {}
+    for words, statement in statements('PINS'):
+        details = statement.split()
+        if 'USE' in details and details[details.index('USE') + 1] in ('POWER', 'GROUND'):
+            continue
+        if 'NET' not in details or 'DIRECTION' not in details:
+            raise CheckError(f'{path}: pin {words[1]} has no net or direction')
+        pins[unescape(words[1])] = (details[details.index('DIRECTION') + 1],
+                                    unescape(details[details.index('NET') + 1]))
+    nets = {}
+    for words, _ in statements('NETS'):
+        members = []
+        for at in range(2, len(words), 4):
+            if words[at] != '(' or at + 3 >= len(words) or words[at + 3] != ')':
+                raise CheckError(f'{path}: cannot read the connections of net {words[1]}')
+            members.append((unescape(words[at + 1]), unescape(words[at + 2])))
+        nets[unescape(words[1])] = members
+    return from_layout(components, nets, pins, cells)

@@ -54,11 +54,11 @@ def output_gate(netlist, cells, port):
     return instance
 
 
-def trace(netlist, cells, chains, spare_prefix):
+def trace(netlist, cells, chains, unused_spares):
     """Returns, for each chain, its flops in shift order and whether the output is inverted, and the spare flops.
 
-    Spare flops join no chain. One that is named as a spare but has a clock is
-    function, and must be on a chain like any other.
+    Unused spare flops join no chain. A used spare flop is function, and must
+    be on a chain like any other.
     """
     result = []
     on_chain = set()
@@ -91,7 +91,7 @@ def trace(netlist, cells, chains, spare_prefix):
         result.append((flops, inverted))
     scan_flops = {instance for instance, (cell_name, pins) in netlist.instances.items()
                   if cells[cell_name].flop and 'SCD' in cells[cell_name].inputs}
-    spares = netlists.spare_flops(netlist, cells, spare_prefix) & (scan_flops - on_chain)
+    spares = netlists.spare_flops(netlist, cells, unused_spares) & (scan_flops - on_chain)
     if missing := scan_flops - on_chain - spares:
         raise checklib.CheckError(f'{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}')
     return result, sorted(spares)

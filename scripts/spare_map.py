@@ -8,6 +8,7 @@ import sys
 import zlib
 
 import checklib
+import netlists
 
 
 def read_sizes(paths):
@@ -94,16 +95,26 @@ def main():
     parser.add_argument('--def', dest='layout', required=True)
     parser.add_argument('--lef', action='append', required=True)
     parser.add_argument('--prefix', required=True)
-    parser.add_argument('--max-reach', type=float, required=True, help='um from any register to a grid cluster')
+    parser.add_argument('--liberty', action='append', required=True, help='cell and SRAM Liberty views')
+    parser.add_argument('--max-reach', type=float, required=True,
+                        help='um from any register to a grid cluster that holds an unused spare')
+    parser.add_argument('--used-spares', help='the spares that a metal change has put to use, one a line')
     parser.add_argument('--picture')
     arguments = parser.parse_args()
 
     def body():
         sizes = read_sizes(arguments.lef)
         components, box = read_layout(arguments.layout)
-        by_master = collections.Counter()
-        area = collections.Counter()
+        if not any(name.startswith(arguments.prefix) for name, _, _, _ in components):
+            raise checklib.CheckError(f'no cell has the prefix {arguments.prefix}')
+        cells = netlists.read_liberty(arguments.liberty)
+        connections = netlists.read_def(arguments.layout, cells)
+        used, unused = netlists.split_spares(connections, cells, arguments.prefix, arguments.used_spares,
+                                             arguments.layout)
+        counts = {'unused': collections.Counter(), 'used': collections.Counter()}
+        areas = {'unused': collections.Counter(), 'used': collections.Counter()}
         members = collections.defaultdict(list)
+        open_clusters = set()
         registers = []
         cell_area = 0.0
         for name, master, x, y in components:
@@ -117,12 +128,15 @@ def main():
             if name.startswith(arguments.prefix):
                 cluster = name[len(arguments.prefix):].split('_')[0]
                 members[cluster].append((x + width / 2, y + height / 2))
-                by_master[master] += 1
-                area[master] += width * height
-            elif 'df' in master:
+                state = 'used' if name in used else 'unused'
+                counts[state][master] += 1
+                areas[state][master] += width * height
+
+                # A cluster whose ties alone are left can take no change.
+                if state == 'unused' and cells[master].tie_value is None:
+                    open_clusters.add(cluster)
+            if 'df' in master and name not in unused:
                 registers.append((name, x, y))
-        if not members:
-            raise checklib.CheckError(f'no cell has the prefix {arguments.prefix}')
         if not registers:
             raise checklib.CheckError('the layout holds no register')
         clusters = {}
@@ -130,28 +144,38 @@ def main():
             clusters[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points),
                                  len(points))
         grid = [(x, y) for cluster, (x, y, count) in clusters.items() if cluster.startswith('r')]
+        reachable = [(x, y) for cluster, (x, y, count) in clusters.items()
+                     if cluster.startswith('r') and cluster in open_clusters]
+        if not reachable:
+            raise checklib.CheckError('no grid cluster holds an unused spare')
         farthest = (0.0, '')
         for name, x, y in registers:
-            nearest = min(math.hypot(x - gx, y - gy) for gx, gy in grid)
+            nearest = min(math.hypot(x - gx, y - gy) for gx, gy in reachable)
             if nearest > farthest[0]:
                 farthest = (nearest, name)
 
-        total = sum(by_master.values())
-        spare_area = sum(area.values())
-        print(f'{"cell":24} {"count":>6} {"um2":>9}')
-        for master in sorted(by_master):
-            print(f'{master:24} {by_master[master]:6d} {area[master]:9.0f}')
-        print(f'{"all spares":24} {total:6d} {spare_area:9.0f}')
+        # SPARES BY KIND
+        total = sum(counts['unused'].values())
+        spare_area = sum(areas['unused'].values())
+        used_area = sum(areas['used'].values())
+        print(f'{"cell":24} {"unused":>6} {"um2":>9} {"used":>6} {"um2":>9}')
+        for master in sorted(set(counts['unused']) | set(counts['used'])):
+            print(f'{master:24} {counts["unused"][master]:6d} {areas["unused"][master]:9.0f} '
+                  f'{counts["used"][master]:6d} {areas["used"][master]:9.0f}')
+        print(f'{"all spares":24} {total:6d} {spare_area:9.0f} {len(used):6d} {used_area:9.0f}')
+        for name in sorted(used):
+            print(f'used: {name}')
         zones = sum(1 for cluster in clusters if not cluster.startswith('r'))
-        print(f'clusters: {len(grid)} on the grid, {zones} in SRAM pin zones')
-        print(f'standard-cell area {cell_area:.0f} um2, spares {100 * spare_area / cell_area:.2f}% of it')
-        print(f'farthest register: {farthest[1]} at {farthest[0]:.1f} um from a grid cluster')
+        print(f'clusters: {len(grid)} on the grid ({len(grid) - len(reachable)} without an unused spare other than a tie), '
+              f'{zones} in SRAM pin zones')
+        print(f'standard-cell area {cell_area:.0f} um2, unused spares {100 * spare_area / cell_area:.2f}% of it')
+        print(f'farthest register: {farthest[1]} at {farthest[0]:.1f} um from a grid cluster with an unused spare')
         if arguments.picture:
             draw(arguments.picture, box, components, sizes, clusters, arguments.prefix)
         passed = farthest[0] <= arguments.max_reach
-        return passed, (f'{total} spares, {spare_area:.0f} um2 ({100 * spare_area / cell_area:.2f}% of the '
-                        f'standard-cell area), farthest register {farthest[0]:.1f} um from a cluster '
-                        f'(at most {arguments.max_reach:g})')
+        return passed, (f'{total} spares unused, {spare_area:.0f} um2 ({100 * spare_area / cell_area:.2f}% of the '
+                        f'standard-cell area), {len(used)} used, farthest register {farthest[0]:.1f} um from a '
+                        f'cluster with an unused spare (at most {arguments.max_reach:g})')
 
     checklib.run('spare_map', body)
 
