@@ -300,12 +300,17 @@ spread by 0.372, 0.221 and 0.138 ns, less than in release 2.0.
      - 0.438
      - 0.512
 
-Release 2.2 keeps release 2.1's clock tree. Its used spare flops load leaves
-of their neighbour registers' clocks, or take a spare clock gate and
-``buf_4`` of their own, and the touched nets are routed again, so the
-arrival at the port registers is given again, beside release 2.1's.
-
-.. figure pending: clock arrival
+Release 2.2 keeps release 2.1's clock tree. Its four used spare flops load
+leaves of their neighbour registers' clocks, each with room under the fanout
+limit, so no spare clock gate or clock buffer was used. The clock report
+(``scripts/clock_skew.tcl``, as ``make clock-report`` runs it) on release
+2.2's final database from the ECO stage run of commit ``1773eca`` gives the
+same earliest, mean and latest arrival at the port registers as the release
+2.1 table above, to the picosecond, at every corner and for every clock
+(``clk`` at the slow corner: 2.245, 2.327 and 2.618 ns). The table above
+therefore stands for release 2.2. Sign-off's clocks check on the same layout
+reads mean ``clk`` arrivals of 2.333, 1.482 and 0.994 ns at the slow,
+typical and fast corners.
 
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
 registers at the slow corner on purpose (useful skew for the read paths), so
@@ -611,7 +616,81 @@ them grow, so scan patterns made from release 2.1's netlist fail on release
 release 2.2, with each chain's length and the place where each flop was
 inserted:
 
-.. figure pending: chain lengths
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - release 2.1
+     - release 2.2
+     - flops inserted (position in the chain, scan input first)
+   * - 0
+     - 1,062
+     - 1,062
+     - none
+   * - 1
+     - 1,061
+     - 1,061
+     - none
+   * - 2
+     - 1,061
+     - 1,061
+     - none
+   * - 3
+     - 1,062
+     - 1,062
+     - none
+   * - 4
+     - 1,061
+     - 1,061
+     - none
+   * - 5
+     - 1,061
+     - 1,061
+     - none
+   * - 6
+     - 1,061
+     - 1,061
+     - none
+   * - 7
+     - 1,062
+     - 1,062
+     - none
+   * - 8
+     - 1,061
+     - 1,061
+     - none
+   * - 9
+     - 1,061
+     - 1,062
+     - ``spare_r10c10_flop0`` (gap record) at 15, after ``u_ahb_regs.pending_cal[42]``
+   * - 10
+     - 1,061
+     - 1,061
+     - none
+   * - 11
+     - 1,062
+     - 1,062
+     - none
+   * - 12
+     - 1,061
+     - 1,064
+     - ``spare_r08c13_flop0`` (stream gap) at 928, after ``u_score_select.bin[5]``; ``spare_r09c13_flop1`` (odd parity) at 1,002, after ``u_score_select.candidate[0]``; ``spare_r09c13_flop0`` (even parity) at 1,003, after ``spare_r09c13_flop1``
+   * - 13
+     - 1,061
+     - 1,061
+     - none
+   * - 14
+     - 1,061
+     - 1,061
+     - none
+   * - 15
+     - 519
+     - 519
+     - none
+
+The same lengths stand in ``views/release_2_2/scan_chains.tsv``. In all,
+release 2.2 has 16,442 flops on its chains, four more than release 2.1, and
+524 unused spare flops on none.
 
 The scan check of the project's checks traces the chains of release 2.2 and
 holds their lengths to this table.
