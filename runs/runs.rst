@@ -313,3 +313,15 @@ settings that the next commit holds.
      - 63.8%, 117,057
      - eaa0391
      - *Release 2.1*
+   * - R2.2
+     - ECO 2 on release 2.1's routed layout, 11 spares, 42 nets rerouted by
+       the stage (43 by sign-off), 0 cells changed; parts of sign-off and
+       every project check passed, no whole release run yet
+     - 0.280 (0.256)
+     - 0
+     - 0.080 (0.065)
+     -
+     - 0
+     - 63.8%, 117,057
+     - 1773eca
+     - *Release 2.2*
