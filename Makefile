@@ -329,6 +329,13 @@ check-bist:
 # check starts its stage. The scan trace must fail on a table of chain
 # lengths with one chain a flop short.
 BAD := $(CHECKS_DIR)/bad
+# The placed netlist is release 2.1's, before any metal change, so the bad
+# cases that simulate it run release 2.1's RTL, bench and versions.
+PLACED_BENCH = $(subst --design $(DESIGN_JSON),--design $(BASE_JSON),$(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)))
+PLACED_RTL_ARGUMENTS = $(addprefix --rtl ,$(BASE_RTL_FILES))
+PLACED_RELEASE := tb/release_2_1.sv
+PLACED_ID_VERSION = $(shell sed -nE "s/^ *localparam int +ID_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(PLACED_RELEASE))
+PLACED_IDCODE_VERSION = $(shell sed -nE "s/^ *localparam int +IDCODE_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(PLACED_RELEASE))
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
 checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
 	@mkdir -p $(BAD)
@@ -346,15 +353,15 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 		> $(BAD)/report_without_ir.log 2>&1
 	grep -q "CHECK ir_margin FAIL error: the sign-off report has no ir check" $(BAD)/report_without_ir.log
 	sed -f tests/cases/dout_valid_unknown.sed $(PLACED_NETLIST) > $(BAD)/dout_valid_unknown.v
-	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
+	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(PLACED_RTL_ARGUMENTS) \
 		--netlist $(BAD)/dout_valid_unknown.v $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) \
-		--idcode-version $(CHECK_IDCODE_VERSION) --out $(BAD)/reset_known > $(BAD)/dout_valid_unknown.log 2>&1
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(PLACED_ID_VERSION) \
+		--idcode-version $(PLACED_IDCODE_VERSION) --out $(BAD)/reset_known > $(BAD)/dout_valid_unknown.log 2>&1
 	grep -q "^netlist: UNKNOWN dout_valid" $(BAD)/dout_valid_unknown.log
-	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(RTL_ARGUMENTS) \
+	! python3 scripts/check_reset_known.py --simulate '$(CHECK_SIMULATE)' $(PLACED_RTL_ARGUMENTS) \
 		--netlist $(PLACED_NETLIST) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(CHECK_ID_VERSION) \
-		--idcode-version $$(($(CHECK_IDCODE_VERSION) + 1)) --out $(BAD)/reset_known_idcode \
+		--bench tests/checks/reset_known_tb.sv --lanes 8 --version $(PLACED_ID_VERSION) \
+		--idcode-version $$(($(PLACED_IDCODE_VERSION) + 1)) --out $(BAD)/reset_known_idcode \
 		> $(BAD)/idcode_version_raised.log 2>&1
 	grep -q "CHECK reset_known FAIL error: the rtl run read IDCODE [0-9a-f]* after all resets, expected" \
 		$(BAD)/idcode_version_raised.log
@@ -364,15 +371,15 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(BAD)/scan > $(BAD)/scan_enable_low.log 2>&1
 	grep -q "CHECK scan_shift FAIL .* wrong bits on chains 15" $(BAD)/scan_enable_low.log
 	sed -f tests/cases/sram_read_enable_low.sed $(PLACED_NETLIST) > $(BAD)/sram_read_enable_low.v
-	! python3 scripts/check_sram_enables.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
+	! python3 scripts/check_sram_enables.py $(PLACED_BENCH) \
 		--netlist $(BAD)/sram_read_enable_low.v --test full_load > $(BAD)/sram_read_enable_low.log 2>&1
 	grep -q "FAIL full_load: SRAM 5 enabled [1-9][0-9]* times without access" $(BAD)/sram_read_enable_low.log
 	sed -f tests/cases/bist_write_enable_low.sed $(PLACED_NETLIST) > $(BAD)/bist_write_enable_low.v
-	! python3 scripts/check_bist.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
+	! python3 scripts/check_bist.py $(PLACED_BENCH) \
 		$(CHECK_LIBERTY) --netlist $(BAD)/bist_write_enable_low.v --test bist --srams 20 \
 		> $(BAD)/bist_write_enable_low.log 2>&1
 	grep -q "CHECK bist FAIL .* 19 of 20 SRAMs" $(BAD)/bist_write_enable_low.log
-	! python3 scripts/check_power.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) \
+	! python3 scripts/check_power.py $(PLACED_BENCH) \
 		--activity '$(CHECK_ACTIVITY)' --layout-command '$(CHECK_LAYOUT)' --netlist $(PLACED_NETLIST) \
 		--spef tests/cases/truncated.spef $(CHECK_LIBERTY) --limit idle=15 > $(BAD)/truncated_spef.log 2>&1
 	grep -q "CHECK power FAIL error: .*truncated.spef line" $(BAD)/truncated_spef.log
@@ -514,6 +521,9 @@ $(UNIT_DIR)/%.result: always-run
 		detail=$$(grep -Eim1 'fail|error|fatal|missing|watchdog' $$log); \
 		echo "UNIT $* FAIL $$reason$${detail:+: $$detail}"; \
 	fi | tee $@
+
+# The smoke bench runs on release 2.2's patched RTL.
+$(UNIT_RESULTS): | $(ECO2_DIR)/rtl.done
 
 unit: $(UNIT_RESULTS)
 	@for bench in $(UNIT_UNLISTED); do echo "UNIT $$bench FAIL not in the list of unit tests"; done

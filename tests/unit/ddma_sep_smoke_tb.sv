@@ -196,7 +196,9 @@ module ddma_sep_smoke_tb #(
           spectrum[n][32*r +: 32] = {value_q, value_i};
         end
       end
-      gate_output(spectrum, 256, cfg, g, 1, LANES, words, scores);
+      // The first gate after the reset reports a gap, and the gates after
+      // it follow without a drop.
+      gate_output(spectrum, 256, cfg, g, 1, LANES, words, scores, 3, g == 0);
 
       for (int n = 0; n < PERIOD; n++) begin
         @(negedge clk);
