@@ -133,9 +133,8 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 
 # The check must fail on an SRAM turned by 90 degrees, on a missing layout,
 # on a die that is not the frozen one, on a spare flop that has lost its
-# prefix and on the trial metal change's spares without their list. The
-# trial's layout is read as it stands, so that no check starts its stage.
-check-floorplan-bad: $(FLOW_DIR)/4_place.odb
+# prefix and on ECO 2's layout without its list of used spares.
+check-floorplan-bad: $(FLOW_DIR)/4_place.odb $(ECO2_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)
 	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/rotated_sram.def
 	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/rotated_sram.def --settings flow/settings.tcl \
@@ -152,10 +151,10 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/unchained_spare.def --settings flow/settings.tcl \
 		> $(CHECKS_DIR)/unchained_spare.txt
 	grep "1 scan flops are on no chain, such as unchained_r00c00_flop0" $(CHECKS_DIR)/unchained_spare.txt
-	! python3 scripts/check_floorplan.py --def $(TRIAL_DIR)/final.def --settings flow/settings.tcl \
-		--used-spares tests/cases/no_used_spares.txt > $(CHECKS_DIR)/trial_unlisted.txt
-	grep "FAIL: 6 spares in $(TRIAL_DIR)/final.def are in use but not listed as used .*spare_r04c10_flop0" \
-		$(CHECKS_DIR)/trial_unlisted.txt
+	! python3 scripts/check_floorplan.py --def $(ECO2_DIR)/final.def --settings flow/settings.tcl \
+		--used-spares tests/cases/no_used_spares.txt > $(CHECKS_DIR)/eco2_unlisted.txt
+	grep "FAIL: 11 spares in $(ECO2_DIR)/final.def are in use but not listed as used .*spare_r05c15_aoi0" \
+		$(CHECKS_DIR)/eco2_unlisted.txt
 
 # Skew and insertion delay of every clock, by group, on the last database.
 clock-report: $(FLOW_DIR)/8_eco.odb
@@ -337,7 +336,7 @@ PLACED_RELEASE := tb/release_2_1.sv
 PLACED_ID_VERSION = $(shell sed -nE "s/^ *localparam int +ID_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(PLACED_RELEASE))
 PLACED_IDCODE_VERSION = $(shell sed -nE "s/^ *localparam int +IDCODE_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(PLACED_RELEASE))
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
-checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
+checks-bad: $(PLACED_NETLIST) $(TRIAL_DIR)/final.def check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
 	@mkdir -p $(BAD)
 	! python3 scripts/check_clock_gating.py --netlist tests/cases/half_gated.v $(CHECK_LIBERTY) --min-pct 90 \
 		> $(BAD)/half_gated.log 2>&1
@@ -722,16 +721,16 @@ spare-map:
 	$(call check,spare_map,scripts/spare_map.py --def $(CHECK_DEF) $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
 		--picture $(CHECKS_DIR)/spares.png $(if $(USED_SPARES),--used-spares $(USED_SPARES)))
 
-spare-map-bad: $(FLOW_DIR)/4_place.odb
+spare-map-bad: $(FLOW_DIR)/4_place.odb $(ECO2_DIR)/final.def
 	@mkdir -p $(BAD)
 	sed 's/ spare_/ other_/g' $(FLOW_DIR)/4_place.def > $(BAD)/no_spares.def
 	! python3 scripts/spare_map.py --def $(BAD)/no_spares.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
 		> $(BAD)/no_spares.log 2>&1
 	grep -q "CHECK spare_map FAIL error: no cell has the prefix spare_" $(BAD)/no_spares.log
-	! python3 scripts/spare_map.py --def $(TRIAL_DIR)/final.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
-		--used-spares tests/cases/no_used_spares.txt > $(BAD)/trial_unlisted.log 2>&1
-	grep -q "CHECK spare_map FAIL error: 6 spares in .* in use but not listed as used .*spare_r04c10_flop0" \
-		$(BAD)/trial_unlisted.log
+	! python3 scripts/spare_map.py --def $(ECO2_DIR)/final.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
+		--used-spares tests/cases/no_used_spares.txt > $(BAD)/eco2_unlisted.log 2>&1
+	grep -q "CHECK spare_map FAIL error: 11 spares in .* in use but not listed as used .*spare_r05c15_aoi0" \
+		$(BAD)/eco2_unlisted.log
 
 # HANDSHAKE BOUNDS
 # Synthesis reads the commit and readback bounds on the whole clock pair, and

@@ -359,7 +359,9 @@ cluster that still holds an unused spare other than its ties.
 ``make checks-bad``, ``make spare-map-bad`` and ``make check-floorplan-bad``
 show the checks failing on a list that names a cell outside the spares, a
 spare that does not exist, a spare twice and a spare still tied off, and on
-the trial metal change's netlist and DEF, whose six used spares have no list.
+used spares without a list: the trial metal change's six in ``make
+checks-bad``, and ECO 2's eleven in the other two, which CI runs after the
+ECO 2 stage.
 
 BIST
 ----

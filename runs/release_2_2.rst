@@ -33,6 +33,8 @@ What changed
   resized and moved, at most 43 nets rerouted and ``power_mw`` at most
   158.9 mW. The power goal was committed with the stage, before its first
   run (commit ``1773eca``); the rerouted-net goal came from that run.
+* The top-level smoke unit bench runs on release 2.2's RTL, so its model
+  call now expects the gap bit on the first gate after the reset.
 * The project's checks take the stage's list of used spares
   (``build/eco2/used_spares.txt``) and count those as function; a spare in
   use that the list lacks fails each of them. The scan check holds the
@@ -162,6 +164,12 @@ All of them passed (``build/checks_2_2``)::
 The reset check and the BIST run read ID 0xDD5A0308 and IDCODE 0x2DD5A001.
 ``make equiv`` on ``build/eco2/final.v`` against the patched RTL gave
 EQUIVALENT (exit 0) with ``scan_en`` and ``scan_mode`` at 0.
+``make checks-bad`` passed: every check failed on its bad input, the new
+ones included (a used-spare list naming a cell that is no spare, a spare
+that does not exist, a spare twice, a spare still tied off, the trial's
+layout with no list, and a chain table one flop short). The bad cases that
+simulate the placed netlist run release 2.1's bench, since that netlist is
+release 2.1's.
 ``make abstract-compare`` found 0 differences from release 2.1's abstract in
 outline, 455 pins, supply pins and 7 obstructions.
 
