@@ -182,6 +182,19 @@ and 0 markers, the GDS equal to the database in wires and cells, the SRAMs
 taken as black boxes and density not checked. They have not run on release
 2.2's GDS (``make drc-extra``, about two hours).
 
+Local CI
+========
+
+``.ci/run`` on a clean clone of commit ``f637e01`` with an empty ``build/``
+and ``HOME`` (about 37 minutes) rebuilt release 2.1 and ECO 2 from the
+committed files: its ECO DEF equals the one above byte for byte, and
+``make test``, ``make eco2``, the flow check and ``make equiv``
+(EQUIVALENT) passed. Three steps failed and were mended after it, without
+a second whole CI run: ``make unit`` (the smoke bench expected bit 29 at 0,
+commit ``5e43c1e``) and ``make check-floorplan-bad`` and ``make
+spare-map-bad`` (they read the trial layout, which a clean checkout lacks,
+commit ``873c233``). All three pass in the working build.
+
 Not run
 =======
 
