@@ -1,7 +1,7 @@
 // AHB-Lite register slave with the configuration sets, counters and readback of the core.
 module ahb_regs #(
   parameter int LANES = 16,
-  parameter logic [7:0] ID_VERSION = 8'h02,
+  parameter logic [7:0] ID_VERSION = 8'h04,
   parameter int SET_HOLD_CYCLES = 304 + 9 * (512 / LANES) + 18
 ) (
   input  logic                   hclk,

@@ -21,6 +21,7 @@ module capture #(
 
   output logic         gate_start,           // registered accept, the cycle after gate_accept
   output logic         gate_short,
+  output logic         gate_gap_n,           // low while a dropped din_first awaits the next gate
   output logic [15:0]  gate_number,          // latest accepted gate
 
   output logic         bin_valid,
@@ -128,6 +129,20 @@ module capture #(
       gate_start <= gate_accept;
       gate_short <= cut;
       count_dropped <= first_seen & ~gate_accept;
+    end
+  end
+
+  // GAP RECORD
+  // The record is kept low-active, so that the core reset marks a gap. It
+  // clears on gate_start, the edge on which out_builder samples it, so a
+  // drop sampled just before the acceptance still counts for that gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_gap_n <= 1'b0;
+    end else if (count_dropped) begin
+      gate_gap_n <= 1'b0;
+    end else if (gate_start) begin
+      gate_gap_n <= 1'b1;
     end
   end
 

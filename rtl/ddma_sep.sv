@@ -66,6 +66,7 @@ module ddma_sep #(
   logic                   configured;
   logic                   gate_accept;
   logic                   gate_set;
+  logic                   gate_gap_n;
   logic [1:0][20:0]       set_threshold;
   logic [1:0][11:0]       set_stagger;
   logic [1:0][31:0][11:0] set_cal;
@@ -218,6 +219,7 @@ module ddma_sep #(
     .count_short   (count_short),
     .gate_start    (gate_start),
     .gate_short    (gate_short),
+    .gate_gap_n    (gate_gap_n),
     .gate_number   (gate_number),
     .bin_valid     (bin_valid),
     .bin_index     (bin_index),
@@ -535,6 +537,7 @@ module ddma_sep #(
     .gate_short        (gate_short),
     .gate_number       (gate_number),
     .gate_set          (gate_set),
+    .gate_gap_n        (gate_gap_n),
     .list_valid        (list_valid),
     .list_count        (list_count),
     .list_total        (list_total),

@@ -11,6 +11,7 @@ module out_builder #(
   input  logic                   gate_short,
   input  logic [15:0]            gate_number,
   input  logic                   gate_set,
+  input  logic                   gate_gap_n,
 
   input  logic                   list_valid,
   input  logic [3:0]             list_count,
@@ -68,6 +69,7 @@ module out_builder #(
   logic [1:0][TIME_BITS-1:0]  gate_time;
   logic [1:0][15:0]           gate_numbers;
   logic [1:0]                 gate_sets;
+  logic [1:0]                 gate_gaps_n;
   logic [1:0]                 gate_shorts;
   logic [1:0][3:0]            gate_counts;
   logic [1:0][6:0]            gate_totals;
@@ -111,6 +113,7 @@ module out_builder #(
     always_ff @(posedge number_clk) begin
       gate_numbers[p] <= gate_number;
       gate_sets[p] <= gate_set;
+      gate_gaps_n[p] <= gate_gap_n;
     end
 
     always_ff @(posedge clk) begin
@@ -137,6 +140,7 @@ module out_builder #(
   logic [STREAM_BITS-1:0] stream_time;
   logic [15:0]            stream_number;
   logic                   stream_set;
+  logic                   stream_gap_n;
   logic                   stream_short;
   logic [3:0]             stream_count;
   logic [6:0]             stream_total;
@@ -173,6 +177,7 @@ module out_builder #(
   always_ff @(posedge stream_clk) begin
     stream_number <= gate_numbers[handoff_parity];
     stream_set <= gate_sets[handoff_parity];
+    stream_gap_n <= gate_gaps_n[handoff_parity];
     stream_short <= gate_shorts[handoff_parity];
     stream_count <= gate_shorts[handoff_parity] ? 4'd0 : gate_counts[handoff_parity];
     stream_total <= gate_shorts[handoff_parity] ? 7'd0 : gate_totals[handoff_parity];
@@ -520,7 +525,7 @@ module out_builder #(
 
   assign gate_header = streaming && stream_time == STREAM_BITS'(GATE_HEADER);
   assign candidate_header = streaming && slot_time == SLOT_BITS'(CANDIDATE_HEADER) && 4'(stream_slot) < stream_count;
-  assign gate_word = {35'd0, stream_total, stream_set, stream_short, stream_count, stream_number};
+  assign gate_word = {34'd0, ~stream_gap_n, stream_total, stream_set, stream_short, stream_count, stream_number};
   assign candidate_word = {current.second, current.best, 3'b000, stream_slot, current.hypothesis, current.bin};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,6 @@
 // IEEE 1149.1 TAP controller with IDCODE, BYPASS and the memory BIST registers.
 module tap #(
-  parameter logic [3:0] IDCODE_VERSION = 4'h1
+  parameter logic [3:0] IDCODE_VERSION = 4'h3
 ) (
   input  logic        tck,
   input  logic        trst_n,

@@ -58,7 +58,7 @@ module ahb_regs_tb;
   int                     passed = 0;
   int                     failed = 0;
 
-  ahb_regs #(.LANES(16)) dut (.*);
+  ahb_regs #(.LANES(16), .ID_VERSION(8'h02)) dut (.*);
 
   assign hready = hreadyout;
 
