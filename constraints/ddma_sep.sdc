@@ -166,7 +166,11 @@ set_max_delay -ignore_clock_latency $hclk_period -from $response -to [get_clocks
 set_false_path -hold -from $response -to [get_clocks hclk] ;# held still until the acknowledge has crossed
 
 # BIST fail bits, from clk into tck
+# The bits change only while a run compares, before the core raises done, and
+# stay through a core reset until the core starts again, which needs the
+# request to fall and rise after the TAP has copied them. The TAP copies them
+# one tck edge after it sees the synchronized done, so they are bounded by a
+# tck period, as done is, and need no hold check.
 set bist_fail [launch_pins {*u_mbist*bist_fail*}]
-# Bounded by a tck period, as BIST done is
 set_max_delay -ignore_clock_latency $tck_period -from $bist_fail -to [get_clocks tck]
-set_false_path -hold -from $bist_fail -to [get_clocks tck] ;# held still until done has crossed
+set_false_path -hold -from $bist_fail -to [get_clocks tck]

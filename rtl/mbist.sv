@@ -257,10 +257,10 @@ module mbist (
     end
   end
 
-  always_ff @(posedge bist_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= '0;
-    end else if (start) begin
+  // The bits have no core reset, because a reset after the run has ended may
+  // come before the TAP has copied them. Only a start clears them.
+  always_ff @(posedge bist_clk) begin
+    if (start) begin
       bist_fail <= '0;
     end else if (check_read[2]) begin
       bist_fail <= bist_fail | (compare_mask & mismatch);

@@ -148,8 +148,10 @@ module tap #(
   end
 
   // RESULT
-  // The fail bits are stable while the core holds done, so they are copied
-  // once the synchronized done is seen and kept until the next start.
+  // The core holds its fail bits from the end of a run until its next start,
+  // through a core reset too, so they are copied once the synchronized done
+  // is seen. Done and pass then come from the copy, which a later core reset
+  // leaves as it is.
   logic        result_valid;
   logic [19:0] fail_held;
   logic        status_done;
@@ -168,8 +170,27 @@ module tap #(
     end
   end
 
-  assign status_done = result_valid && bist_request && bist_done_seen;
+  assign status_done = result_valid && bist_request;
   assign status_pass = status_done && (fail_held == '0);
+
+  // BUSY
+  // The fence falls on the core edge that raises done, but the two cross in
+  // separate synchronizer flops and the copy above takes one more edge. Busy
+  // is therefore held one edge past the fence and while the copy is due, so
+  // that no capture at the end of a run shows neither busy nor done.
+  logic bist_busy_held;
+  logic status_busy;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_busy_held <= 1'b0;
+    end else begin
+      bist_busy_held <= bist_busy_seen;
+    end
+  end
+
+  assign status_busy = !status_done &&
+                       (bist_busy_seen || bist_busy_held || (bist_done_seen && bist_request));
 
   // DATA REGISTERS
   // One shift register serves every data register. It captures the selected
@@ -181,7 +202,7 @@ module tap #(
     case (ir)
       IR_IDCODE:       dr_capture = idcode_value;
       IR_MBIST_CTRL:   dr_capture = {31'b0, bist_request};
-      IR_MBIST_STATUS: dr_capture = {8'b0, fail_held, status_pass, refused, bist_busy_seen, status_done};
+      IR_MBIST_STATUS: dr_capture = {8'b0, fail_held, status_pass, refused, status_busy, status_done};
       default:         dr_capture = '0;
     endcase
   end

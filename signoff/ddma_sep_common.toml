@@ -76,7 +76,7 @@ reason = "the core holds the read response while its acknowledge is high, and th
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.bist_fail"]
-reason = "the fail bits hold still while done is high, and the TAP captures them only when it sees the synchronized done"
+reason = "the fail bits change only while a run compares, before the core raises done, and no core reset clears them; only the next start does, which needs the TAP to drop and raise the request after its copy. The TAP copies them on the tck edge after it sees the synchronized done"
 
 [[crossing]]
 scheme = "other"

@@ -20,7 +20,7 @@ module tap_tb;
   int          passed = 0;
   int          failed = 0;
 
-  tap dut (.*);
+  tap #(.IDCODE_VERSION(4'h1)) dut (.*);
 
   // CLOCKS
   logic clk;
@@ -245,7 +245,7 @@ module tap_tb;
     core_in_reset = 1'b0;
     repeat (4) @(posedge tck);
     read_status(status);
-    check(status[0] == 1'b0, "no done after a core reset");
+    check(status[0] == 1'b1, "done kept through a core reset after the run");
     write_ctrl(1'b1);
     check(bist_request == 1'b0, "start refused until the core has seen the request low");
     read_status(status);
