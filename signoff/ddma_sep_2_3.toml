@@ -1,0 +1,36 @@
+include = ["signoff/ddma_sep.limits.toml", "signoff/ddma_sep_common.toml"]
+design = "design_2_3.json"
+
+# TIME-OUTS
+# Three times every tool's time-out, as sign-off advises for a design of this
+# size. It does not reach the model checker's CPU limit on each mutant (see
+# signoff/pending).
+patience = 3
+
+[files]
+synth = "build/synth/ddma_sep.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# DECKS
+# The kit's extra rules take about 5.3 core-hours at this size, in six parts
+# of one core each. A release leaves them out above 10,000 cells, so they are
+# run on the release layout by a DRC run of their own (make drc-extra).
+
+# HAND-OFF VIEWS
+# The abstract and the timing views of the release are committed; make
+# signoff builds them again from the routed layout before this run.
+[[rebuilt]]
+committed = "views/release_2_3/ddma_sep.lef"
+built = "build/handoff/ddma_sep.lef"
+
+[[rebuilt]]
+committed = "views/release_2_3/ddma_sep_*.lib"
+built = "build/handoff/ddma_sep_*.lib"
+
+# POWER GOAL
+# Set before the first layout of release 2.3: release 2.2's 157.32 mW plus
+# 2% for a new placement and clock tree. Not to be raised.
+[[goal]]
+figure = "power_mw"
+max = 160.5
