@@ -85,9 +85,10 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Reset synchronizers on ``hresetn`` and ``trst_n`` drop the first
        transfer after reset.
      - serious
-     - ``hresetn`` and ``trst_n`` reach their flops directly and are timed
-       for recovery and removal. The specification names the first cycle
-       that takes ``din_first`` after ``rst_n``.
+     - ``hresetn`` and ``trst_n`` reach their flops directly. ``hresetn``
+       is timed for recovery and removal; ``trst_n`` may be released
+       asynchronously with ``tms`` held high. The specification names the
+       first cycle that takes ``din_first`` after ``rst_n``.
      - ``reset_fabric`` (AHB write and read in the first cycle after
        ``hresetn``), ``reset_tap`` (IDCODE from the first TCK after
        ``trst_n``) and ``reset_core`` (``din_first`` on the first allowed

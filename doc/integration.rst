@@ -318,9 +318,10 @@ they are left out of the table.
 
 ``rst_n``, ``hresetn`` and ``trst_n`` are active low and may be asserted at
 any time. ``rst_n`` is synchronized inside the block. ``hresetn`` must be
-released synchronously to ``hclk`` (as AMBA requires) and ``trst_n``
-synchronously to ``tck``, because both reach their flops directly and are
-timed for recovery and removal. The effect of each reset alone is given in
+released synchronously to ``hclk`` (as AMBA requires), because it reaches
+its flops directly and is timed for recovery and removal. ``trst_n`` may be
+released asynchronously, with ``tms`` held high while it rises (IEEE
+1149.1). The effect of each reset alone is given in
 the interface document (Resets).
 
 Timing budgets
@@ -377,23 +378,28 @@ Test
 The BIST procedure through the TAP, with ``clk`` running and ``rst_n`` high:
 
 #. Reset the TAP with ``trst_n`` or five TCK cycles with TMS high. IDCODE
-   (0x1DD5A001, or 0x2DD5A001 from release 2.2 on) is then selected and can
-   be read to check the scan path.
-#. Load the instruction MBIST_CTRL (``1000``), shift 1 into its single data
-   bit and pass Update-DR. This raises the start request. If ``rst_n`` is low
-   the start is refused and MBIST_STATUS bit 2 is set.
-#. Wait for the run. From the request to done it takes the time to drain
-   the gates in flight (at most one gate latency, 432 ``clk`` cycles at eight
-   lanes), the March test over the two groups of ten SRAMs, and two
-   synchronizer delays on each side. On the release build the SRAMs' first
-   to last BIST access spans 14,137 ``clk`` cycles, 88.4 us at 160 MHz (the
-   power check's BIST window of the testbench's ``bist`` run).
+   (see the interface document for each release's value) is then selected
+   and can be read to check the scan path.
+#. Load the instruction MBIST_CTRL (``1000``). A reset by TMS keeps a
+   request left high by an earlier run, and no run starts while it stays
+   high, so shift 0 and pass Update-DR first. Then shift 1 into its single data bit and pass Update-DR.
+   This raises the start request if the core is ready. If the core is in
+   reset, or has not seen the request low since its reset, the request is
+   dropped and MBIST_STATUS bit 2 (refused) is set; repeat the start once
+   ``rst_n`` is high.
+#. Wait for the run. It drains the gates in flight first, which lasts until
+   all their output has left: up to ``LATENCY + 7L + 17`` = 897 ``clk``
+   cycles after the last accepted ``din_first`` at eight lanes. March C-
+   then takes 5,120 ``clk`` cycles (two groups of ten SRAMs, 2,560 cycles
+   each, one access per cycle). A run with nothing to drain takes about
+   5,150 ``clk`` cycles from Update-DR until busy falls.
 #. Load MBIST_STATUS (``1001``) and shift out its 24 bits, which Capture-DR
    takes: bit 0 done, bit 1 busy, bit 2 refused, bit 3 pass, bits 23 to 4 the
    fail bits of SRAMs 0 to 19. A passing run reads done and pass high and
    every fail bit low (0x000009). Poll until done is high.
 #. Load MBIST_CTRL again and shift 0 to drop the request. Done and pass then
-   read 0, and the fail bits are kept until the next run starts.
+   read 0, and the fail bits are kept until the next run starts. A core
+   reset after the run has ended changes none of them.
 
 SRAM numbering and the register fields are in the interface document (TAP
 and memory BIST). The testbench's ``bist`` run follows these steps and passes

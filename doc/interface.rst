@@ -233,7 +233,16 @@ A transfer to an ``hclk`` register completes with no wait state, except as
 listed under Waits. A read of a core register (STATUS, the counters,
 SCORE_LO) goes to the core by a request and acknowledge handshake and waits
 with ``hreadyout`` low until the data returns, which takes about six ``hclk``
-cycles.
+cycles. A SCORE_LO read is served only on a ``clk`` cycle with no score
+write, and score writes come in bursts of up to ``LANES``, so under
+continuous gates it waits 6 to 11 ``hclk`` cycles at eight lanes and 6 to 15
+at sixteen.
+
+GATES_TAKEN, GATES_DROPPED, GATES_SHORT and STATUS change on the second
+``clk`` edge after the edge that samples the ``din_first`` that changes them.
+A core read returns their state on the ``clk`` edge at which the core sees
+the synchronized read request, so a read that meets a change within those
+edges may return the value before it or after it.
 
 Register map
 ------------
@@ -251,9 +260,10 @@ Register map
      - ID
      - R
      - hclk
-     - 0xDD5A01xx, 0xDD5A02xx, 0xDD5A03xx
+     - 0xDD5A01xx to 0xDD5A04xx
      - [31:16] 0xDD5A, [15:8] version (0x01 in release 1.0, 0x02 in
-       releases 1.1, 2.0 and 2.1, 0x03 in release 2.2), [7:0] ``LANES``
+       releases 1.1, 2.0 and 2.1, 0x03 in release 2.2, 0x04 in release
+       2.3), [7:0] ``LANES``
    * - 0x004
      - THRESHOLD
      - RW
@@ -295,7 +305,8 @@ Register map
      - R
      - hclk
      - 0
-     - bits [63:32] of the word read by the last SCORE_LO read
+     - bits [63:32] of the word read by the last SCORE_LO read. A SCORE_LO
+       read that ends with ERROR leaves SCORE_HI unchanged.
    * - 0x020
      - STATUS
      - R
@@ -354,6 +365,13 @@ programs must accept ID version 0x03 and IDCODE version 0x2. Software that
 serves several releases reads bit [29] as the gap flag from ID version 0x03
 on.
 
+Release 2.3 is a new layout with release 2.2's function and register map. It
+reads ID 0xDD5A0408 at eight lanes (version 0x04) and IDCODE 0x3DD5A001
+(version 0x3). Its MBIST_STATUS keeps a run's result through a core reset
+after the run has ended and shows busy until done (see TAP and memory BIST);
+release 2.2 and earlier lose the result at such a reset and can read 0 for
+one capture at the end of a run.
+
 .. list-table:: STATUS
    :header-rows: 1
 
@@ -391,8 +409,11 @@ address phase and the end of its write may be accepted or dropped, because
 the copy happens in ``clk`` a few edges before the acknowledge returns. How the pending set is taken by gates is in the specification
 (Configuration). Writing 0 to COMMIT[0] completes with OKAY, does nothing and
 needs no core. A commit is in flight from its write until its acknowledge has
-fallen again, about three ``hclk`` cycles after the write completes, and
-COMMIT[0] reads 1 for that time.
+fallen again, and COMMIT[0] reads 1 for that time. The request falls on the
+edge on which ``hreadyout`` rises, and the acknowledge falls 12.5 to 18.75 ns
+later, so the commit stops being in flight on the second ``hclk`` edge after
+the edge that completes the write. Only a ``clk`` running faster than twice
+``hclk`` can make it the first edge. The testbench sees the second.
 
 Freeze and readback
 -------------------
@@ -493,9 +514,9 @@ has no boundary-scan register, because the block has no pads.
      - data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1DD5A001 up to release 2.1 and 0x2DD5A001 in release 2.2
-       ([31:28] version, revised by a metal change); selected after
-       Test-Logic-Reset
+     - 32 bits, 0x1DD5A001 up to release 2.1, 0x2DD5A001 in release 2.2 and
+       0x3DD5A001 in release 2.3 ([31:28] version, revised by a metal
+       change); selected after Test-Logic-Reset
    * - MBIST_CTRL
      - 1000
      - 1 bit: [0] start request
@@ -515,23 +536,36 @@ out at ``tdo`` from bit 0.
    * - bits
      - content
    * - [0]
-     - done: the run has ended and the start request is still high
+     - done: the run has ended and the start request is still high. A core
+       reset after the run has ended does not clear it.
    * - [1]
-     - busy: fencing or running
+     - busy: fencing or running, as seen through a two-flop synchronizer
+       and held one ``tck`` cycle longer, and until done shows at the end of
+       a run
    * - [2]
-     - refused: the last start came while the core was in reset
+     - refused: the last start came while the core was in reset or had not
+       yet seen the request low since its reset
    * - [3]
      - pass: done and no fail bit set
    * - [23:4]
      - fail bit of SRAM 0 to 19
 
 Update-DR of MBIST_CTRL with bit 0 high raises the start request if the core
-is out of reset, and sets refused instead if it is not. Update-DR with bit 0
-low drops the request. MBIST_CTRL captures the current request. A run starts
-when the core sees the request rise. Done stays high while the request stays
-high. The fail bits are kept until the next run starts. A run always goes to
-its end, even if the request drops. A run cut by ``rst_n`` is abandoned, and
-done and pass then read 0 until another run ends.
+is ready, and otherwise drops the request and sets refused. The core is ready
+once it is out of reset and has seen the request low since its reset.
+Update-DR with bit 0 low drops the request. MBIST_CTRL captures the current
+request. A run starts when the core sees the request rise. Done stays high
+while the request stays high. The fail bits are kept until the next run
+starts, and a core reset after the run has ended changes neither them, done
+nor pass. A run always goes to its end, even if the request drops. If the
+request falls and rises again while a run is under way, no second run
+starts, and done shows at the end of the run if the request is high then. A
+run cut by ``rst_n`` is abandoned, and done and pass then read 0 until
+another run ends. From the first capture that shows busy until the request
+drops, every capture shows busy or done, unless ``rst_n`` cuts the run.
+
+Only ``trst_n`` clears the start request and refused. Test-Logic-Reset
+reached by five ``tck`` cycles with ``tms`` high keeps both.
 
 SRAM numbering: 0 to 7 are the ping bank (receiver 0 to 7), 8 to 15 the pong
 bank, 16 and 17 the score pair (low and high half of the word), 18 and 19 the
@@ -588,8 +622,9 @@ alone.
      - Datapath, per-gate and pending sets, counters, freeze and gate number
        cleared; gates in flight lost; ``dout_valid`` low. STATUS.configured
        becomes 0 and gates are dropped until a commit completes. Core reads
-       and commits that wait when it falls end with ERROR. A BIST run is
-       abandoned, and a start during the reset is refused. ``hclk`` and
+       and commits that wait when it falls end with ERROR. A BIST run in
+       progress is abandoned, a run that has ended keeps its result, and a
+       start during the reset is refused. ``hclk`` and
        ``tck`` registers keep their values. From release 2.2 the first gate
        accepted after the reset reports a gap (Gate header).
      - The core is out of reset from the third rising edge of ``clk`` after
@@ -597,7 +632,8 @@ alone.
        counted until a commit completes, and is accepted on the first edge
        after the commit's AHB write has completed.
    * - ``hresetn``
-     - AHB slave idle, commit request dropped, FREEZE, SCORE_ADDR and
+     - AHB slave idle, with ``hreadyout`` high and ``hresp`` OKAY while
+       ``hresetn`` is low. Commit request dropped, FREEZE, SCORE_ADDR and
        SCORE_HI cleared, so the core sees the freeze released. The core keeps
        its configuration and goes on processing. A commit in flight either
        completes with the shadows as they were before the reset or not at
@@ -610,6 +646,8 @@ alone.
    * - ``trst_n``
      - TAP in Test-Logic-Reset with IDCODE selected; start request and
        refused cleared. A BIST run in progress goes to its end in the core.
+       ``trst_n`` may rise asynchronously to ``tck``, with ``tms`` held high
+       while it rises.
      - The TAP follows ``tms`` from the first rising edge of ``tck``, so
        IDCODE can be shifted from the first cycle.
 

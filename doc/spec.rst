@@ -343,8 +343,8 @@ Configuration
 The host writes shadow registers on ``hclk``: threshold (21 bits), stagger
 step (12 bits) and 32 calibration angles (12 bits each). A commit copies the
 shadows into a pending set in ``clk`` by a request and acknowledge handshake.
-While a commit is in flight, writes to the shadows and to the commit register
-wait with ``hreadyout`` low until the acknowledge returns.
+Writes to the shadows and writes of 1 to the commit register wait while a
+commit is in flight (interface document, *Commit*).
 
 The core keeps two per-gate sets. When a gate is accepted and a pending set
 is waiting, the pending set is copied into the per-gate set that is not in
@@ -498,7 +498,9 @@ bound the same 533 paths by the same delays (``make check-handshake-bounds``).
 ``rst_n`` is asserted asynchronously and released through ``reset_sync``, a
 two-flop synchronizer. The core is out of reset from the third rising edge of
 ``clk`` after ``rst_n`` rises. ``hresetn`` and ``trst_n`` reach their flops
-directly and are timed for recovery and removal. In scan mode ``scan_mode``
+directly. ``hresetn`` is timed for recovery and removal. ``trst_n`` may be
+released asynchronously, with ``tms`` held high, so every TAP flop keeps its
+reset value in Test-Logic-Reset on the edges after the release. In scan mode ``scan_mode``
 selects the reset pins directly.
 
 Every crossing uses ``sync_2ff`` or a level handshake built on it. A
