@@ -165,29 +165,42 @@ drop at full load against the 17 mV allowed. The ring takes 2 + 10 + 3 + 10 =
 25 um of the 32 um margin. Metal5 is kept off the standard-cell area, where
 its straps would only block the signal layers and the west bus.
 
-Supply enters at three 10 x 10 um TopMetal2 taps per rail on the north bars
-and three on the south bars, at one sixth, one half and five sixths of the
-core width. These points are the grid's only pins, and the sign-off
-configuration feeds the grid there and nowhere else:
+Supply enters at three TopMetal2 taps per rail on the north edge and three
+on the south edge. Each tap is a 10 um wide TopMetal2 stub from its own bar
+out to the die edge, where the chip's strap lands, and its pin covers the
+stub and the 10 um of bar under it. A tap sits over its own rail's TopMetal1
+strap nearest to one sixth, one half or five sixths of the core width, so
+that its current runs straight down that strap, and the VDD and VSS taps of
+one place are 50 um apart. These pins are the grid's only supply pins, and
+the sign-off configuration feeds the grid at the outer end of each stub and
+nowhere else:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - bar
-     - x (um)
-     - y (um)
+     - x of the stub centre (um)
+     - pin, y (um)
    * - VDD
      - outer
-     - 461.76, 1320.96, 2180.16
-     - 1894.88 (north), 14.02 (south)
+     - 507.16, 1307.16, 2207.16
+     - 1889.88 to 1908.90 (north), 0 to 19.02 (south)
    * - VSS
      - inner
-     - 461.76, 1320.96, 2180.16
-     - 1881.88 (north), 27.02 (south)
+     - 457.16, 1357.16, 2157.16
+     - 1876.88 to 1908.90 (north), 0 to 32.02 (south)
 
-These coordinates follow the core. The outline is frozen, so the ``[power]``
-sources in the sign-off configuration stay as they are.
+A VSS stub must cross the outer VDD bar, so the grid stage cuts that bar
+20 um wide around it, which keeps the kit's 5 um spacing for wide TopMetal2
+on each side, and joins the two ends by a 40 x 10 um TopMetal1 bridge under
+the cut with one TopMetal1 to TopMetal2 via at each end. The VSS straps end
+at the inner bar, 3 um short of the bridge. The abstract blocks TopMetal2
+over the outline except for a channel from each pin to its edge, 5 um wider
+than the pin on each side, so a chip strap as wide as the pin reaches it
+from outside the outline without entering an obstruction or meeting the
+other rail. ``make abstract-compare`` and the floorplan check hold every
+supply pin to this.
 
 Clock tree
 ==========

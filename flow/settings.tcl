@@ -79,6 +79,9 @@ set bar_spacing 3.0
 set bar_offset 2.0
 set tap_size 10.0
 set taps_per_edge 3
+# The kit's TopMetal2 spacing beside wires over 5 um wide. The platform's
+# technology LEF, which the flow reads, leaves that rule out.
+set tap_clearance 5.0
 
 # PLACEMENT
 set place_density 0.68

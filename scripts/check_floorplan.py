@@ -25,7 +25,7 @@ TARGETS = {"utilization": 0.63, "aspect": 1.4, "channel_least": 150, "scan_chain
 # SETTINGS
 
 NUMBERS = ["utilization", "aspect", "tree_and_repair", "hold_cell_area", "macro_halo",
-           "channel_least", "scan_chains", "taps_per_edge"]
+           "channel_least", "scan_chains", "taps_per_edge", "tap_clearance"]
 BOXES = ["die_area", "core_area"]
 WORDS = ["signal_layers", "top_signal_layer", "sram_master", "first_stage_pattern", "hclk_chains",
          "cell_lef", "sram_lef", "slow_libs", "spare_prefix"]
@@ -114,7 +114,7 @@ def sections(path):
             words = words[2:]
             if not words:
                 continue
-        if current is None and words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+        if current is None and words[0] in ("VIAS", "COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
             current = words[0]
             found[current]
             words = words[2:]
@@ -139,6 +139,110 @@ def number(word, what):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def points(words, start):
+    """The ( x y ) points from words[start] on, with * as the previous value, and the index after them."""
+    found, at = [], start
+    while at < len(words) and words[at] == "(":
+        end = words.index(")", at)
+        x, y = words[at + 1], words[at + 2]
+        last = found[-1] if found else (None, None)
+        found.append((last[0] if x == "*" else number(x, "a point"), last[1] if y == "*" else number(y, "a point")))
+        at = end + 1
+    return found, at
+
+
+def bounds(corners, owner):
+    if not corners:
+        raise Fault(f"cannot read a rectangle of {owner}")
+    return (min(x for x, _ in corners), min(y for _, y in corners), max(x for x, _ in corners), max(y for _, y in corners))
+
+
+def port_shapes(words, name):
+    """(layer, box) of every shape of a pin, placed."""
+    shapes, pending = [], []
+    for at, word in enumerate(words):
+        if word == "LAYER":
+            pending.append((words[at + 1], bounds(points(words, at + 2)[0], f"pin {name}")))
+        elif word in ("PLACED", "FIXED"):
+            x, y = number(words[at + 2], name), number(words[at + 3], name)
+            if words[at + 5] != "N":
+                raise Fault(f"pin {name} has orientation {words[at + 5]}, which is not read")
+            shapes += [(layer, (x + x1, y + y1, x + x2, y + y2)) for layer, (x1, y1, x2, y2) in pending]
+            pending = []
+    return shapes
+
+
+def via_shapes(words):
+    """{layer: box about the via's origin} of one via definition of the VIAS section."""
+    name, shapes = words[1], {}
+    if "VIARULE" in words:
+        def values(key, count, default=None):
+            if key not in words:
+                if default is None:
+                    raise Fault(f"via {name} has no {key}")
+                return [number(word, name) for word in default]
+            at = words.index(key)
+            return [number(word, name) for word in words[at + 1:at + 1 + count]]
+
+        bottom, _, top = words[words.index("LAYERS") + 1:words.index("LAYERS") + 4]
+        cut_x, cut_y = values("CUTSIZE", 2)
+        space_x, space_y = values("CUTSPACING", 2)
+        bottom_x, bottom_y, top_x, top_y = values("ENCLOSURE", 4)
+        rows, columns = values("ROWCOL", 2, ["1", "1"])
+        origin_x, origin_y = values("ORIGIN", 2, ["0", "0"])
+        bottom_dx, bottom_dy, top_dx, top_dy = values("OFFSET", 4, ["0", "0", "0", "0"])
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        for layer, (x, y), (dx, dy) in ((bottom, (bottom_x, bottom_y), (bottom_dx, bottom_dy)),
+                                        (top, (top_x, top_y), (top_dx, top_dy))):
+            centre_x, centre_y = origin_x + dx, origin_y + dy
+            shapes[layer] = (centre_x - half_x - x, centre_y - half_y - y, centre_x + half_x + x, centre_y + half_y + y)
+        return shapes
+    for at, word in enumerate(words):
+        if word == "RECT":
+            box = bounds(points(words, at + 2)[0], name)
+            old = shapes.get(words[at + 1], box)
+            shapes[words[at + 1]] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    if not shapes:
+        raise Fault(f"via {name} is neither generated nor drawn")
+    return shapes
+
+
+def special_shapes(statement, vias):
+    """(layer, box) of every wire and via of one net of the SPECIALNETS section."""
+    shapes, at, layer, width = [], 0, None, 0
+    while at < len(statement):
+        word = statement[at]
+        if word in ("ROUTED", "FIXED", "COVER", "NEW") and at + 2 < len(statement) and statement[at + 2] != "(":
+            layer, width = statement[at + 1], number(statement[at + 2], "a wire width")
+            at += 3
+        elif word == "RECT":
+            rect_layer = statement[at + 1]
+            corners, at = points(statement, at + 2)
+            shapes.append((rect_layer, bounds(corners, statement[1])))
+        elif word == "(" and layer is not None:
+            path, at = points(statement, at)
+            half = width // 2
+            for (x1, y1), (x2, y2) in zip(path, path[1:]):
+                if y1 == y2:
+                    shapes.append((layer, (min(x1, x2), y1 - half, max(x1, x2), y1 + half)))
+                else:
+                    shapes.append((layer, (x1 - half, min(y1, y2), x1 + half, max(y1, y2))))
+            if at < len(statement) and statement[at] not in ("NEW", "+", "("):
+                via = statement[at]
+                if via not in vias:
+                    raise Fault(f"via {via} of net {statement[1]} is not in the VIAS section")
+                if isinstance(vias[via], list):
+                    vias[via] = via_shapes(vias[via])
+                x, y = path[-1]
+                for via_layer, (x1, y1, x2, y2) in vias[via].items():
+                    shapes.append((via_layer, (x + x1, y + y1, x + x2, y + y2)))
+                at += 1
+        else:
+            at += 1
+    return shapes
 
 
 class Layout:
@@ -183,7 +287,7 @@ class Layout:
             if not places or not layers:
                 raise Fault(f"pin {name} is not placed")
             self.pins[name] = {"layers": layers, "places": places, "use": use, "net": net,
-                               "direction": words[words.index("DIRECTION") + 1]}
+                               "direction": words[words.index("DIRECTION") + 1], "shapes": port_shapes(words, name)}
         self.nets, self.wire_layers = {}, collections.defaultdict(set)
         for words in found["NETS"]:
             if words[0] != "-":
@@ -198,6 +302,10 @@ class Layout:
             for place, word in enumerate(words):
                 if word in ("ROUTED", "NEW") and place + 1 < len(words):
                     self.wire_layers[words[place + 1]].add(name)
+        # Vias are read where a supply net uses them.
+        vias = {words[1]: words for words in found["VIAS"] if words[0] == "-"}
+        self.special = {unescape(words[1]): special_shapes(words, vias) for words in found["SPECIALNETS"]
+                        if words[0] == "-"}
         self.blockages = []
         for words in found["BLOCKAGES"]:
             if words[:2] == ["-", "PLACEMENT"] and "RECT" in words:
@@ -372,6 +480,32 @@ def check(layout, settings, masters, used, unused, failures):
         for edge in ("north", "south"):
             if taps[(name, edge)] != settings["taps_per_edge"]:
                 failures.append(f"{name} has {taps[(name, edge)]} taps on the {edge} edge, not {settings['taps_per_edge']:.0f}")
+
+    # SUPPLY CHANNELS
+    # The chip's straps reach each supply pin from the nearest die edge, in a
+    # channel wider than the pin by the tap clearance on each side. No metal of
+    # another net may lie there on the pin's layer.
+    clearance = round(settings["tap_clearance"] * units)
+    supply = [(pin["net"], layer, box) for pin in layout.pins.values() if pin["use"] in ("POWER", "GROUND")
+              for layer, box in pin["shapes"]]
+    crossed = 0
+    for net, layer, (x1, y1, x2, y2) in supply:
+        gaps = {"west": x1 - die_x0, "east": die_x1 - x2, "south": y1 - die_y0, "north": die_y1 - y2}
+        edge = min(gaps, key=gaps.get)
+        channel = {"north": (x1 - clearance, y1, x2 + clearance, die_y1),
+                   "south": (x1 - clearance, die_y0, x2 + clearance, y2),
+                   "east": (x1, y1 - clearance, die_x1, y2 + clearance),
+                   "west": (die_x0, y1 - clearance, x2, y2 + clearance)}[edge]
+        others = [(other, box) for other, shapes in layout.special.items() if other != net
+                  for other_layer, box in shapes if other_layer == layer]
+        others += [(other, box) for other, other_layer, box in supply if other != net and other_layer == layer]
+        for other, box in others:
+            if min(box[2], channel[2]) > max(box[0], channel[0]) and min(box[3], channel[3]) > max(box[1], channel[1]):
+                failures.append(f"{other} has {layer} at {' '.join(f'{um(value):.2f}' for value in box)} in the "
+                                f"channel of supply pin {net} at x {um(x1 + x2) / 2:.2f} to the {edge} edge")
+                crossed += 1
+                break
+    print(f"supply channels: {len(supply)} pin shapes, {crossed} crossed by another net")
 
     # ROUTING LAYERS
     if settings["top_signal_layer"] != "Metal5" or not settings["signal_layers"].endswith("-Metal5"):

@@ -1,10 +1,11 @@
 # SUPPLY TAPS
-# Three TopMetal2 taps per rail on each of the north and south bars.
+# Three TopMetal2 taps per rail on each of the north and south edges.
 [power]
-sources.VDD = [["TopMetal2", 461.76, 1894.88], ["TopMetal2", 1320.96, 1894.88], ["TopMetal2", 2180.16, 1894.88],
-               ["TopMetal2", 461.76, 14.02], ["TopMetal2", 1320.96, 14.02], ["TopMetal2", 2180.16, 14.02]]
-sources.VSS = [["TopMetal2", 461.76, 1881.88], ["TopMetal2", 1320.96, 1881.88], ["TopMetal2", 2180.16, 1881.88],
-               ["TopMetal2", 461.76, 27.02], ["TopMetal2", 1320.96, 27.02], ["TopMetal2", 2180.16, 27.02]]
+# Each source is at the outer end of a tap's stub, where the chip's strap lands.
+sources.VDD = [["TopMetal2", 507.16, 1903.90], ["TopMetal2", 1307.16, 1903.90], ["TopMetal2", 2207.16, 1903.90],
+               ["TopMetal2", 507.16, 5.00], ["TopMetal2", 1307.16, 5.00], ["TopMetal2", 2207.16, 5.00]]
+sources.VSS = [["TopMetal2", 457.16, 1903.90], ["TopMetal2", 1357.16, 1903.90], ["TopMetal2", 2157.16, 1903.90],
+               ["TopMetal2", 457.16, 5.00], ["TopMetal2", 1357.16, 5.00], ["TopMetal2", 2157.16, 5.00]]
 
 # SRAM power
 # The analysis weights an SRAM's access energy by the product of its enable
