@@ -1,27 +1,16 @@
 include tools/tools.mk
 
-# Release 2.2 is ECO 2 on release 2.1's routed layout. The layout flow builds
-# release 2.1 from rtl/, and the bench, the checks and sign-off judge release
-# 2.2, whose RTL is rtl/ with the ECO 2 patch applied under build/eco2.
-BASE_JSON := design_2_1.json
-DESIGN_JSON ?= design_2_2.json
+DESIGN_JSON ?= design_2_3.json
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/ddma_sep_2_2.toml
+SIGNOFF_CONFIG := signoff/ddma_sep_2_3.toml
 SDC := constraints/ddma_sep_func.sdc
 SYNTH_SDC := constraints/ddma_sep_synth.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-BASE_RTL_FILES = $(call DESIGN_FILES,$(BASE_JSON))
-RTL_FILES = $(call DESIGN_FILES,$(DESIGN_JSON))
-ECO2_DIR := build/eco2
-ECO2_PATCH := eco/eco2_gap_flag.patch
-ECO2_SYNTH_DIR := build/synth_2_2
-
-# The released layout: release 2.2, written by the ECO 2 stage.
-RELEASE_DIR := $(ECO2_DIR)
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
+RELEASE_DIR := $(FLOW_DIR)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -50,11 +39,11 @@ define stage
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/rtl.f: $(BASE_JSON)
+$(SYNTH_DIR)/rtl.f: $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	printf '%s\n' $(BASE_RTL_FILES) > $@
+	printf '%s\n' $(RTL_FILES) > $@
 
-$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(BASE_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/ddma_sep.v: $(SYNTH_DIR)/rtl.f $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
 	$(call stage,$^,$(SYNTHESIS) $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(THREADS),$(SYNTH_DIR)/synth.log)
 
 synth: $(SYNTH_DIR)/ddma_sep.v
@@ -133,8 +122,9 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 
 # The check must fail on an SRAM turned by 90 degrees, on a missing layout,
 # on a die that is not the frozen one, on a spare flop that has lost its
-# prefix and on ECO 2's layout without its list of used spares.
-check-floorplan-bad: $(FLOW_DIR)/4_place.odb $(ECO2_DIR)/final.def
+# prefix, on a spare in use that no list names (a revision tie renamed
+# into the spare prefix) and on a VDD bar drawn across a VSS tap's channel.
+check-floorplan-bad: $(FLOW_DIR)/4_place.odb
 	mkdir -p $(CHECKS_DIR)
 	sed -f tests/cases/rotated_sram.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/rotated_sram.def
 	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/rotated_sram.def --settings flow/settings.tcl \
@@ -151,10 +141,17 @@ check-floorplan-bad: $(FLOW_DIR)/4_place.odb $(ECO2_DIR)/final.def
 	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/unchained_spare.def --settings flow/settings.tcl \
 		> $(CHECKS_DIR)/unchained_spare.txt
 	grep "1 scan flops are on no chain, such as unchained_r00c00_flop0" $(CHECKS_DIR)/unchained_spare.txt
-	! python3 scripts/check_floorplan.py --def $(ECO2_DIR)/final.def --settings flow/settings.tcl \
-		--used-spares tests/cases/no_used_spares.txt > $(CHECKS_DIR)/eco2_unlisted.txt
-	grep "FAIL: 11 spares in $(ECO2_DIR)/final.def are in use but not listed as used .*spare_r05c15_aoi0" \
-		$(CHECKS_DIR)/eco2_unlisted.txt
+	sed -f tests/cases/revision_tie_as_spare.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/tie_as_spare.def
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/tie_as_spare.def --settings flow/settings.tcl \
+		--used-spares tests/cases/no_used_spares.txt > $(CHECKS_DIR)/tie_as_spare.txt
+	grep "FAIL: 1 spares in $(CHECKS_DIR)/tie_as_spare.def are in use but not listed as used .*spare_r00c00_tiehi9" \
+		$(CHECKS_DIR)/tie_as_spare.txt
+	sed -f tests/cases/uncut_vdd_bar.sed $(FLOW_DIR)/4_place.def > $(CHECKS_DIR)/uncut_vdd_bar.def
+	! cmp -s $(FLOW_DIR)/4_place.def $(CHECKS_DIR)/uncut_vdd_bar.def
+	! python3 scripts/check_floorplan.py --def $(CHECKS_DIR)/uncut_vdd_bar.def --settings flow/settings.tcl \
+		> $(CHECKS_DIR)/uncut_vdd_bar.txt
+	grep "FAIL: VDD has TopMetal2 at .* in the channel of supply pin VSS at x 457.16 to the north edge" \
+		$(CHECKS_DIR)/uncut_vdd_bar.txt
 
 # Skew and insertion delay of every clock, by group, on the last database.
 clock-report: $(FLOW_DIR)/8_eco.odb
@@ -163,15 +160,15 @@ clock-report: $(FLOW_DIR)/8_eco.odb
 	sed -n '/^clock /,$$p' $(FLOW_DIR)/clock_skew.log | tee $(FLOW_DIR)/clock_skew.txt
 
 # The flow's own figures against the open items of the sign-off list.
-check-flow: $(FLOW_DIR)/8_eco.odb $(ECO2_DIR)/final.def
+check-flow: $(FLOW_DIR)/8_eco.odb
 	python3 scripts/check_flow.py --summary $(FLOW_DIR)/8_eco.summary --pending signoff/pending
-	python3 scripts/check_flow.py --summary $(ECO2_DIR)/eco2.summary --pending signoff/pending
 
-slack: $(RELEASE_DIR)/final.def $(ECO2_DIR)/rtl.done
+slack: $(RELEASE_DIR)/final.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical --out build/signoff_slack
 
 # The whole sign-off at the release bars, then the project's own checks on
-# its netlist and parasitics. A release compares its figures with
+# its netlist and parasitics, and the abstract against the chip's. A release
+# compares its figures with
 # runs/signoff.csv, which a run of its own with SIGNOFF_FLAGS=--record renews
 # after a change that moves them.
 #
@@ -182,9 +179,9 @@ slack: $(RELEASE_DIR)/final.def $(ECO2_DIR)/rtl.done
 # save it either, and sign-off took 53 minutes longer (run record Release 2.1).
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 3
-signoff: $(ECO2_SYNTH_DIR)/ddma_sep.v $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.gds $(ECO2_DIR)/rtl.done
+signoff: $(SYNTH_DIR)/ddma_sep.v $(RELEASE_DIR)/final.def $(RELEASE_DIR)/final.gds
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-		$(MAKE) checks || status=1; exit $$status
+		$(MAKE) checks abstract-compare || status=1; exit $$status
 
 # The exception table of the specification, from the timing audit of the
 # last whole sign-off. EXCEPTION_RUN names that run in the table.
@@ -193,19 +190,15 @@ exception-table:
 
 # The kit's extra DRC rules, which a release leaves out at this size, on the
 # same layout. They run in six parts of one core each, for about two hours.
-drc-extra: $(RELEASE_DIR)/final.gds $(ECO2_DIR)/rtl.done
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --out build/signoff_drc_extra_2_2
+drc-extra: $(RELEASE_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only drc --out build/signoff_drc_extra
 
-# The same rules on release 2.1's layout, which ECO 2 starts from.
-drc-extra-2.1: $(FLOW_DIR)/final.gds
-	signoff run signoff/ddma_sep_2_1.toml -j $(THREADS) --only drc --out build/signoff_drc_extra
-
-bench: $(ECO2_DIR)/rtl.done
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_bench
 
 # The test command of the README and CI: the bench with its coverage and
 # mutants, from the sources alone.
-test: $(ECO2_DIR)/rtl.done
+test:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_test
 
 ci:
@@ -220,17 +213,17 @@ include tools/checks.mk
 export PYTHONDONTWRITEBYTECODE := 1
 
 CHECKS_DIR := build/checks
-SIGNOFF_OUT := build/signoff/ddma_sep_2_2
+SIGNOFF_OUT := build/signoff/ddma_sep_2_3
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DEF ?= $(RELEASE_DIR)/final.def
 CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
 # The spares that a metal change has put to use, one name a line. Empty means
 # that none is in use, and the checks fail on any spare that is.
-USED_SPARES ?= $(ECO2_DIR)/used_spares.txt
+USED_SPARES ?=
 
 # The chain lengths of the released netlist, which scan patterns are made for.
-SCAN_LENGTHS ?= views/release_2_2/scan_chains.tsv
+SCAN_LENGTHS ?= views/release_2_3/scan_chains.tsv
 # The version fields that the reset check expects are the bench's, read from
 # the release package in the bench's list of the design description.
 CHECK_RELEASE = $(filter tb/release_%,$(BENCH_FILES))
@@ -313,6 +306,14 @@ check-scan:
 		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(CHECKS_DIR)/scan \
 		$(if $(USED_SPARES),--used-spares $(USED_SPARES)) $(if $(SCAN_LENGTHS),--lengths $(SCAN_LENGTHS)))
 
+# The table of chain lengths that scan patterns are made for, written from
+# the scan trace of the released netlist.
+.PHONY: scan-table
+scan-table:
+	$(MAKE) check-scan SCAN_LENGTHS= CHECKS_DIR=build/scan_table
+	{ printf 'chain\tflops\n'; sed -nE 's/^chain ([0-9]+) length ([0-9]+) .*/\1\t\2/p' build/scan_table/scan/chains.txt; } \
+		> views/release_2_3/scan_chains.tsv
+
 check-bist:
 	$(call check,bist,scripts/check_bist.py $(CHECK_BENCH) $(CHECK_LIBERTY) --netlist $(CHECK_NETLIST) --test bist \
 		--srams 20 $(if $(USED_SPARES),--used-spares $(USED_SPARES)))
@@ -323,20 +324,16 @@ check-bist:
 # judged with the spares in, so a band that holds only without them fails,
 # and so does the routed layout with every spare doubled. A list of used
 # spares must name only spares of the netlist, each once and each in use, and
-# the trial metal change's spares in use must fail the checks without their
-# list. The trial's netlist and layout are read as they stand, so that no
-# check starts its stage. The scan trace must fail on a table of chain
+# a spare in use that no list names (a revision tie renamed into the spare
+# prefix) must fail the checks. The scan trace must fail on a table of chain
 # lengths with one chain a flop short.
 BAD := $(CHECKS_DIR)/bad
-# The placed netlist is release 2.1's, before any metal change, so the bad
-# cases that simulate it run release 2.1's RTL, bench and versions.
-PLACED_BENCH = $(subst --design $(DESIGN_JSON),--design $(BASE_JSON),$(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)))
-PLACED_RTL_ARGUMENTS = $(addprefix --rtl ,$(BASE_RTL_FILES))
-PLACED_RELEASE := tb/release_2_1.sv
-PLACED_ID_VERSION = $(shell sed -nE "s/^ *localparam int +ID_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(PLACED_RELEASE))
-PLACED_IDCODE_VERSION = $(shell sed -nE "s/^ *localparam int +IDCODE_VERSION = 'h([0-9a-f]+);.*/0x\1/p" $(PLACED_RELEASE))
+PLACED_BENCH = $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH))
+PLACED_RTL_ARGUMENTS = $(RTL_ARGUMENTS)
+PLACED_ID_VERSION = $(CHECK_ID_VERSION)
+PLACED_IDCODE_VERSION = $(CHECK_IDCODE_VERSION)
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/settings.tcl)
-checks-bad: $(PLACED_NETLIST) $(TRIAL_DIR)/final.def check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
+checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake-bounds-bad
 	@mkdir -p $(BAD)
 	! python3 scripts/check_clock_gating.py --netlist tests/cases/half_gated.v $(CHECK_LIBERTY) --min-pct 90 \
 		> $(BAD)/half_gated.log 2>&1
@@ -432,18 +429,20 @@ checks-bad: $(PLACED_NETLIST) $(TRIAL_DIR)/final.def check-ir-sram-bad power-cau
 		--used-spares tests/cases/used_idle_spare.txt > $(BAD)/used_idle_spare.log 2>&1
 	grep -q "CHECK clock_gating FAIL error: 1 spares listed as used .* still tied off .*: spare_r00c00_gate0$$" \
 		$(BAD)/used_idle_spare.log
-	! python3 scripts/check_clock_gating.py --netlist $(TRIAL_DIR)/final.v $(CHECK_LIBERTY) --min-pct 90 \
-		--used-spares tests/cases/no_used_spares.txt > $(BAD)/trial_unlisted_gating.log 2>&1
-	grep -q "CHECK clock_gating FAIL error: 6 spares in .* in use but not listed as used .*spare_r04c10_flop0" \
-		$(BAD)/trial_unlisted_gating.log
-	! python3 scripts/check_bist.py $(subst --out $(CHECKS_DIR),--out $(BAD),$(CHECK_BENCH)) $(CHECK_LIBERTY) \
-		--netlist $(TRIAL_DIR)/final.v --test bist --srams 20 > $(BAD)/trial_unlisted_bist.log 2>&1
-	grep -q "CHECK bist FAIL error: 6 spares in .* in use but not listed as used (no list given)" \
-		$(BAD)/trial_unlisted_bist.log
-	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(TRIAL_DIR)/final.def \
-		--target-pct 63 --tolerance-pct 2 > $(BAD)/trial_unlisted_utilization.log 2>&1
-	grep -q "CHECK utilization FAIL error: 6 spares in .* in use but not listed as used" \
-		$(BAD)/trial_unlisted_utilization.log
+	sed -f tests/cases/revision_tie_as_spare.sed $(PLACED_NETLIST) > $(BAD)/tie_as_spare.v
+	sed -f tests/cases/revision_tie_as_spare.sed $(FLOW_DIR)/4_place.def > $(BAD)/tie_as_spare.def
+	! python3 scripts/check_clock_gating.py --netlist $(BAD)/tie_as_spare.v $(CHECK_LIBERTY) --min-pct 90 \
+		--used-spares tests/cases/no_used_spares.txt > $(BAD)/tie_as_spare_gating.log 2>&1
+	grep -q "CHECK clock_gating FAIL error: 1 spares in .* in use but not listed as used .*spare_r00c00_tiehi9" \
+		$(BAD)/tie_as_spare_gating.log
+	! python3 scripts/check_bist.py $(PLACED_BENCH) $(CHECK_LIBERTY) \
+		--netlist $(BAD)/tie_as_spare.v --test bist --srams 20 > $(BAD)/tie_as_spare_bist.log 2>&1
+	grep -q "CHECK bist FAIL error: 1 spares in .* in use but not listed as used (no list given)" \
+		$(BAD)/tie_as_spare_bist.log
+	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(BAD)/tie_as_spare.def \
+		--target-pct 63 --tolerance-pct 2 > $(BAD)/tie_as_spare_utilization.log 2>&1
+	grep -q "CHECK utilization FAIL error: 1 spares in .* in use but not listed as used" \
+		$(BAD)/tie_as_spare_utilization.log
 	! python3 scripts/check_scan.py --simulate '$(CHECK_SIMULATE)' --netlist $(PLACED_NETLIST) \
 		$(CHECK_LIBERTY) $(CHECK_MODELS) --model $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_CELL).v \
 		--bench tests/checks/scan_shift_tb.sv --chains 16 --out $(BAD)/scan --lengths tests/cases/scan_lengths_short.tsv \
@@ -520,9 +519,6 @@ $(UNIT_DIR)/%.result: always-run
 		detail=$$(grep -Eim1 'fail|error|fatal|missing|watchdog' $$log); \
 		echo "UNIT $* FAIL $$reason$${detail:+: $$detail}"; \
 	fi | tee $@
-
-# The smoke bench runs on release 2.2's patched RTL.
-$(UNIT_RESULTS): | $(ECO2_DIR)/rtl.done
 
 unit: $(UNIT_RESULTS)
 	@for bench in $(UNIT_UNLISTED); do echo "UNIT $$bench FAIL not in the list of unit tests"; done
@@ -710,8 +706,7 @@ SRAM_ACCESS_ARGUMENTS = --liberty $(SRAM_LIBERTY) --cell $(SRAM_CELL) --power-di
 # SPARE MAP
 # Spares by kind and area, and the farthest register from a grid cluster, on
 # the routed layout, with the picture of the floorplan document. The map must
-# fail on a layout without spares and on the trial metal change's layout
-# without its list of used spares.
+# fail on a layout without spares and on a spare in use that no list names.
 SPARE_LEFS = --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAM_VIEWS)/lef/$(SRAM).lef
 SPARE_MAP_ARGUMENTS = $(SPARE_LEFS) --prefix spare_ --max-reach 120
 
@@ -721,16 +716,17 @@ spare-map:
 	$(call check,spare_map,scripts/spare_map.py --def $(CHECK_DEF) $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
 		--picture $(CHECKS_DIR)/spares.png $(if $(USED_SPARES),--used-spares $(USED_SPARES)))
 
-spare-map-bad: $(FLOW_DIR)/4_place.odb $(ECO2_DIR)/final.def
+spare-map-bad: $(FLOW_DIR)/4_place.odb
 	@mkdir -p $(BAD)
 	sed 's/ spare_/ other_/g' $(FLOW_DIR)/4_place.def > $(BAD)/no_spares.def
 	! python3 scripts/spare_map.py --def $(BAD)/no_spares.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
 		> $(BAD)/no_spares.log 2>&1
 	grep -q "CHECK spare_map FAIL error: no cell has the prefix spare_" $(BAD)/no_spares.log
-	! python3 scripts/spare_map.py --def $(ECO2_DIR)/final.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
-		--used-spares tests/cases/no_used_spares.txt > $(BAD)/eco2_unlisted.log 2>&1
-	grep -q "CHECK spare_map FAIL error: 11 spares in .* in use but not listed as used .*spare_r05c15_aoi0" \
-		$(BAD)/eco2_unlisted.log
+	sed -f tests/cases/revision_tie_as_spare.sed $(FLOW_DIR)/4_place.def > $(BAD)/tie_as_spare_map.def
+	! python3 scripts/spare_map.py --def $(BAD)/tie_as_spare_map.def $(SPARE_MAP_ARGUMENTS) $(CHECK_LIBERTY) \
+		--used-spares tests/cases/no_used_spares.txt > $(BAD)/tie_as_spare_map.log 2>&1
+	grep -q "CHECK spare_map FAIL error: 1 spares in .* in use but not listed as used .*spare_r00c00_tiehi9" \
+		$(BAD)/tie_as_spare_map.log
 
 # HANDSHAKE BOUNDS
 # Synthesis reads the commit and readback bounds on the whole clock pair, and
@@ -878,7 +874,7 @@ equiv-bad: $(RELEASE_DIR)/final.def
 # HAND-OFF
 # The views of the routed block for the chip, each checked for presence and
 # read back at the end.
-HANDOFF_DIR := build/handoff_2_2
+HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_ENV = FLOW_OUT=$(RELEASE_DIR) HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS)
@@ -921,24 +917,39 @@ $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
 # holds them to the ones built here.
 signoff: $(HANDOFF_DIR)/ddma_sep.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib)
 
-# Release 2.2 changes only metal on release 2.1's layout, and its abstract's
-# outline, pins, supply pins and obstructions must equal release 2.1's;
-# antenna figures may differ. The comparison must fail on a clock pin moved
-# by 1 um.
+# Release 2.3 moves the supply pins out to the edges, so only its outline and
+# signal pins must equal release 2.1's, which the chip holds; antenna figures
+# may differ. The comparison must fail on a clock pin moved by 1 um.
 ABSTRACT_REFERENCE := views/release_2_1/ddma_sep.lef
+ABSTRACT_COMPARE = python3 scripts/compare_abstract.py --tech $(KIT_TECH_LEF) --signals-only
 
 .PHONY: abstract-compare abstract-compare-bad
 
+# Every supply pin must also be reachable from its edge on its own layer,
+# with the kit's spacing. Release 2.1's abstract, whose taps lie under the
+# obstruction, and a VDD pin widened across a VSS channel must fail.
+KIT_TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
 abstract-compare: $(HANDOFF_DIR)/ddma_sep.lef
-	python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --abstract $<
+	$(ABSTRACT_COMPARE) --reference $(ABSTRACT_REFERENCE) --abstract $<
 
 abstract-compare-bad: $(HANDOFF_DIR)/ddma_sep.lef
 	@mkdir -p $(CHECKS_DIR)/bad
 	sed -f tests/cases/moved_clk_pin.sed $< > $(CHECKS_DIR)/bad/moved_clk_pin.lef
 	! cmp -s $< $(CHECKS_DIR)/bad/moved_clk_pin.lef
-	! python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) \
+	! $(ABSTRACT_COMPARE) --reference $(ABSTRACT_REFERENCE) \
 		--abstract $(CHECKS_DIR)/bad/moved_clk_pin.lef > $(CHECKS_DIR)/bad/moved_clk_pin.log 2>&1
 	grep -q "^pin clk: shapes" $(CHECKS_DIR)/bad/moved_clk_pin.log
+	! python3 scripts/compare_abstract.py --tech $(KIT_TECH_LEF) --abstract views/release_2_1/ddma_sep.lef \
+		> $(CHECKS_DIR)/bad/taps_under_obstruction.log 2>&1
+	grep -q "^supply pin VSS at .* cannot be reached from the north edge: .* meets the obstruction" \
+		$(CHECKS_DIR)/bad/taps_under_obstruction.log
+	sed -f tests/cases/vdd_pin_over_vss_channel.sed $< > $(CHECKS_DIR)/bad/vdd_pin_over_vss_channel.lef
+	! cmp -s $< $(CHECKS_DIR)/bad/vdd_pin_over_vss_channel.lef
+	! python3 scripts/compare_abstract.py --tech $(KIT_TECH_LEF) --abstract $(CHECKS_DIR)/bad/vdd_pin_over_vss_channel.lef \
+		> $(CHECKS_DIR)/bad/vdd_pin_over_vss_channel.log 2>&1
+	grep -q "^supply pin VSS at .* cannot be reached from the north edge: .* meets pin VDD" \
+		$(CHECKS_DIR)/bad/vdd_pin_over_vss_channel.log
 
 # The slow and fast parasitics are the nominal extraction with every
 # capacitance scaled by the spread of the kit's max and min rule sets about
@@ -969,127 +980,21 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 		flow/handoff_timing.tcl flow/settings.tcl
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
-# ECO 2 RTL
-# The patch must apply exactly, without fuzz or offset. A patched file is only
-# replaced when its content changes.
-define apply_patch
-	rm -rf $(1)/patching
-	mkdir -p $(1)/patching $(1)/rtl
-	cp -r rtl $(1)/patching/
-	patch -d $(1)/patching -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(2) \
-		> $(1)/patch.log 2>&1 || { cat $(1)/patch.log; exit 1; }
-	@! grep -i 'hunk\|fuzz\|offset\|reject' $(1)/patch.log
-	for file in $(1)/patching/rtl/*.sv; do \
-		cmp -s $$file $(1)/rtl/$${file##*/} || cp $$file $(1)/rtl/; \
-	done
-	rm -rf $(1)/patching
-	touch $(1)/rtl.done
-endef
-
-.PHONY: eco2-rtl eco2-synth
-
-$(ECO2_DIR)/rtl.done: $(BASE_RTL_FILES) $(ECO2_PATCH)
-	$(call apply_patch,$(ECO2_DIR),$(ECO2_PATCH))
-
-$(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(BASE_RTL_FILES)): $(ECO2_DIR)/rtl.done ;
-
-eco2-rtl: $(ECO2_DIR)/rtl.done
-
-# The patched RTL synthesized anew is sign-off's equivalence reference for
-# the ECO netlist. No layout is made from it.
-ECO2_SYNTH_DIR := build/synth_2_2
-ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_DIR)/rtl/%,$(BASE_RTL_FILES))
-
-$(ECO2_SYNTH_DIR)/rtl.f: $(BASE_JSON)
-	@mkdir -p $(@D)
-	printf '%s\n' $(ECO2_RTL_FILES) > $@
-
-$(ECO2_SYNTH_DIR)/ddma_sep.v: $(ECO2_SYNTH_DIR)/rtl.f $(ECO2_RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
-	$(call stage,$^,$(SYNTHESIS) $(ECO2_SYNTH_DIR) $(ECO2_SYNTH_DIR)/rtl.f $(SYNTH_SDC) $(THREADS),$(ECO2_SYNTH_DIR)/synth.log)
-
-eco2-synth: $(ECO2_SYNTH_DIR)/ddma_sep.v
-
-# ECO 2 STAGE
-# The stage reads release 2.1's routed database and its spare list, and
-# writes final.odb, final.def, final.v, final_pg.v and used_spares.txt of its
-# own. ECO_PLAN=1 prints the spares that it will use and changes nothing.
-ECO2_LAYOUT = FLOW_OUT=$(ECO2_DIR) ECO_DATABASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO2_PATCH) ECO_THREADS=$(THREADS) \
-	$(LAYOUT) flow/eco2.tcl
-
-.PHONY: eco2 eco2-plan
-
-$(ECO2_DIR)/final.def: $(FLOW_DIR)/final.def $(ECO2_PATCH) $(FLOW_COMMON) flow/eco2.tcl flow/metal_eco.tcl
-	$(call stage,$^,$(ECO2_LAYOUT),$(ECO2_DIR)/eco2.log)
-
-$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def flow/stream_gds.py
-	$(call stage,$^,klayout -zz -r flow/stream_gds.py $(GDS_INPUTS),$(ECO2_DIR)/gds.log)
-
-eco2: $(ECO2_DIR)/final.gds
-
-eco2-plan: $(FLOW_DIR)/final.def
-	@mkdir -p build/eco2_plan
-	FLOW_OUT=build/eco2_plan ECO_DATABASE=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO2_PATCH) ECO_PLAN=1 \
-		$(LAYOUT) flow/eco2.tcl > build/eco2_plan/plan.log 2>&1 || { tail -20 build/eco2_plan/plan.log; exit 1; }
-	@grep '^eco2 plan:' build/eco2_plan/plan.log
-
-# TRIAL METAL CHANGE
-# A metal-only change on release 2.1's routed layout that uses each kind of
-# spare once and raises both version fields by one. Its RTL change is a patch
-# applied to a copy of rtl/ under build/trial, and its layout goes to
-# build/trial, so every target of release 2.1 stays as it is.
-TRIAL_DIR := build/trial
-TRIAL_PATCH := eco/trial_2_1.patch
-TRIAL_CONFIG := signoff/ddma_sep_2_1_trial.toml
-TRIAL_THREADS ?= 4
-TRIAL_JOBS ?= 4
-TRIAL_RTL_FILES = $(patsubst rtl/%,$(TRIAL_DIR)/rtl/%,$(BASE_RTL_FILES))
-
-.PHONY: trial trial-rtl trial-signoff trial-checks
-
-# The patch must apply exactly, without fuzz or offset. A patched file is only
-# replaced when its content changes.
-$(TRIAL_DIR)/rtl.done: $(BASE_RTL_FILES) $(TRIAL_PATCH)
-	$(call apply_patch,$(TRIAL_DIR),$(TRIAL_PATCH))
-
-$(TRIAL_RTL_FILES): $(TRIAL_DIR)/rtl.done ;
-
-trial-rtl: $(TRIAL_DIR)/rtl.done
-
-# The stage reads release 2.1's routed database and its spare list, and
-# writes final.odb, final.def, final.v and final_pg.v of its own.
-TRIAL_LAYOUT = FLOW_OUT=$(TRIAL_DIR) TRIAL_DATABASE=$(FLOW_DIR)/final.odb TRIAL_THREADS=$(TRIAL_THREADS) \
-	$(LAYOUT) flow/trial.tcl
-
-$(TRIAL_DIR)/final.def: $(FLOW_DIR)/final.def $(TRIAL_PATCH) $(FLOW_COMMON) flow/trial.tcl
-	$(call stage,$^,$(TRIAL_LAYOUT),$(TRIAL_DIR)/trial.log)
-
-trial: $(TRIAL_DIR)/final.def
-
-# The bench on the patched RTL reads the raised versions. The frozen check
-# holds the base layers, pins and outline to release 2.1's final DEF.
-trial-signoff: $(TRIAL_DIR)/rtl.done $(TRIAL_DIR)/final.def
-	signoff run $(TRIAL_CONFIG) -j $(TRIAL_JOBS) --only lock,design,bench,frozen,timing,routing,antenna \
-		--out build/signoff_trial
-
-# The reset check and the bench's BIST run on the trial's netlist, which must
-# read the raised versions of the trial's release package.
-trial-checks: $(TRIAL_DIR)/rtl.done $(TRIAL_DIR)/final.def
-	$(MAKE) check-reset-known check-bist DESIGN_JSON=design_2_1_trial.json CHECK_NETLIST=$(TRIAL_DIR)/final.v \
-		CHECKS_DIR=build/checks_trial
-
 # EARLIER RELEASES
-# Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt from their release commits, each in
-# a checkout of its own under build/releases with that commit's own targets:
-# releases 1.0, 2.0 and 2.1 from synthesis, release 1.1 as ECO 1 on release 1.0's
-# routed database. Each ends with its sign-off at the release bars, its
+# Releases 1.0 to 2.2 are rebuilt from their release commits, each in a
+# checkout of its own under build/releases with that commit's own targets:
+# releases 1.0, 2.0 and 2.1 from synthesis, release 1.1 as ECO 1 on release
+# 1.0's routed database, and release 2.2 as ECO 2 on release 2.1's, with the
+# ECO 2 patch and stage that stay in eco/ and flow/ outside this build. Each ends with its sign-off at the release bars, its
 # checks and its hand-off views. The checkout needs the repository's history.
 RELEASES_DIR := build/releases
 RELEASE_1_0_COMMIT := b27b50d
 RELEASE_1_1_COMMIT := 86ac4ac
 RELEASE_2_0_COMMIT := 194e93e
 RELEASE_2_1_COMMIT := 6e31028
+RELEASE_2_2_COMMIT := bd2ef1c
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
 
 $(RELEASES_DIR)/%/Makefile:
 	@mkdir -p $(@D)
@@ -1106,3 +1011,6 @@ release-2.0: $(RELEASES_DIR)/2.0/Makefile
 
 release-2.1: $(RELEASES_DIR)/2.1/Makefile
 	$(MAKE) -C $(RELEASES_DIR)/2.1 THREADS=$(THREADS) signoff handoff
+
+release-2.2: $(RELEASES_DIR)/2.2/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/2.2 THREADS=$(THREADS) signoff handoff
