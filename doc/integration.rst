@@ -52,23 +52,35 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, with the SRAMs' array
 supply tied to ``VDD``. The chip's core straps must feed the block at its
 three TopMetal2 taps per rail on the north edge and three on the south edge.
-Each tap is a 10 x 10 um square on the block's TopMetal2 bars, centred at:
+Each tap is a 10 um wide TopMetal2 pin that runs from the block's edge in
+over its own bar:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - x (um)
-     - y (um)
+     - x of the pin (um)
+     - y of the pin (um)
    * - ``VDD``
-     - 461.76, 1320.96, 2180.16
-     - 1894.88 (north), 14.02 (south)
+     - 502.16 to 512.16, 1302.16 to 1312.16, 2202.16 to 2212.16
+     - 1889.88 to 1908.90 (north), 0 to 19.02 (south)
    * - ``VSS``
-     - 461.76, 1320.96, 2180.16
-     - 1881.88 (north), 27.02 (south)
+     - 452.16 to 462.16, 1352.16 to 1362.16, 2152.16 to 2162.16
+     - 1876.88 to 1908.90 (north), 0 to 32.02 (south)
 
-The block's static drop was signed off with the supply fed at exactly these
-points. The specification allows 2% per rail at 1.25 times full-load power,
+The chip connects each tap by a TopMetal2 strap that comes in from outside
+the outline across the edge where the pin ends, up to the pin's width plus
+5 um on each side. The abstract leaves exactly that channel free of
+obstruction from the pin to the edge, and no metal of the other rail lies in
+it. Everything else on TopMetal2 and every lower layer is blocked over the
+whole outline, so the chip's straps must stop at the block's edge and run
+round it elsewhere, and they must keep the kit's 5 um spacing for wide
+TopMetal2 from the other rail's strap beside each tap. Release 2.2 and
+earlier had 10 x 10 um taps on the bars under a whole-outline obstruction,
+which no chip strap could reach.
+
+The block's static drop was signed off with the supply fed at the outer end
+of each pin, where the chip's strap lands. The specification allows 2% per rail at 1.25 times full-load power,
 and drop in the chip's grid adds to the block's, so the chip must keep its
 own drop from the bumps to the taps within the share that the block leaves.
 Sign-off gives 0.533% on VDD and 0.499% on VSS at full load, so 0.67% and
@@ -399,7 +411,7 @@ The BIST procedure through the TAP, with ``clk`` running and ``rst_n`` high:
    every fail bit low (0x000009). Poll until done is high.
 #. Load MBIST_CTRL again and shift 0 to drop the request. Done and pass then
    read 0, and the fail bits are kept until the next run starts. A core
-   reset after the run has ended changes none of them.
+   reset after done has been read changes none of them.
 
 SRAM numbering and the register fields are in the interface document (TAP
 and memory BIST). The testbench's ``bist`` run follows these steps and passes

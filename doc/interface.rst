@@ -368,7 +368,7 @@ on.
 Release 2.3 is a new layout with release 2.2's function and register map. It
 reads ID 0xDD5A0408 at eight lanes (version 0x04) and IDCODE 0x3DD5A001
 (version 0x3). Its MBIST_STATUS keeps a run's result through a core reset
-after the run has ended and shows busy until done (see TAP and memory BIST);
+once the TAP has seen done, and shows busy until done (see TAP and memory BIST);
 release 2.2 and earlier lose the result at such a reset and can read 0 for
 one capture at the end of a run.
 
@@ -537,7 +537,7 @@ out at ``tdo`` from bit 0.
      - content
    * - [0]
      - done: the run has ended and the start request is still high. A core
-       reset after the run has ended does not clear it.
+       reset after the TAP has seen it does not clear it.
    * - [1]
      - busy: fencing or running, as seen through a two-flop synchronizer
        and held one ``tck`` cycle longer, and until done shows at the end of
@@ -556,8 +556,11 @@ once it is out of reset and has seen the request low since its reset.
 Update-DR with bit 0 low drops the request. MBIST_CTRL captures the current
 request. A run starts when the core sees the request rise. Done stays high
 while the request stays high. The fail bits are kept until the next run
-starts, and a core reset after the run has ended changes neither them, done
-nor pass. A run always goes to its end, even if the request drops. If the
+starts, and a core reset after the TAP has seen done changes neither them,
+done nor pass. The TAP sees done through a two-flop synchronizer, so a core
+reset that falls less than two ``tck`` cycles after the core raised done can
+instead leave the run abandoned, reading done and pass 0. It never shows a
+pass that the run did not give. A run always goes to its end, even if the request drops. If the
 request falls and rises again while a run is under way, no second run
 starts, and done shows at the end of the run if the request is high then. A
 run cut by ``rst_n`` is abandoned, and done and pass then read 0 until
