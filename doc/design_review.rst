@@ -12,8 +12,9 @@ stand at release 1.1's commit (``make release-1.1``). The power recovery of
 release 2.0 had it too, in rows P2-1 to P2-5, and so did the spare cells and
 metal revision of release 2.1, in rows S-1 to S-5. ECO 2, the gap flag in the
 gate header, which makes release 2.2 as a metal-only change on release 2.1's
-layout, had it in rows E2-1 to E2-4, rated medium and low. The plan and the
-specification carry every fix below.
+layout, had it in rows E2-1 to E2-4, rated medium and low. Release 2.3
+mends three faults found in release 2.2, in rows B3-1 to B3-3, as a new
+layout. The plan and the specification carry every fix below.
 
 Each row names the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument.
@@ -406,3 +407,40 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        single-cycle with no exception.
      - The ECO stage's list of used spares, and sign-off timing of release
        2.2 with no new exception.
+   * - B3-1
+     - A core reset at or after the end of a BIST run clears the core's done
+       and fail bits. MBIST_STATUS then reads 0x000000 with the request
+       still high, and a reset that falls between the second and third
+       ``tck`` edge after done rises lets the TAP copy the cleared fail bits
+       and read 0x000009 for a run in which every SRAM failed.
+     - serious
+     - The fail bits have no core reset and only a start clears them. Done
+       and pass come from the TAP's own copy and the request. The crossing
+       waiver and the ``tck`` bound on the fail bits state this reason.
+     - ``reset_core`` cases A and B: a reset after a passing run must leave
+       0x000009, and with every SRAM reading all ones a reset swept across
+       the end of the run must never read a pass and, once the TAP has seen
+       done, must keep 0xFFFFF1.
+   * - B3-2
+     - MBIST_STATUS reads 0x000000 for one capture at the end of a run,
+       because busy falls on the ``tck`` edge on which the synchronized done
+       rises and done waits one more edge for the copy. Busy and done also
+       cross in separate flops, which can resolve a ``tck`` period apart.
+     - medium
+     - Busy is held one ``tck`` edge past the synchronized fence and while
+       the copy is due, and is not shown together with done.
+     - ``reset_core`` case C: one capture per run, moved one ``tck`` edge at
+       a time across the end of the run, must read busy and then done.
+   * - B3-3
+     - The abstract blocks TopMetal2 over the whole outline and the taps are
+       squares on the bars, the VSS bar behind the VDD bar on the same
+       layer, so no chip strap can reach a tap. Sign-off's IR feeds ideal
+       sources at the taps and cannot see it.
+     - serious
+     - Each tap is a TopMetal2 stub from its own bar to the die edge, the
+       VDD bar is cut round each VSS stub and bridged on TopMetal1, and the
+       abstract leaves a channel from each supply pin to its edge. IR is fed
+       at the outer end of each stub.
+     - ``make abstract-compare`` (every supply pin reachable from its edge,
+       failing on release 2.1's abstract) and the floorplan check (no metal
+       of the other rail in a channel, failing on an uncut VDD bar).
