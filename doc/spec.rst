@@ -239,7 +239,9 @@ Which gate a drop counts for, edge by edge, is in the interface document
 (*Gate header*). Earlier releases send zero in this bit. Release 2.2 reads
 ID version 0x03 and IDCODE version 0x2, both raised by the metal revision
 pairs. Nothing else at the ports, in the registers, in the output schedule or
-in the latency differs from release 2.1.
+in the latency differs from release 2.1. Release 2.3 builds the same function
+from the RTL in a new layout, reads ID version 0x04 and IDCODE version 0x3,
+and keeps a BIST result through a core reset (see Memory BIST).
 
 .. list-table:: Candidate header
    :header-rows: 1
@@ -459,7 +461,13 @@ groups of ten, first SRAMs 0 to 7 with the score pair (16, 17), then SRAMs 8
 to 15 with the output pair (18, 19).
 
 Each SRAM's ``A_DOUT`` is captured by a register at its pins and compared one
-cycle later. A mismatch sets that SRAM's sticky fail bit.
+cycle later. A mismatch sets that SRAM's sticky fail bit. The fail bits have
+no core reset, and only the next start clears them, so a core reset after a
+run has ended leaves its result for the TAP. The TAP copies the fail bits
+one ``tck`` edge after it sees the synchronized done, and shows done and
+pass from that copy while the request stays high. Busy is the synchronized
+fence, held one ``tck`` edge longer and while the copy is due, so that no
+capture at the end of a run shows neither busy nor done.
 
 A start from the TAP first fences the datapath: no further ``din_first`` is
 accepted (each is dropped and counted), the gates in flight finish and send
@@ -536,7 +544,8 @@ Every path between two clocks is either synchronized or bounded:
   no hold check, from the registers that launch it: the commit shadows, the
   readback address and the register select (``hclk`` into ``clk``), the
   readback response (``clk`` into ``hclk``) and the BIST fail bits (``clk``
-  into ``tck``). Every other path between the clocks is timed as usual.
+  into ``tck``), which change only before the core raises done and are
+  cleared only by a start after the TAP has copied them. Every other path between the clocks is timed as usual.
 * A scan input reaches only the scan data pins, which pass nothing while
   ``scan_en`` is low, so it is a false path in ``func`` and ``bist``.
 
