@@ -1,1 +1,1 @@
-s/^  tap dut (\.\*);/  tap_controller dut (.*);/
+s/^  tap #(\(.*\)) dut (\.\*);/  tap_controller #(\1) dut (.*);/
