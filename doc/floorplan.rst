@@ -350,11 +350,13 @@ and raise the utilization from 62.4% to 63.8%. The farthest register lies
 Spares used by ECO 2
 --------------------
 
-ECO 2 (release 2.2) builds the gap record in spare cells only. The stage
+Release 2.3 has the gap record in its RTL, so every spare of its layout is
+unused. ECO 2 (release 2.2, commit ``bd2ef1c``) built the record in spare
+cells only. Its stage
 picks, for each group of cells, the grid cluster nearest to the register
 that the group sits beside and that still holds the kinds it needs, and
-``make eco2-plan`` prints the choice without changing the layout. On
-release 2.1's routed layout it gives the spares below. The record sits
+``make eco2-plan`` (at that commit) prints the choice without changing the
+layout. On release 2.1's routed layout it gives the spares below. The record sits
 588 um from the parity flops, not the 2.6 mm that the plan allowed for,
 because the capture counters were placed near the middle of the block, so
 the stage adds no repeater beyond the ``buf_4`` of the record's cluster.
