@@ -71,6 +71,13 @@ Checks
      - ``check-bist``
      - bench run ``bist`` on the netlist
      - the run passes, and every one of the 20 SRAMs sees a whole March test
+   * - supply reach
+     - ``abstract-compare`` and ``check-floorplan``
+     - reads the abstract, and the placed DEF
+     - every supply pin reachable from its edge in a channel as wide as the
+       pin plus the layer's spacing on each side, with no obstruction, no
+       other pin and no metal of the other rail in it; outline and signal
+       pins equal to release 2.1's abstract
    * - handshake bounds
      - ``check-handshake-bounds``
      - times the netlist twice, with the commit and readback bound on the
@@ -237,11 +244,27 @@ IR drop margin
 --------------
 
 Sign-off computes the static drop of each rail at full-load power, fed at the
-three TopMetal2 taps per rail on each of the north and south edges. Static
+outer ends of the three TopMetal2 taps per rail on each of the north and
+south edges. Static
 drop is linear in the load current, so the drop at 1.25 times that power is
 1.25 times the reported drop. The script reads each rail's drop from
 ``report.json`` and fails when the power or IR results are missing or did not
 run.
+
+Supply reach
+------------
+
+The chip's straps land on the supply pins from outside the outline, so every
+supply pin must be reachable from the edge nearest to it. The abstract
+comparison takes each supply pin shape of the abstract, draws its channel to
+that edge, as wide as the pin plus the largest spacing of its layer in the
+kit's technology LEF on each side, and fails on any obstruction or pin of
+another net on that layer in the channel. The floorplan check draws the same
+channels in the DEF and fails on any TopMetal2 shape of the other rail in
+one. ``make abstract-compare-bad`` fails on release 2.1's abstract, whose
+taps lie under the obstruction, and on a VDD pin widened over a VSS channel,
+and ``make check-floorplan-bad`` fails on a VDD bar left uncut over a VSS
+stub.
 
 IR drop with SRAM access power
 ------------------------------
@@ -359,9 +382,8 @@ cluster that still holds an unused spare other than its ties.
 ``make checks-bad``, ``make spare-map-bad`` and ``make check-floorplan-bad``
 show the checks failing on a list that names a cell outside the spares, a
 spare that does not exist, a spare twice and a spare still tied off, and on
-used spares without a list: the trial metal change's six in ``make
-checks-bad``, and ECO 2's eleven in the other two, which CI runs after the
-ECO 2 stage.
+a spare in use without a list: the placed layout with a revision tie-high
+renamed into the spare prefix, which drives its version bit.
 
 BIST
 ----
