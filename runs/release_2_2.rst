@@ -195,13 +195,37 @@ commit ``5e43c1e``) and ``make check-floorplan-bad`` and ``make
 spare-map-bad`` (they read the trial layout, which a clean checkout lacks,
 commit ``873c233``). All three pass in the working build.
 
+Release run
+===========
+
+``make signoff`` on a clean clone of commit ``bd2ef1c`` with an empty
+``build/`` and ``HOME`` (sign-off at 3 jobs, started 22:49 UTC on 24
+December) rebuilt release 2.1's layout, ECO 2 (102 s) and the hand-off
+views, and sign-off passed 25 checks before the kernel killed its main
+process for lack of memory soon after the last of them at 2,516 s, while a second sign-off run and the
+extra DRC rules of release 2.3 ran beside it. Every check that finished
+passed::
+
+    PASS  lock, rebuilt 4/4, design 14/14, size 2/2, structure 7/7,
+          placement 3/3, antenna 1/1, equiv 6/6, frozen 3/3, crossings 11/11,
+          grid 7/7, lvs 10/10, bench 17/17, parasitics 3/3, electrical 28/28,
+          corners 15/15, slack 63/63, rtl 7/7, power 5/5, macros 7/7,
+          drc 3/3, routing 6/6, coverage 3/3, ir 2/2, gatesim 24/24
+    Killed
+
+The project's checks that followed passed on the netlist that sign-off had
+written (clock gating 96.8%, utilization 63.8% / 62.4%, reset_known, scan
+with the lengths of the table, BIST 20 of 20, SRAM enables, power ratios
+4.3% and 36.8%, SRAM figure 2.00 mW), and the IR margin check failed
+because the killed run left no report. Mutants, levels, goals, faults and
+record did not run, so the run gives no verdict. Release 2.3 replaces
+release 2.2 as a new layout, and this run was not repeated.
+
 Not run
 =======
 
-* The whole sign-off with ``--release`` from an empty ``build/`` and
-  ``HOME`` on the final commit. The parts above cover every check of that
-  run but gatesim, size, macros, grid, drc, lvs, corners, parasitics,
-  rebuilt, levels, goals, faults and record.
+* A whole sign-off with ``--release`` that finished. The run above covers
+  every check but mutants, levels, goals, faults and record.
 * The kit's extra DRC rules on release 2.2's GDS.
 * Power basis (``make power-basis``) on release 2.2. Release 2.1's
   comparison stands: sign-off reads sequential power 1.35 times the check's

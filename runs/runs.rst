@@ -325,3 +325,15 @@ settings that the next commit holds.
      - 63.8%, 117,057
      - 1773eca
      - *Release 2.2*
+   * - R2.2b
+     - release 2.2 from an empty ``build/`` (``make signoff``, 3 jobs): 25
+       sign-off checks passed, then the run was killed for lack of memory
+       beside other runs; no verdict
+     - 0.280 (0.256)
+     - 0
+     - 0.080
+     -
+     - 0
+     - 63.8%, 117,057
+     - bd2ef1c
+     - *Release 2.2*
