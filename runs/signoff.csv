@@ -53,6 +53,24 @@ ddma_sep_2_1,setup_slack_ns,0.25559
 ddma_sep_2_1,synth_cells,90933
 ddma_sep_2_1,timed_endpoints,111841
 ddma_sep_2_1,wire_length_um,5.8778e+06
+ddma_sep_2_3,bench_gate_cycles,512
+ddma_sep_2_3,bench_lanes,8
+ddma_sep_2_3,bench_latency_cycles,432
+ddma_sep_2_3,cell_area_um2,2.02422e+06
+ddma_sep_2_3,core_area_um2,4.745e+06
+ddma_sep_2_3,die_area_um2,5.04316e+06
+ddma_sep_2_3,excepted_endpoints,8078
+ddma_sep_2_3,exceptions,19
+ddma_sep_2_3,gate_latency_excess,-80
+ddma_sep_2_3,gate_throughput,4096
+ddma_sep_2_3,hold_slack_ns,0.089099
+ddma_sep_2_3,max_delays_ns,108.75
+ddma_sep_2_3,period_ns,6.25
+ddma_sep_2_3,power_mw,158.066
+ddma_sep_2_3,setup_slack_ns,0.44258
+ddma_sep_2_3,synth_cells,91081
+ddma_sep_2_3,timed_endpoints,111814
+ddma_sep_2_3,wire_length_um,5.86503e+06
 ddma_sep_eco1,bench_gate_cycles,512
 ddma_sep_eco1,bench_lanes,8
 ddma_sep_eco1,bench_latency_cycles,432
