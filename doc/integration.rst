@@ -7,7 +7,7 @@ Liberty views for the slow, typical and fast corners, the final netlist, SPEF
 and the SDC of each mode. This page lists what the chip level must provide and
 what it can rely on.
 
-Five releases exist. Release 1.1 is release 1.0's routed layout with a
+Six releases exist. Release 1.1 is release 1.0's routed layout with a
 functional ECO that puts the count of base bins above threshold into gate
 header bits [28:22] and raises the ID version to 0x02, so its abstract equals
 release 1.0's. Release 2.0 has release 1.1's function and a new layout with
@@ -27,8 +27,14 @@ takes release 2.1's views (``views/release_2_1/``) and the release 2.1 table
 below. Release 2.2 is release 2.1's layout with a metal-only change that
 adds a gap flag to the gate header and raises both version fields. Its
 abstract equals release 2.1's, but the chip takes its timing views and makes
-its scan patterns again (see Release 2.2). Other figures below are from
-release 2.0 unless a release is named.
+its scan patterns again (see Release 2.2). Release 2.3 has release 2.2's
+function in a new layout that mends the BIST status through a core reset and
+brings every supply tap out to the block's edge. Its outline and signal pins
+equal release 2.1's, but its supply pins and TopMetal2 obstruction differ
+(see Power), and its clock arrival and scan chains are its own, so the chip
+takes release 2.3's views (``views/release_2_3/``) and the release 2.3
+tables (see Release 2.3). Other figures below are from release 2.0 unless a
+release is named.
 
 Placement and pins
 ==================
@@ -80,16 +86,18 @@ earlier had 10 x 10 um taps on the bars under a whole-outline obstruction,
 which no chip strap could reach.
 
 The block's static drop was signed off with the supply fed at the outer end
-of each pin, where the chip's strap lands. The specification allows 2% per rail at 1.25 times full-load power,
-and drop in the chip's grid adds to the block's, so the chip must keep its
-own drop from the bumps to the taps within the share that the block leaves.
-Sign-off gives 0.533% on VDD and 0.499% on VSS at full load, so 0.67% and
-0.62% at 1.25 times, which leaves 1.33% on VDD and 1.38% on VSS of the 2% to
-the chip's grid if the chip holds the block's limit as its own. Sign-off
-counts every SRAM at the access power of the busiest one (2.00 mW on top of
-the analysis' reading, see the power reports), which is above each SRAM's
-own access power, so the figures err on the safe side. Figures are from
-release 2.0's sign-off (``--release``).
+of each pin, where the chip's strap lands. The specification allows 2% per
+rail at 1.25 times full-load power, and drop in the chip's grid adds to the
+block's, so the chip must keep its own drop from the bumps to the taps
+within the share that the block leaves. Sign-off of release 2.3 gives 0.582%
+on VDD and 0.553% on VSS at full load, so 0.73% and 0.69% at 1.25 times,
+which leaves 1.27% on VDD and 1.31% on VSS of the 2% to the chip's grid if
+the chip holds the block's limit as its own. Sign-off counts every SRAM at
+the access power of the busiest one (2.00 mW on top of the analysis'
+reading, see the power reports), which is above each SRAM's own access
+power, so the figures err on the safe side. The figures are from the
+sign-off run with ``--record`` on release 2.3's layout, which its release
+run repeats.
 
 Full-load power is 157.93 mW at the slow corner by sign-off, of which
 43.40 mW is in the SRAMs (182.65 mW in release 1.1). That reading counts part
@@ -322,6 +330,70 @@ same earliest, mean and latest arrival at the port registers as the release
 (``clk`` at the slow corner: 2.245, 2.327 and 2.618 ns). The table above
 therefore stands for release 2.2. Sign-off's clocks check on the same layout
 reads mean ``clk`` arrivals of 2.333, 1.482 and 0.994 ns at the slow,
+typical and fast corners.
+
+Release 2.3 has a clock tree of its own. Its arrival at the port registers,
+in ns, from ``make clock-report`` on the build whose routed layout the
+release run of commit ``adccee2`` repeats byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - mean at port registers
+     - latest
+   * - ``clk``
+     - slow
+     - 2.633
+     - 2.708
+     - 2.903
+   * - ``clk``
+     - typical
+     - 1.622
+     - 1.657
+     - 1.783
+   * - ``clk``
+     - fast
+     - 1.044
+     - 1.066
+     - 1.153
+   * - ``hclk``
+     - slow
+     - 0.955
+     - 1.003
+     - 1.035
+   * - ``hclk``
+     - typical
+     - 0.593
+     - 0.627
+     - 0.646
+   * - ``hclk``
+     - fast
+     - 0.387
+     - 0.407
+     - 0.416
+   * - ``tck``
+     - slow
+     - 1.138
+     - 1.143
+     - 1.153
+   * - ``tck``
+     - typical
+     - 0.714
+     - 0.720
+     - 0.728
+   * - ``tck``
+     - fast
+     - 0.471
+     - 0.476
+     - 0.481
+
+The mean arrival at the ``clk`` port registers is 0.381 ns later than
+release 2.1's at the slow corner (2.708 against 2.327 ns), so a chip
+balanced for release 2.1 or 2.2 must be balanced again. Sign-off's clocks
+check reads mean ``clk`` arrivals of 2.705, 1.709 and 1.134 ns at the slow,
 typical and fast corners.
 
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
@@ -712,6 +784,33 @@ release 2.2 has 16,442 flops on its chains, four more than release 2.1, and
 
 The scan check of the project's checks traces the chains of release 2.2 and
 holds their lengths to this table.
+
+Release 2.3
+===========
+
+Release 2.3 builds release 2.2's function from the RTL in a new layout. The
+ID version is 0x04 (ID 0xDD5A0408) and the IDCODE version 0x3 (IDCODE
+0x3DD5A001). The gate header, the register map, the output schedule and the
+latency are release 2.2's.
+
+* BIST: MBIST_STATUS keeps done, pass and the fail bits through a core
+  reset once the TAP has seen done, and shows busy until done at the end of
+  a run. Release 2.2 and earlier lose the result at such a reset, can report
+  a failed run as a pass when the reset meets the end of the run, and can
+  read 0 for one capture at the end of a run. Test programs for those
+  releases should not assert ``rst_n`` between the start of a run and the
+  read of its result.
+* Supply: each tap is a pin that reaches the block's edge (see Power). The
+  chip must connect its straps there.
+* Views: the chip takes ``views/release_2_3/`` and release 2.3's GDS and
+  netlist together, and balances its clocks against the release 2.3 table
+  under Clocks and resets.
+* Scan: a new layout stitches its own chains, so patterns are made from
+  release 2.3's netlist. Its 16 chains hold 16,442 flops: chains 0, 1, 3, 5,
+  7, 9, 11 and 13 have 1,062, chains 2, 4, 6, 8, 10, 12 and 14 have 1,061,
+  and chain 15 (``hclk``) has 519. The 528 spare flops are on no chain. The
+  same lengths stand in ``views/release_2_3/scan_chains.tsv``, which ``make
+  scan-table`` writes and the scan check holds the netlist to.
 
 Known limits of the release
 ===========================

@@ -337,3 +337,26 @@ settings that the next commit holds.
      - 63.8%, 117,057
      - bd2ef1c
      - *Release 2.2*
+   * - R2.3
+     - release 2.3, new layout from ``rtl/`` with the BIST mends and the
+       supply taps at the edges; sign-off with ``--record``: SIGNOFF PASS
+     - 0.473 (0.443)
+     - 0
+     - 0.092 (0.089)
+     - 4
+     - 0
+     - 63.5%, 114,659
+     - 629fd2f
+     - *Release 2.3*
+   * - R2.3b
+     - release 2.3 from an empty ``build/`` (``make signoff``, 3 jobs): the
+       same DEF, SIGNOFF PASS at the release bars, every project check
+       passed
+     - 0.473 (0.443)
+     - 0
+     - 0.092 (0.089)
+     - 4
+     - 0
+     - 63.5%, 114,659
+     - adccee2
+     - *Release 2.3*

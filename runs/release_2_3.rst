@@ -1,0 +1,232 @@
+===========
+Release 2.3
+===========
+
+Release 2.3 has release 2.2's function in a new layout. It mends three
+faults of release 2.2: a core reset at the end of a BIST run lost the result
+and could report a failed run as a pass, MBIST_STATUS read 0 for one capture
+at the end of a run, and no chip strap could reach the supply taps. It reads
+ID 0xDD5A0408 and IDCODE 0x3DD5A001.
+
+Faults
+======
+
+* A core reset at or after the end of a BIST run. ``mbist`` cleared its done
+  and fail bits on ``rst_n``, and the TAP's done was the live, synchronized
+  done of the core, so a reset after a passing run made MBIST_STATUS read
+  0x000000 with the request still high. The TAP copies the fail bits on the
+  edge after it first sees done, up to two ``tck`` periods after the core
+  raised it, so a reset in that window gave the TAP the cleared bits with
+  the result marked valid. With every SRAM failing, a reset between the
+  second and third ``tck`` edge after done read 0x000009, a pass.
+* A capture at the end of a run. Busy was the synchronized fence, which
+  fell on the ``tck`` edge on which the synchronized done rose, while done
+  also needed the copy, one edge later. A capture on that edge read
+  0x000000. Busy and done also cross in separate flops, which can resolve a
+  ``tck`` period apart.
+* Supply taps. The abstract blocked every layer over the whole outline, and
+  the 10 x 10 um taps sat on the TopMetal2 bars inside it, with the inner
+  VSS bar behind the outer VDD bar on the same layer. No chip strap could
+  reach a tap without entering an obstruction or crossing the other rail.
+  Sign-off's IR analysis feeds ideal sources at the taps, so it passed.
+
+What changed
+============
+
+* ``rtl/``: the gap flag of ECO 2 is in the RTL, the ID version is 0x04 and
+  the IDCODE version 0x3. ``mbist``'s fail bits have no core reset and only
+  a start clears them. ``tap`` shows done and pass from its own copy and the
+  request, and holds busy one ``tck`` edge past the synchronized fence and
+  while the copy is due.
+* The ``bist_fail`` crossing waiver of the sign-off configuration and the
+  ``tck`` bound of the constraints state the reason that holds now.
+* Testbench: three cases in the ``reset_core`` run (sign-off allows twelve
+  runs, so they could not be a run of their own). Case A resets the core
+  after a passing run, case B sweeps the fall of ``rst_n`` across the end of
+  a run in which every SRAM reads all ones, and case C moves one capture per
+  run across the end of a run. The TAP unit bench had expected done to fall
+  at a core reset after the run, against the interface document, and now
+  expects it kept.
+* Grid: each tap is a 10 um TopMetal2 stub from its own bar to the die
+  edge, over its own rail's TopMetal1 strap nearest one sixth, one half or
+  five sixths of the core width. The VDD bar is cut 20 um wide round each
+  VSS stub and bridged on TopMetal1 under the cut (floorplan document,
+  *Power grid*). The abstract blocks TopMetal2 except a channel from each
+  supply pin to its edge, and sign-off's IR sources sit at the outer end of
+  each stub.
+* Checks: the abstract comparison checks the reach of every supply pin and
+  holds the outline and signal pins to release 2.1's abstract. The
+  floorplan check fails on other-rail metal in a channel.
+* Build: make builds, judges and hands off release 2.3 alone. ECO 2's patch
+  and stage, and the trial metal change, stay in ``eco/``, ``flow/`` and
+  ``signoff/``, out of the build and CI; they run at commit ``bd2ef1c``
+  (``make release-2.2``).
+
+Tests before and after
+======================
+
+The three bench cases ran in one run on release 2.2's RTL and bench
+package, and on release 2.3's (simulator, 8 lanes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 2.2
+     - release 2.3
+   * - A, core reset after a passing run
+     - 3 of 5 captures wrong, 0x000000 after a 2.75-cycle reset
+     - 5 checks, 0 wrong, 0x000009
+   * - B, reset swept across the end of a failing run
+     - 22 of 56 wrong; 0x000009 (a pass) with ``rst_n`` between e2 and e3
+     - 56 checks, 0 wrong; 0xFFFFF1 for every reset after e1
+   * - C, one capture per run across the end
+     - 1 of 139 wrong; ``000002 000002 000000 000009`` at edges 642 to 645
+     - 141 checks, 0 wrong; ``000002 000002 000002 000009``
+
+From the release 2.2 run::
+
+    FAIL cycle 5905: case A, core reset after the run has ended: capture 28.7 clk cycles after rst_n low for 2.75: expected 000009, seen 000000
+    FAIL cycle 31185: case C, capture at the end of a run: capture 644 tck edges after the start: expected 000002 or 000009, seen 000000
+    case B rst_n between e2 and e3: e4 000009 e33 000000 e62 000000 e91 000000 e169 000000
+
+The abstract comparison on release 2.1's abstract::
+
+    supply pin VSS at 456.76 1876.88 466.76 1886.88 on TopMetal2 cannot be reached from the north edge: its channel 451.76 1876.88 471.76 1908.9 meets the obstruction 0 0 2641.92 1908.9 and 1 more
+    CHECK abstract FAIL 0 of 12 ...
+
+and on release 2.3's::
+
+    CHECK abstract PASS 12 of 12 supply pin shapes reachable from the edge, 0 differences in outline and 453 signal pins, supply pins and obstructions left out, antenna figures left out
+
+The floorplan check on the grid before the mend reports 6 failures such as
+``FAIL: VDD has TopMetal2 at 7.16 1889.88 2634.76 1899.88 in the channel of
+supply pin VSS at x 457.16 to the north edge``, and ``supply channels: 12
+pin shapes, 0 crossed by another net`` after it.
+
+One window is left. The TAP sees done through two flops, so a core reset
+that falls less than two ``tck`` cycles after the core raised done, before
+the TAP has sampled it, leaves the run reading as abandoned (done and pass
+0). This was seen with probes in a scratch copy, with ``rst_n`` 35 ns after
+the core's done, and is allowed by the interface document. It never reads
+as a pass. Case B's fixed phase puts the reset of that period before done
+rises, so the bench accepts either outcome there and does not reach the
+window.
+
+Layout
+======
+
+The flow from synthesis (8 threads) gives 91,081 synthesized cells and
+114,659 placed cells, 3,952 of them spares, at 63.5% utilization. Global
+route ends with 4 tracks of overflow on 4 gcell edges, and the router with 0
+violations. The flow's own timing after its ECO stage::
+
+    slack func_slow setup 0.4729    func_slow hold 0.3115
+    slack func_fast setup 2.5798    func_fast hold 0.0919
+    router_violations 0
+
+The grid stage prints each tap::
+
+    supply tap VDD north x 507.16 y 1889.88 to 1908.90
+    supply tap VSS north x 457.16 y 1876.88 to 1908.90
+    supply tap VSS south x 457.16 y 0.00 to 32.02
+
+Record run
+==========
+
+Release 2.3 is a new layout, so its figures were first written to
+``runs/signoff.csv`` by a whole sign-off with ``--record`` (``make signoff
+SIGNOFF_FLAGS=--record``, 3 jobs, on the working build of commit
+``629fd2f``'s layout, beside release 2.2's release run): **SIGNOFF PASS**, 30
+checks passed, ``frozen`` not applicable. Without ``--release`` it also ran
+the kit's extra DRC rules. Its mutant draw set mutant 7 aside by rule and
+drew another, and caught 26 of 30 and 19 of 20. Every project check and the
+abstract comparison passed after it. The rows were committed as
+``adccee2``.
+
+Release run
+===========
+
+``make signoff`` on a clean clone of commit ``629fd2f`` with an empty
+``build/`` and ``HOME``, started 00:53 UTC on 25 December with sign-off at 3
+jobs, while the record run above was still in its last checks. Its routed
+DEF, abstract and timing views equal the working build's byte for byte. When
+the record run had finished, its rows were committed as ``adccee2`` and the
+clone was moved to that commit, which changes only ``runs/signoff.csv``,
+before sign-off reached its record check. The whole run took 67 minutes::
+
+    PASS  lock 1, rebuilt 4, design 14, size 2, structure 7, equiv 6,
+          crossings 11, antenna 1, placement 3, parasitics 3, electrical 28,
+          corners 15, slack 63, rtl 7, grid 7, macros 7, lvs 10, bench 17,
+          power 5, coverage 3, drc 3, ir 2, routing 6, gatesim 24,
+          exceptions 3, constrained 26, clocks 33, sdc 31, mutants 2,
+          goals 9, record 20
+    SIGNOFF PASS ddma_sep_2_3: 31 passed; not applicable: frozen, levels, faults
+
+Every project check passed after it, the abstract comparison too::
+
+    CHECK power PASS idle 4.4% (at most 15%), partial_load 36.3% (at most 50%), bist 32.8% with SRAMs (below 100%) of full load
+    CHECK ir_margin PASS VDD 0.73%, VSS 0.69% at 1.25 times the full-load power of 158.1 mW (at most 2%)
+    CHECK bist PASS bench bist run passes on final.v, 20 of 20 SRAMs with a whole March test
+    CHECK scan_shift PASS 16 chains of 519 to 1062 flops (16442 in all), lengths as views/release_2_3/scan_chains.tsv
+    CHECK abstract PASS 12 of 12 supply pin shapes reachable from the edge, 0 differences in outline and 453 signal pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (parts of sign-off on its ECO layout)
+     - release 2.3 (release run)
+   * - setup, slow / typical / fast
+     - +0.256 / +2.280 / +2.685 ns
+     - +0.443 / +2.220 / +2.638 ns
+   * - hold, slow / typical / fast
+     - +0.284 / +0.148 / +0.065 ns
+     - +0.300 / +0.164 / +0.089 ns
+   * - power_mw (goal)
+     - 157.32 (158.9)
+     - 158.07 (160.5)
+   * - IR at full load, VDD / VSS
+     - 0.527% / 0.510%, fed at unreachable taps
+     - 0.582% / 0.553%, fed at the stub ends
+   * - supply pins reachable from the edge
+     - 0 of 12
+     - 12 of 12
+   * - utilization with / without spares
+     - 63.8% / 62.4%
+     - 63.5% / 62.1%
+   * - mutants
+     - 26 of 30, 19 of 20 (``make test``)
+     - 26 of 30, 19 of 20
+   * - exceptions, excepted endpoints
+     - 19, 8,110
+     - 19, 8,078
+
+The IR drop rises by about 0.05 points because the supply now enters at the
+stub ends instead of on the bars, and the VDD current of each cut passes a
+TopMetal1 bridge. The worst points are near the centre of the block, far
+from the taps.
+
+Extra DRC rules
+===============
+
+``make drc-extra`` on the working build's GDS, which equals the release
+run's: PASS, 862 KLayout rules, 0 markers, 3,369 s, the SRAMs taken as black
+boxes and density not checked. The record run ran the same rules again
+(PASS, 0 markers).
+
+Local CI
+========
+
+``.ci/run`` on a clean clone of commit ``adccee2`` with an empty ``build/``
+and ``HOME``, beside the release run and at lower priority: every step
+passed, rc 0, in about 25 minutes. ``make test`` passed mutants 2 of 2 and
+noted that nothing failed under the ``tool:`` row of ``signoff/pending``,
+which was then removed.
+
+Not run
+=======
+
+* Power basis (``make power-basis``) on release 2.3.
+* The window in which a core reset within two ``tck`` cycles after done
+  leaves the run abandoned is not reached by the bench.
