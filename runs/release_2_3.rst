@@ -136,8 +136,9 @@ Record run
 
 Release 2.3 is a new layout, so its figures were first written to
 ``runs/signoff.csv`` by a whole sign-off with ``--record`` (``make signoff
-SIGNOFF_FLAGS=--record``, 3 jobs, on the working build of commit
-``629fd2f``'s layout, beside release 2.2's release run): **SIGNOFF PASS**, 30
+SIGNOFF_FLAGS=--record``, 3 jobs, on the working build at commit
+``9dab18d``, whose layout the release run repeats, beside release 2.2's
+release run): **SIGNOFF PASS**, 30
 checks passed, ``frozen`` not applicable. Without ``--release`` it also ran
 the kit's extra DRC rules. Its mutant draw set mutant 7 aside by rule and
 drew another, and caught 26 of 30 and 19 of 20. Every project check and the
@@ -220,7 +221,7 @@ Local CI
 
 ``.ci/run`` on a clean clone of commit ``adccee2`` with an empty ``build/``
 and ``HOME``, beside the release run and at lower priority: every step
-passed, rc 0, in about 25 minutes. ``make test`` passed mutants 2 of 2 and
+passed, rc 0, in about 17 minutes. ``make test`` passed mutants 2 of 2 and
 noted that nothing failed under the ``tool:`` row of ``signoff/pending``,
 which was then removed.
 

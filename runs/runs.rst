@@ -346,7 +346,7 @@ settings that the next commit holds.
      - 4
      - 0
      - 63.5%, 114,659
-     - 629fd2f
+     - 9dab18d
      - *Release 2.3*
    * - R2.3b
      - release 2.3 from an empty ``build/`` (``make signoff``, 3 jobs): the
