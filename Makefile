@@ -322,7 +322,7 @@ check-bist:
 # tied flop without the spare prefix fails the gating check, and a spare flop
 # renamed out of the prefix fails the scan trace. The utilization band is
 # judged with the spares in, so a band that holds only without them fails,
-# and so does the routed layout with every spare doubled. A list of used
+# and so does the routed layout with every spare written three times. A list of used
 # spares must name only spares of the netlist, each once and each in use, and
 # a spare in use that no list names (a revision tie renamed into the spare
 # prefix) must fail the checks. The scan trace must fail on a table of chain
@@ -409,13 +409,13 @@ checks-bad: $(PLACED_NETLIST) check-ir-sram-bad power-causes-bad check-handshake
 	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(FLOW_DIR)/4_place.def \
 		--target-pct 58 --tolerance-pct 2 > $(BAD)/utilization_with_spares.log 2>&1
 	grep -q "CHECK utilization FAIL [0-9.]*% of the core with [1-9][0-9]* spare cells" $(BAD)/utilization_with_spares.log
-	awk -v prefix=$(SPARE_PREFIX) -f tests/cases/doubled_spares.awk $(CHECK_DEF) $(CHECK_DEF) \
-		> $(BAD)/doubled_spares.def
-	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(BAD)/doubled_spares.def \
+	awk -v prefix=$(SPARE_PREFIX) -v copies=2 -f tests/cases/copied_spares.awk $(CHECK_DEF) $(CHECK_DEF) \
+		> $(BAD)/tripled_spares.def
+	! python3 scripts/check_utilization.py --layout-command '$(CHECK_LAYOUT)' --def $(BAD)/tripled_spares.def \
 		--target-pct 63 --tolerance-pct 2 $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
-		> $(BAD)/doubled_spares.log 2>&1
+		> $(BAD)/tripled_spares.log 2>&1
 	grep -q "CHECK utilization FAIL 6[5-9]\.[0-9]% of the core with [1-9][0-9]* spare cells, 6[1-4]\.[0-9]% without" \
-		$(BAD)/doubled_spares.log
+		$(BAD)/tripled_spares.log
 	! python3 scripts/check_clock_gating.py --netlist tests/cases/spare_flop.v $(CHECK_LIBERTY) --min-pct 90 \
 		--used-spares tests/cases/used_not_spare.txt > $(BAD)/used_not_spare.log 2>&1
 	grep -q "CHECK clock_gating FAIL error: .* u_unit.count_reg\[0\] is no spare" $(BAD)/used_not_spare.log

@@ -225,6 +225,18 @@ passed, rc 0, in about 17 minutes. ``make test`` passed mutants 2 of 2 and
 noted that nothing failed under the ``tool:`` row of ``signoff/pending``,
 which was then removed.
 
+Bad inputs
+==========
+
+``make checks-bad``, ``make abstract-compare-bad``, ``make
+check-floorplan-bad`` and ``make spare-map-bad`` pass on release 2.3: every
+check fails on its bad input. One bad input had to be made stronger. The
+routed layout with every spare written twice reads 65.0% on release 2.3
+(63.5% with the spares once), which is inside the band of 63 +/- 2 points,
+so the utilization check rightly passed it; on release 2.1 it had read
+65.3%. The case now writes every spare three times and reads 66.4%, which
+fails.
+
 Not run
 =======
 

@@ -1,5 +1,8 @@
 # Read the DEF twice: the first pass counts the spare cells, the second
-# writes every one of them again under a second name of the same prefix.
+# writes every one of them again, copies times, under new names of the same
+# prefix.
+BEGIN { if (copies == "") copies = 1 }
+
 FNR == NR {
     if ($0 ~ /^COMPONENTS /) inside = 1
     else if ($0 ~ /^END COMPONENTS/) inside = 0
@@ -8,7 +11,7 @@ FNR == NR {
 }
 
 /^COMPONENTS / {
-    print "COMPONENTS " $2 + extra " ;"
+    print "COMPONENTS " $2 + extra * copies " ;"
     inside = 1
     next
 }
@@ -18,6 +21,9 @@ FNR == NR {
 { print }
 
 inside && $1 == "-" && index($2, prefix) == 1 {
-    $2 = prefix "copy_" substr($2, length(prefix) + 1)
-    print "    " $0
+    name = substr($2, length(prefix) + 1)
+    for (copy = 1; copy <= copies; copy++) {
+        $2 = prefix "copy" copy "_" name
+        print "    " $0
+    }
 }
