@@ -552,9 +552,9 @@ Every path between two clocks is either synchronized or bounded:
 The table lists every exception with the endpoints it matches in each mode,
 as sign-off's timing audit counts them at the slow corner. A bound and its
 hold exception match the same endpoints. Sign-off counts the 17 lines as 19
-exceptions, and 8,086 excepted endpoints in all. The timed columns count the
-distinct endpoints that the audit times in each mode at the slow corner, and
-they add up to sign-off's own figure of 111,106. The audit lists an endpoint
+exceptions, and 8,078 excepted endpoints in all on release 2.3. The timed
+columns count the distinct endpoints that the audit times in each mode at the
+slow corner, and they add up to sign-off's own figure of 111,814. The audit lists an endpoint
 once for each kind of path that reaches it, so the 130 to 150 endpoints per
 mode that both a bounded path and a plain one reach appear twice in it (run
 record *Timed endpoint count of release 1.0*).

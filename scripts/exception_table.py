@@ -52,6 +52,11 @@ def describe(constraints, name, line):
     if ';#' in command:
         command, reason = (part.strip() for part in command.split(';#', 1))
     above = line - 2
+    # A reason may stand above the statements that set up the command's
+    # objects, at the head of its group of lines.
+    if not reason:
+        while above >= 0 and lines[above].strip() and not lines[above].strip().startswith('#'):
+            above -= 1
     block = []
     while not reason and above >= 0 and lines[above].strip().startswith('#'):
         text = lines[above].strip().lstrip('#').strip()
@@ -59,6 +64,9 @@ def describe(constraints, name, line):
             break
         block.insert(0, text)
         above -= 1
+    # A group's label line (no period, the next line starting a sentence) is no part of the reason.
+    if len(block) > 1 and not block[0].endswith('.') and block[1][:1].isupper():
+        block = block[1:]
     reason = reason or ' '.join(block)
     command = re.sub(r'\s+', ' ', command.strip())
     return command, reason
