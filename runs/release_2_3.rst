@@ -223,7 +223,10 @@ Local CI
 and ``HOME``, beside the release run and at lower priority: every step
 passed, rc 0, in about 17 minutes. ``make test`` passed mutants 2 of 2 and
 noted that nothing failed under the ``tool:`` row of ``signoff/pending``,
-which was then removed.
+which was then removed. A second run on commit ``531ce67``, after the row
+was removed, with the checkout's own ``build/`` as CI has it, passed every
+step too (rc 0, about 17 minutes); ``make test`` gave 5 checks passed with
+mutants 26 of 30 and 19 of 20.
 
 Bad inputs
 ==========
