@@ -57,8 +57,8 @@ that covers it. Bench runs are named by their ``+test=`` argument.
        they are copied.
      - serious
      - Commit handshake into a pending set, two per-gate sets taken at
-       ``din_first`` and carried to the output, shadow writes wait for the
-       acknowledge.
+       ``din_first`` and carried to the output, shadow writes wait while a
+       commit is in flight.
      - ``commit``: new threshold, stagger and calibration committed while
        gates stream at full rate, every gate checked with the set it took,
        and a gate swept edge by edge across a commit copy.
@@ -272,8 +272,9 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - Run record *Power of release 1.1 by cause*: on the same window the
        two differ by 24.7 mW, all in the flops, because sign-off counts a
        flop's unconditional clock-pin table on top of its conditional ones.
-       A ``tool:`` row in ``signoff/pending``; the check is the basis, and
-       the hand-off power reports name it.
+       The check is the basis, and the hand-off power reports name it. No
+       sign-off check fails on the difference, so it is listed as open
+       rather than pending.
    * - P2-3
      - A clock gate on the SRAM pin registers would stop them in BIST, where
        the functional enable is low, and the March compare would fail.

@@ -471,12 +471,12 @@ The BIST procedure through the TAP, with ``clk`` running and ``rst_n`` high:
    reset, or has not seen the request low since its reset, the request is
    dropped and MBIST_STATUS bit 2 (refused) is set; repeat the start once
    ``rst_n`` is high.
-#. Wait for the run. It drains the gates in flight first, which lasts until
-   all their output has left: up to ``LATENCY + 7L + 17`` = 897 ``clk``
-   cycles after the last accepted ``din_first`` at eight lanes. March C-
-   then takes 5,120 ``clk`` cycles (two groups of ten SRAMs, 2,560 cycles
-   each, one access per cycle). A run with nothing to drain takes about
-   5,150 ``clk`` cycles from Update-DR until busy falls.
+#. Wait for the run. It drains the gates in flight first, which ends up to
+   ``LATENCY + 7L + 17`` = 897 ``clk`` cycles after the last accepted
+   ``din_first`` at eight lanes. March C- then takes 5,120 ``clk`` cycles
+   (two groups of ten SRAMs, 2,560 cycles each, one access per cycle). A run
+   with nothing to drain takes about 5,150 ``clk`` cycles from Update-DR
+   until busy falls.
 #. Load MBIST_STATUS (``1001``) and shift out its 24 bits, which Capture-DR
    takes: bit 0 done, bit 1 busy, bit 2 refused, bit 3 pass, bits 23 to 4 the
    fail bits of SRAMs 0 to 19. A passing run reads done and pass high and

@@ -232,11 +232,13 @@ response and changes nothing.
 A transfer to an ``hclk`` register completes with no wait state, except as
 listed under Waits. A read of a core register (STATUS, the counters,
 SCORE_LO) goes to the core by a request and acknowledge handshake and waits
-with ``hreadyout`` low until the data returns, which takes about six ``hclk``
-cycles. A SCORE_LO read is served only on a ``clk`` cycle with no score
-write, and score writes come in bursts of up to ``LANES``, so under
-continuous gates it waits 6 to 11 ``hclk`` cycles at eight lanes and 6 to 15
-at sixteen.
+with ``hreadyout`` low until the data returns. At 160 and 80 MHz a STATUS or
+counter read waits 4 ``hclk`` cycles. A SCORE_LO read is served only on a
+``clk`` cycle with no score write, and score writes come in bursts of up to
+``LANES``, so under continuous gates it waits 6 to 10 ``hclk`` cycles at
+eight lanes and 6 to 14 at sixteen. A core read close behind another core
+read waits up to 3 cycles more (see Waits), so SCORE_LO waits up to 13
+cycles at eight lanes and 17 at sixteen.
 
 GATES_TAKEN, GATES_DROPPED, GATES_SHORT and STATUS change on the second
 ``clk`` edge after the edge that samples the ``din_first`` that changes them.
@@ -487,6 +489,13 @@ request only on the third ``hclk`` edge after the edge that completed the
 earlier write, and waits the cycles up to that edge in addition. Directly
 behind the earlier write it waits 7 cycles.
 
+A core read waits in the same way for the acknowledge of the core read
+before it to fall. It raises its request on the edge that ends its address
+phase, but no earlier than the third ``hclk`` edge after the edge that
+completed the earlier core read, or the second if that read ended with
+ERROR. It waits the cycles up to that edge in addition. Directly behind the
+earlier read, a STATUS or counter read waits 7 cycles.
+
 Errors
 ------
 
@@ -585,8 +594,8 @@ Shared resources
    * - score write and score readback on one cycle
      - the write goes first; the readback waits one cycle
    * - commit and shadow writes
-     - shadow writes wait until the commit is acknowledged, so the copy
-       never sees a shadow change
+     - shadow writes wait while the commit is in flight (see Commit), so
+       the copy never sees a shadow change
    * - commit and a gate taking the pending set on one edge
      - the gate takes the old pending set; the new one stays pending
    * - two commits before a gate takes the pending set
