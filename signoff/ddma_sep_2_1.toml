@@ -3,8 +3,9 @@ design = "design_2_1.json"
 
 # TIME-OUTS
 # Three times every tool's time-out, as sign-off advises for a design of this
-# size. It does not reach the model checker's CPU limit on each mutant (see
-# signoff/pending).
+# size. It does not reach the model checker's CPU limit on each mutant, which
+# stopped the proof of mutant 7 in release 2.1 (run record *Release 2.1*,
+# Sign-off).
 patience = 3
 
 [files]
