@@ -240,9 +240,62 @@ so the utilization check rightly passed it; on release 2.1 it had read
 65.3%. The case now writes every spare three times and reads 66.4%, which
 fails.
 
+Core read waits
+===============
+
+The interface document gave a core read "about six" ``hclk`` cycles and
+SCORE_LO 6 to 11 (eight lanes) or 6 to 15 (sixteen), with no wait for a core
+read behind another. The slave answers a core read only once the previous
+read's acknowledge has been seen low, as it does for a commit behind a
+commit. A probe run of release 2.3's RTL measured it. The probe was a scratch
+copy of the bench with one extra run, outside the tree: gates of eight
+targets at the full rate, then 50 rounds of a core read, ``k`` reads of ID
+and a second core read for every pair of STATUS, GATES_TAKEN and SCORE_LO,
+with 0 to 11 idle ``hclk`` cycles between lists, and then the same behind a
+SCORE_LO read that ends with ERROR under BIST. Waits of the second read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - STATUS, counters
+     - SCORE_LO, 8 lanes
+     - SCORE_LO, 16 lanes
+     - behind an ERROR
+   * - 0
+     - 7
+     - 9 to 13
+     - 9 to 17
+     - 6
+   * - 1
+     - 6
+     - 8 to 12
+     - 8 to 16
+     - 5
+   * - 2
+     - 5
+     - 7 to 11
+     - 7 to 15
+     - 4
+   * - 3 to 6
+     - 4
+     - 6 to 10
+     - 6 to 14
+     - 4
+
+So the request rises on the third ``hclk`` edge after the edge that
+completed the earlier read, or the second after an ERROR, as the RTL's
+decision on the synchronized acknowledge gives. The interface document
+(*Transfers* and *Waits*) now states this rule and the figures, and the
+integration notes' BIST procedure and the shared-resources table state the
+end of the drain and of a commit in flight as the design has them. The RTL is
+unchanged.
+
 Not run
 =======
 
+* No bench run checks the waits of core reads beyond "more than none". The
+  figures above come from the probe run alone.
 * Power basis (``make power-basis``) on release 2.3.
 * The window in which a core reset within two ``tck`` cycles after done
   leaves the run abandoned is not reached by the bench.
