@@ -227,6 +227,9 @@ which was then removed. A second run on commit ``531ce67``, after the row
 was removed, with the checkout's own ``build/`` as CI has it, passed every
 step too (rc 0, about 17 minutes); ``make test`` gave 5 checks passed with
 mutants 26 of 30 and 19 of 20.
+A third run on commit ``c9a1679``, after the corrections of the core read
+waits, the BIST drain and the commit row, passed every step (rc 0, 15
+minutes 26 s).
 
 Bad inputs
 ==========
