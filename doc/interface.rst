@@ -233,12 +233,13 @@ A transfer to an ``hclk`` register completes with no wait state, except as
 listed under Waits. A read of a core register (STATUS, the counters,
 SCORE_LO) goes to the core by a request and acknowledge handshake and waits
 with ``hreadyout`` low until the data returns. At 160 and 80 MHz a STATUS or
-counter read waits 4 ``hclk`` cycles. A SCORE_LO read is served only on a
-``clk`` cycle with no score write, and score writes come in bursts of up to
-``LANES``, so under continuous gates it waits 6 to 10 ``hclk`` cycles at
-eight lanes and 6 to 14 at sixteen. A core read close behind another core
-read waits up to 3 cycles more (see Waits), so SCORE_LO waits up to 13
-cycles at eight lanes and 17 at sixteen.
+counter read waits 4 ``hclk`` cycles, or 3 if ``clk`` runs slightly faster
+than twice ``hclk``. A SCORE_LO read is served only on a ``clk`` cycle with
+no score write, and score writes come in bursts of up to ``LANES``, so under
+continuous gates it waits 6 to 10 ``hclk`` cycles at eight lanes and 6 to 14
+at sixteen (5 to 10 and 5 to 14 with such a ``clk``). A core read close
+behind another core read waits up to 3 cycles more (see Waits), so SCORE_LO
+waits up to 13 cycles at eight lanes and 17 at sixteen.
 
 GATES_TAKEN, GATES_DROPPED, GATES_SHORT and STATUS change on the second
 ``clk`` edge after the edge that samples the ``din_first`` that changes them.
@@ -486,15 +487,19 @@ rises 1.425 ns before a ``clk`` edge, so ``t_ack`` is 13.925, 20.175 or
 
 A write of 1 to COMMIT that finds another commit in flight raises its
 request only on the third ``hclk`` edge after the edge that completed the
-earlier write, and waits the cycles up to that edge in addition. Directly
-behind the earlier write it waits 7 cycles.
+earlier write. Only a ``clk`` running faster than twice ``hclk`` can make it
+one edge earlier. The write waits the cycles up to that edge in addition.
+Directly behind the earlier write it waits 7 cycles, or 6 with such a
+``clk``.
 
 A core read waits in the same way for the acknowledge of the core read
 before it to fall. It raises its request on the edge that ends its address
 phase, but no earlier than the third ``hclk`` edge after the edge that
 completed the earlier core read, or the second if that read ended with
-ERROR. It waits the cycles up to that edge in addition. Directly behind the
-earlier read, a STATUS or counter read waits 7 cycles.
+ERROR. Only a ``clk`` running faster than twice ``hclk`` can make it one
+edge earlier. The read waits the cycles up to that edge in addition.
+Directly behind the earlier read, a STATUS or counter read waits 7 cycles,
+or 6 with such a ``clk``.
 
 Errors
 ------
