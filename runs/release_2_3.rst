@@ -286,19 +286,82 @@ SCORE_LO read that ends with ERROR under BIST. Waits of the second read:
      - 6 to 14
      - 4
 
-So the request rises on the third ``hclk`` edge after the edge that
-completed the earlier read, or the second after an ERROR, as the RTL's
-decision on the synchronized acknowledge gives. The interface document
-(*Transfers* and *Waits*) now states this rule and the figures, and the
-integration notes' BIST procedure and the shared-resources table state the
-end of the drain and of a commit in flight as the design has them. The RTL is
-unchanged.
+So, at the bench's one clock phase (``clk`` at exactly twice ``hclk``, each
+``hclk`` edge 1.425 ns before a ``clk`` edge), the request rises on the third
+``hclk`` edge after the edge that completed the earlier read, or the second
+after an ERROR, as the RTL's decision on the synchronized acknowledge gives.
+The interface document (*Transfers* and *Waits*) now states this rule and the
+figures, and the integration notes' BIST procedure and the shared-resources
+table state the end of the drain and of a commit in flight as the design has
+them. The RTL is unchanged.
+
+Core read waits with a faster clk
+=================================
+
+A second probe run, on a new scratch copy of the bench outside the tree, ran
+``clk`` at periods from 6.235 to 6.245 ns against ``hclk`` at 12.5 ns, so
+that the phase between the clocks sweeps a whole ``clk`` period every 210 to
+620 ``hclk`` cycles. It did the same rounds with gates of 8, 10 and 12
+targets at eight and sixteen lanes, two rounds behind a SCORE_LO ERROR in
+each of 1 to 150 BIST runs, and on an idle datapath two writes of 1 to
+COMMIT with ``k`` ID reads between them. The same runs at 6.25 ns gave the
+figures of the section above, and 7, 6, 5 and 5 cycles for the second
+COMMIT. Waits of the second transfer at 6.235 to 6.245 ns, from 1,272 to
+38,280 samples a cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - STATUS, counters
+     - SCORE_LO, 8 lanes
+     - SCORE_LO, 16 lanes
+     - behind an ERROR
+     - COMMIT behind COMMIT
+   * - 0
+     - 6 to 7
+     - 8 to 13
+     - 8 to 17
+     - 5 to 6
+     - 6 to 7
+   * - 1
+     - 5 to 6
+     - 7 to 12
+     - 7 to 16
+     - 4 to 5
+     - 5 to 6
+   * - 2
+     - 4 to 5
+     - 6 to 11
+     - 6 to 15
+     - 3 to 4
+     - 4 to 5
+   * - 3 to 6
+     - 3 to 4
+     - 5 to 10
+     - 5 to 14
+     - 3 to 4
+     - 4 to 5
+
+A STATUS or counter read alone waited 3 to 4 cycles, SCORE_LO alone 5 to 10
+and 5 to 14, and a COMMIT alone 4 to 5. Every upper figure is the one at
+6.25 ns and every lower one is one cycle less. The acknowledge rises, and
+falls, on the third ``clk`` edge after the request changes, ``d + 2 T_clk``
+after it with 0 < ``d`` <= ``T_clk``; with ``T_clk`` below ``T_hclk / 2`` and
+``d < T_hclk - 2 T_clk`` that comes before the next ``hclk`` edge, so the
+slave sees it one edge early. That takes under 0.5% of the phases at
+6.235 ns. The interface document (*Transfers* and *Waits*) now gives the
+lower figures for core reads and for a commit behind a commit. The runs
+without the COMMIT pairs ended with BENCH PASS; the runs with them failed
+the bench's STATUS check at the end, because the bench's model does not
+follow commits that the probe writes directly.
 
 Not run
 =======
 
-* No bench run checks the waits of core reads beyond "more than none". The
-  figures above come from the probe run alone.
+* No bench run checks the waits of core reads beyond "more than none", and
+  no bench run has ``clk`` at a period other than 6.25 ns. The figures above
+  come from the probe runs alone.
 * Power basis (``make power-basis``) on release 2.3.
 * The window in which a core reset within two ``tck`` cycles after done
   leaves the run abandoned is not reached by the bench.
