@@ -347,12 +347,12 @@ A STATUS or counter read alone waited 3 to 4 cycles, SCORE_LO alone 5 to 10
 and 5 to 14, and a COMMIT alone 4 to 5. Every upper figure is the one at
 6.25 ns and every lower one is one cycle less. The acknowledge rises, and
 falls, on the third ``clk`` edge after the request changes, ``d + 2 T_clk``
-after it with 0 < ``d`` <= ``T_clk``; with ``T_clk`` below ``T_hclk / 2`` and
-``d < T_hclk - 2 T_clk`` that comes before the next ``hclk`` edge, so the
+after it with 0 < ``d`` <= ``T_clk``. With ``T_clk`` below ``T_hclk / 2`` and
+``d < T_hclk - 2 T_clk`` that comes before the next ``hclk`` edge, and the
 slave sees it one edge early. That takes under 0.5% of the phases at
 6.235 ns. The interface document (*Transfers* and *Waits*) now gives the
 lower figures for core reads and for a commit behind a commit. The runs
-without the COMMIT pairs ended with BENCH PASS; the runs with them failed
+without the COMMIT pairs ended with BENCH PASS. The runs with them failed
 the bench's STATUS check at the end, because the bench's model does not
 follow commits that the probe writes directly.
 
