@@ -230,6 +230,8 @@ mutants 26 of 30 and 19 of 20.
 A third run on commit ``c9a1679``, after the corrections of the core read
 waits, the BIST drain and the commit row, passed every step (rc 0, 15
 minutes 26 s).
+A fourth run on commit ``00db502``, after the faster-clock waits, passed
+every step (rc 0, about 17 minutes).
 
 Bad inputs
 ==========
