@@ -157,13 +157,16 @@ Power grid
      - ring
      - 10
      -
-     - two bars per edge, 3 um apart, 2 um from the core
+     - two bars per edge, 5 um apart, 2 um from the core
 
 A TopMetal1 strap of 10 um per rail in every 100 um covers 10% of the core
 width for each rail, which the plan's estimate puts at about 6 mV of static
-drop at full load against the 17 mV allowed. The ring takes 2 + 10 + 3 + 10 =
-25 um of the 32 um margin. Metal5 is kept off the standard-cell area, where
-its straps would only block the signal layers and the west bus.
+drop at full load against the 17 mV allowed. The ring takes 2 + 10 + 5 + 10 =
+27 um of the 32 um margin. The bars are 5 um apart because the kit asks for
+5 um beside TopMetal2 wider than 5 um over a run of more than 50 um (TM2.bR),
+a rule that the platform's technology LEF leaves out. Metal5 is kept off the
+standard-cell area, where its straps would only block the signal layers and
+the west bus.
 
 Supply enters at three TopMetal2 taps per rail on the north edge and three
 on the south edge. Each tap is a 10 um wide TopMetal2 stub from its own bar
@@ -185,7 +188,7 @@ nowhere else:
    * - VDD
      - outer
      - 507.16, 1307.16, 2207.16
-     - 1889.88 to 1908.90 (north), 0 to 19.02 (south)
+     - 1891.88 to 1908.90 (north), 0 to 17.02 (south)
    * - VSS
      - inner
      - 457.16, 1357.16, 2157.16
@@ -195,7 +198,7 @@ A VSS stub must cross the outer VDD bar, so the grid stage cuts that bar
 20 um wide around it, which keeps the kit's 5 um spacing for wide TopMetal2
 on each side, and joins the two ends by a 40 x 10 um TopMetal1 bridge under
 the cut with one TopMetal1 to TopMetal2 via at each end. The VSS straps end
-at the inner bar, 3 um short of the bridge. The abstract blocks TopMetal2
+at the inner bar, 5 um short of the bridge. The abstract blocks TopMetal2
 over the outline except for a channel from each pin to its edge, 5 um wider
 than the pin on each side, so a chip strap as wide as the pin reaches it
 from outside the outline without entering an obstruction or meeting the

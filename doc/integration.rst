@@ -69,7 +69,7 @@ over its own bar:
      - y of the pin (um)
    * - ``VDD``
      - 502.16 to 512.16, 1302.16 to 1312.16, 2202.16 to 2212.16
-     - 1889.88 to 1908.90 (north), 0 to 19.02 (south)
+     - 1891.88 to 1908.90 (north), 0 to 17.02 (south)
    * - ``VSS``
      - 452.16 to 462.16, 1352.16 to 1362.16, 2152.16 to 2162.16
      - 1876.88 to 1908.90 (north), 0 to 32.02 (south)

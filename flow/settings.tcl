@@ -75,12 +75,13 @@ set top1_pitch 100.0
 set top2_width 10.0
 set top2_pitch 100.0
 set bar_width 10.0                     ;# TopMetal2 bars along the north and south core edges
-set bar_spacing 3.0
 set bar_offset 2.0
 set tap_size 10.0
 set taps_per_edge 3
-# The kit's TopMetal2 spacing beside wires over 5 um wide. The platform's
-# technology LEF, which the flow reads, leaves that rule out.
+# The kit's TopMetal2 spacing beside wires over 5 um wide (TM2.bR), between
+# the two bars of an edge and round each tap. The platform's technology LEF,
+# which the flow reads, leaves that rule out.
+set bar_spacing 5.0
 set tap_clearance 5.0
 
 # PLACEMENT
