@@ -970,6 +970,18 @@ spef-bad:
 		--out $(CHECKS_DIR)/bad/scaled_unit.spef > $(CHECKS_DIR)/bad/scaled_unit.log
 	grep -q "the capacitance unit is '\*C_UNIT 1.12 PF', not 1 PF" $(CHECKS_DIR)/bad/scaled_unit.log
 
+# The sign-off configuration's own TopMetal2 rule must mark the one pair of
+# wide bars that is too near, at its gap, and neither the pair 5 um apart, nor
+# the narrow lines, nor the run of 40 um.
+.PHONY: drc-own-bad
+drc-own-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 tests/cases/topmetal2_bars.py $(CHECKS_DIR)/bad/topmetal2_bars.gds
+	klayout -b -r signoff/rules/topmetal2.drc -rd input=$(CHECKS_DIR)/bad/topmetal2_bars.gds \
+		-rd top_cell=topmetal2_bars -rd report=$(abspath $(CHECKS_DIR)/bad/topmetal2_bars.lyrdb) > $(CHECKS_DIR)/bad/topmetal2_bars.log 2>&1
+	test "$$(grep -c '<item>' $(CHECKS_DIR)/bad/topmetal2_bars.lyrdb)" -eq 1
+	grep -q '<value>polygon: (0,10;0,13;200,13;200,10)</value>' $(CHECKS_DIR)/bad/topmetal2_bars.lyrdb
+
 # Only the timing views read this copy of the constraints.
 $(HANDOFF_DIR)/work/model/ddma_sep_func.sdc: constraints/ddma_sep.sdc constraints/ddma_sep_func.sdc
 	@mkdir -p $(@D)

@@ -78,6 +78,11 @@ Checks
        pin plus the layer's spacing on each side, with no obstruction, no
        other pin and no metal of the other rail in it; outline and signal
        pins equal to release 2.1's abstract
+   * - TopMetal2 wide-metal spacing
+     - ``signoff/rules/topmetal2.drc``, run by sign-off's DRC
+     - reads the GDS
+     - no TopMetal2 nearer than 5 um to a part wider than 5 um over a run of
+       more than 50 um (TM2.bR)
    * - handshake bounds
      - ``check-handshake-bounds``
      - times the netlist twice, with the commit and readback bound on the
@@ -89,7 +94,7 @@ Running them
 ============
 
 ``make checks`` runs all of them on the final netlist and the slow-corner
-SPEF that sign-off writes under ``build/signoff/ddma_sep_2_1/``, on
+SPEF that sign-off writes under ``build/signoff/ddma_sep_2_4/``, on
 ``build/flow/final.def`` and ``final.odb`` and on sign-off's ``report.json``,
 so it follows a sign-off run. The IR drop with SRAM access power also reads
 the full-load instance power and the SRAM access figures that the power check
@@ -265,6 +270,23 @@ one. ``make abstract-compare-bad`` fails on release 2.1's abstract, whose
 taps lie under the obstruction, and on a VDD pin widened over a VSS channel,
 and ``make check-floorplan-bad`` fails on a VDD bar left uncut over a VSS
 stub.
+
+TopMetal2 wide-metal spacing
+----------------------------
+
+The kit lists TM2.bR among its recommended rules and the platform's
+technology LEF leaves it out, so neither the grid stage nor the router keeps
+it by itself. The sign-off configuration adds it to sign-off's DRC as a rule
+of the project's own, reported as ``own/topmetal2/TM2.bR``. The rule takes
+the parts of TopMetal2 wider than 5 um and marks every gap of less than 5 um
+between such a part and any TopMetal2 over a run of more than 50 um. It is a
+transparent check, because every edge of a wide part lies on an edge of the
+metal it came from and would otherwise shield each pair. On release 2.3's
+GDS it marks the eight gaps between the two bars of each edge. ``make
+drc-own-bad`` runs it on four pairs of lines written by
+``tests/cases/topmetal2_bars.py`` and expects exactly one marker, at the gap
+of 3 um between two 10 um bars, and none for the pair 5 um apart, the narrow
+pair or the run of 40 um.
 
 IR drop with SRAM access power
 ------------------------------

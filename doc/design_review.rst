@@ -14,7 +14,8 @@ metal revision of release 2.1, in rows S-1 to S-5. ECO 2, the gap flag in the
 gate header, which makes release 2.2 as a metal-only change on release 2.1's
 layout, had it in rows E2-1 to E2-4, rated medium and low. Release 2.3
 mends three faults found in release 2.2, in rows B3-1 to B3-3, as a new
-layout. The plan and the specification carry every fix below.
+layout, and release 2.4 mends one fault of release 2.3's grid, in row B4-1.
+The plan and the specification carry every fix below.
 
 Each row names the failing case, its severity, the fix, and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument.
@@ -445,3 +446,15 @@ that covers it. Bench runs are named by their ``+test=`` argument.
      - ``make abstract-compare`` (every supply pin reachable from its edge,
        failing on release 2.1's abstract) and the floorplan check (no metal
        of the other rail in a channel, failing on an uncut VDD bar).
+   * - B4-1
+     - The two TopMetal2 bars of each edge are 10 um wide and 3 um apart
+       over runs of up to 880 um, against the kit's 5 um beside TopMetal2
+       wider than 5 um over a run of more than 50 um (TM2.bR). The
+       technology LEF has no such rule, and no check of the flow or of
+       sign-off reports it, so release 2.3's GDS has eight such gaps.
+     - serious
+     - The bars are 5 um apart. The outer bar and the ends of the straps
+       that reach it move 2 um out, and every tap keeps its place.
+     - The sign-off configuration's own TopMetal2 rule in its DRC
+       (``own/topmetal2/TM2.bR``), which marks the eight gaps on release
+       2.3's GDS, and ``make drc-own-bad``.
