@@ -2,7 +2,7 @@ include tools/tools.mk
 
 DESIGN_JSON ?= design_2_3.json
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/ddma_sep_2_3.toml
+SIGNOFF_CONFIG := signoff/ddma_sep_2_4.toml
 SDC := constraints/ddma_sep_func.sdc
 SYNTH_SDC := constraints/ddma_sep_synth.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -213,7 +213,7 @@ include tools/checks.mk
 export PYTHONDONTWRITEBYTECODE := 1
 
 CHECKS_DIR := build/checks
-SIGNOFF_OUT := build/signoff/ddma_sep_2_3
+SIGNOFF_OUT := build/signoff/ddma_sep_2_4
 CHECK_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 CHECK_DEF ?= $(RELEASE_DIR)/final.def
@@ -223,7 +223,7 @@ CHECK_REPORT ?= $(SIGNOFF_OUT)/report.json
 USED_SPARES ?=
 
 # The chain lengths of the released netlist, which scan patterns are made for.
-SCAN_LENGTHS ?= views/release_2_3/scan_chains.tsv
+SCAN_LENGTHS ?= views/release_2_4/scan_chains.tsv
 # The version fields that the reset check expects are the bench's, read from
 # the release package in the bench's list of the design description.
 CHECK_RELEASE = $(filter tb/release_%,$(BENCH_FILES))
@@ -312,7 +312,7 @@ check-scan:
 scan-table:
 	$(MAKE) check-scan SCAN_LENGTHS= CHECKS_DIR=build/scan_table
 	{ printf 'chain\tflops\n'; sed -nE 's/^chain ([0-9]+) length ([0-9]+) .*/\1\t\2/p' build/scan_table/scan/chains.txt; } \
-		> views/release_2_3/scan_chains.tsv
+		> views/release_2_4/scan_chains.tsv
 
 check-bist:
 	$(call check,bist,scripts/check_bist.py $(CHECK_BENCH) $(CHECK_LIBERTY) --netlist $(CHECK_NETLIST) --test bist \
@@ -917,9 +917,9 @@ $(HANDOFF_SESSION): $(HANDOFF_DIR)/ddma_sep.lef ;
 # holds them to the ones built here.
 signoff: $(HANDOFF_DIR)/ddma_sep.lef $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ddma_sep_%.lib)
 
-# Release 2.3 moves the supply pins out to the edges, so only its outline and
-# signal pins must equal release 2.1's, which the chip holds; antenna figures
-# may differ. The comparison must fail on a clock pin moved by 1 um.
+# Since release 2.3 the supply pins run out to the edges, so only the outline
+# and signal pins must equal release 2.1's, which the chip holds; antenna
+# figures may differ. The comparison must fail on a clock pin moved by 1 um.
 ABSTRACT_REFERENCE := views/release_2_1/ddma_sep.lef
 ABSTRACT_COMPARE = python3 scripts/compare_abstract.py --tech $(KIT_TECH_LEF) --signals-only
 
@@ -993,20 +993,22 @@ $(HANDOFF_DIR)/ddma_sep_%.lib: $(HANDOFF_DIR)/ddma_sep_%.spef $(HANDOFF_DIR)/wor
 	$(call stage,$^,HANDOFF_CORNER=$* $(HANDOFF_ENV) $(LAYOUT) flow/handoff_timing.tcl,$(HANDOFF_DIR)/timing_$*.log)
 
 # EARLIER RELEASES
-# Releases 1.0 to 2.2 are rebuilt from their release commits, each in a
+# Releases 1.0 to 2.3 are rebuilt from their release commits, each in a
 # checkout of its own under build/releases with that commit's own targets:
-# releases 1.0, 2.0 and 2.1 from synthesis, release 1.1 as ECO 1 on release
-# 1.0's routed database, and release 2.2 as ECO 2 on release 2.1's, with the
-# ECO 2 patch and stage that stay in eco/ and flow/ outside this build. Each ends with its sign-off at the release bars, its
-# checks and its hand-off views. The checkout needs the repository's history.
+# releases 1.0, 2.0, 2.1 and 2.3 from synthesis, release 1.1 as ECO 1 on
+# release 1.0's routed database, and release 2.2 as ECO 2 on release 2.1's,
+# with the ECO 2 patch and stage that stay in eco/ and flow/ outside this
+# build. Each ends with its sign-off at the release bars, its checks and its
+# hand-off views. The checkout needs the repository's history.
 RELEASES_DIR := build/releases
 RELEASE_1_0_COMMIT := b27b50d
 RELEASE_1_1_COMMIT := 86ac4ac
 RELEASE_2_0_COMMIT := 194e93e
 RELEASE_2_1_COMMIT := 6e31028
 RELEASE_2_2_COMMIT := bd2ef1c
+RELEASE_2_3_COMMIT := a3524e2
 
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 release-2.2 release-2.3
 
 $(RELEASES_DIR)/%/Makefile:
 	@mkdir -p $(@D)
@@ -1026,3 +1028,6 @@ release-2.1: $(RELEASES_DIR)/2.1/Makefile
 
 release-2.2: $(RELEASES_DIR)/2.2/Makefile
 	$(MAKE) -C $(RELEASES_DIR)/2.2 THREADS=$(THREADS) signoff handoff
+
+release-2.3: $(RELEASES_DIR)/2.3/Makefile
+	$(MAKE) -C $(RELEASES_DIR)/2.3 THREADS=$(THREADS) signoff handoff
