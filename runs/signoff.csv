@@ -71,6 +71,24 @@ ddma_sep_2_3,setup_slack_ns,0.44258
 ddma_sep_2_3,synth_cells,91081
 ddma_sep_2_3,timed_endpoints,111814
 ddma_sep_2_3,wire_length_um,5.86503e+06
+ddma_sep_2_4,bench_gate_cycles,512
+ddma_sep_2_4,bench_lanes,8
+ddma_sep_2_4,bench_latency_cycles,432
+ddma_sep_2_4,cell_area_um2,2.02362e+06
+ddma_sep_2_4,core_area_um2,4.745e+06
+ddma_sep_2_4,die_area_um2,5.04316e+06
+ddma_sep_2_4,excepted_endpoints,8078
+ddma_sep_2_4,exceptions,19
+ddma_sep_2_4,gate_latency_excess,-80
+ddma_sep_2_4,gate_throughput,4096
+ddma_sep_2_4,hold_slack_ns,0.06389
+ddma_sep_2_4,max_delays_ns,108.75
+ddma_sep_2_4,period_ns,6.25
+ddma_sep_2_4,power_mw,158.081
+ddma_sep_2_4,setup_slack_ns,0.538988
+ddma_sep_2_4,synth_cells,91081
+ddma_sep_2_4,timed_endpoints,111814
+ddma_sep_2_4,wire_length_um,5.86643e+06
 ddma_sep_eco1,bench_gate_cycles,512
 ddma_sep_eco1,bench_lanes,8
 ddma_sep_eco1,bench_latency_cycles,432
