@@ -7,7 +7,7 @@ Liberty views for the slow, typical and fast corners, the final netlist, SPEF
 and the SDC of each mode. This page lists what the chip level must provide and
 what it can rely on.
 
-Six releases exist. Release 1.1 is release 1.0's routed layout with a
+Seven releases exist. Release 1.1 is release 1.0's routed layout with a
 functional ECO that puts the count of base bins above threshold into gate
 header bits [28:22] and raises the ID version to 0x02, so its abstract equals
 release 1.0's. Release 2.0 has release 1.1's function and a new layout with
@@ -33,8 +33,14 @@ brings every supply tap out to the block's edge. Its outline and signal pins
 equal release 2.1's, but its supply pins and TopMetal2 obstruction differ
 (see Power), and its clock arrival and scan chains are its own, so the chip
 takes release 2.3's views (``views/release_2_3/``) and the release 2.3
-tables (see Release 2.3). Other figures below are from release 2.0 unless a
-release is named.
+tables (see Release 2.3). Release 2.4 is release 2.3 with the two supply bars
+of each edge 5 um apart, which the kit's spacing for wide TopMetal2 asks
+(TM2.bR). The GDS of release 2.3 and of every earlier release breaks that
+rule, so none of them is to be taped out. Release 2.4 keeps release 2.3's
+outline, signal pins, taps, clock tree and scan chains, but its VDD pins end
+2 um nearer the edge and its routing is its own, so the chip takes release
+2.4's views (``views/release_2_4/``, see Release 2.4). Other figures below
+are from release 2.0 unless a release is named.
 
 Placement and pins
 ==================
@@ -89,14 +95,14 @@ The block's static drop was signed off with the supply fed at the outer end
 of each pin, where the chip's strap lands. The specification allows 2% per
 rail at 1.25 times full-load power, and drop in the chip's grid adds to the
 block's, so the chip must keep its own drop from the bumps to the taps
-within the share that the block leaves. Sign-off of release 2.3 gives 0.582%
-on VDD and 0.553% on VSS at full load, so 0.73% and 0.69% at 1.25 times,
-which leaves 1.27% on VDD and 1.31% on VSS of the 2% to the chip's grid if
+within the share that the block leaves. Sign-off of release 2.4 gives 0.563%
+on VDD and 0.553% on VSS at full load, so 0.70% and 0.69% at 1.25 times,
+which leaves 1.30% on VDD and 1.31% on VSS of the 2% to the chip's grid if
 the chip holds the block's limit as its own. Sign-off counts every SRAM at
 the access power of the busiest one (2.00 mW on top of the analysis'
 reading, see the power reports), which is above each SRAM's own access
 power, so the figures err on the safe side. The figures are from the
-sign-off run with ``--record`` on release 2.3's layout, which its release
+sign-off run with ``--record`` on release 2.4's layout, which its release
 run repeats.
 
 Full-load power is 157.93 mW at the slow corner by sign-off, of which
@@ -395,6 +401,13 @@ release 2.1's at the slow corner (2.708 against 2.327 ns), so a chip
 balanced for release 2.1 or 2.2 must be balanced again. Sign-off's clocks
 check reads mean ``clk`` arrivals of 2.705, 1.709 and 1.134 ns at the slow,
 typical and fast corners.
+
+Release 2.4 keeps release 2.3's clock tree. Its later repair and routing
+move each figure of the table above by 6 ps at most (``make clock-report`` on
+the build whose routed layout release 2.4's release run repeats). The mean
+arrival at the ``clk`` port registers is 2.703, 1.654 and 1.064 ns at the
+slow, typical and fast corners, and those of ``hclk`` and ``tck`` are release
+2.3's.
 
 The SRAMs' clock pins are clocked about 0.4 to 0.7 ns ahead of their read
 registers at the slow corner on purpose (useful skew for the read paths), so
@@ -812,6 +825,29 @@ latency are release 2.2's.
   same lengths stand in ``views/release_2_3/scan_chains.tsv``, which ``make
   scan-table`` writes and the scan check holds the netlist to.
 
+Release 2.4
+===========
+
+Release 2.4 is release 2.3's RTL, function, ID (0xDD5A0408) and IDCODE
+(0x3DD5A001) in a layout whose two supply bars on each edge are 5 um apart
+instead of 3 um. Release 2.3's bars broke the kit's 5 um spacing beside
+TopMetal2 wider than 5 um over a run of more than 50 um (TM2.bR) in eight
+places, so its GDS is withdrawn. Releases 1.0 to 2.2 draw the same bars
+3 um apart and break the rule too. The ID stays, because release 2.4
+changes no logic.
+
+* Supply: the taps keep their places and widths. The VDD pins run from the
+  edge to 17.02 um (south) and from 1891.88 um (north), 2 um shorter than
+  release 2.3's, and the VSS pins are unchanged (see Power). Both bars lie at
+  least 7.02 um inside the north and south edges, so chip TopMetal2 outside
+  the outline keeps the kit's 5 um from them.
+* Views: the chip takes ``views/release_2_4/`` and release 2.4's GDS and
+  netlist together. The outline and signal pins equal release 2.1's, antenna
+  figures apart.
+* Clocks: the tree is release 2.3's, within 6 ps (see Clocks and resets).
+* Scan: placement and stitching are release 2.3's, so the chains and
+  ``views/release_2_4/scan_chains.tsv`` are release 2.3's.
+
 Known limits of the release
 ===========================
 
@@ -823,8 +859,10 @@ Known limits of the release
   ``scan_en`` and ``scan_mode`` low. Glitches and the crossings are left to
   sign-off's crossing check and to the testbench.
 * The kit's extra DRC rules are left out of a release at this size. They were
-  run on the same layout of each release by a DRC run of their own
-  (``make drc-extra``), with 0 markers.
+  run on the same layout of each release, by a DRC run of their own
+  (``make drc-extra``) or by the sign-off run with ``--record``, with 0
+  markers. The kit's recommended TopMetal2 rule TM2.bR runs in sign-off's
+  DRC as a rule of the project's own from release 2.4 on.
 * The SRAMs' power as the analysis reads their Liberty is about a sixth of
   their access energy, because the analysis weights the access energy by
   the product of the enable pins' duties over all cycles. Sign-off's power

@@ -265,8 +265,8 @@ Register map
      - hclk
      - 0xDD5A01xx to 0xDD5A04xx
      - [31:16] 0xDD5A, [15:8] version (0x01 in release 1.0, 0x02 in
-       releases 1.1, 2.0 and 2.1, 0x03 in release 2.2, 0x04 in release
-       2.3), [7:0] ``LANES``
+       releases 1.1, 2.0 and 2.1, 0x03 in release 2.2, 0x04 in releases
+       2.3 and 2.4), [7:0] ``LANES``
    * - 0x004
      - THRESHOLD
      - RW
@@ -373,7 +373,8 @@ reads ID 0xDD5A0408 at eight lanes (version 0x04) and IDCODE 0x3DD5A001
 (version 0x3). Its MBIST_STATUS keeps a run's result through a core reset
 once the TAP has seen done, and shows busy until done (see TAP and memory BIST);
 release 2.2 and earlier lose the result at such a reset and can read 0 for
-one capture at the end of a run.
+one capture at the end of a run. Release 2.4 moves supply metal alone and
+reads as release 2.3.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -529,7 +530,7 @@ has no boundary-scan register, because the block has no pads.
    * - IDCODE
      - 0001
      - 32 bits, 0x1DD5A001 up to release 2.1, 0x2DD5A001 in release 2.2 and
-       0x3DD5A001 in release 2.3 ([31:28] version, revised by a metal
+       0x3DD5A001 in releases 2.3 and 2.4 ([31:28] version, revised by a metal
        change); selected after Test-Logic-Reset
    * - MBIST_CTRL
      - 1000

@@ -241,7 +241,8 @@ ID version 0x03 and IDCODE version 0x2, both raised by the metal revision
 pairs. Nothing else at the ports, in the registers, in the output schedule or
 in the latency differs from release 2.1. Release 2.3 builds the same function
 from the RTL in a new layout, reads ID version 0x04 and IDCODE version 0x3,
-and keeps a BIST result through a core reset (see Memory BIST).
+and keeps a BIST result through a core reset (see Memory BIST). Release 2.4
+is release 2.3 with the supply bars 5 um apart, and reads as release 2.3.
 
 .. list-table:: Candidate header
    :header-rows: 1
@@ -552,7 +553,7 @@ Every path between two clocks is either synchronized or bounded:
 The table lists every exception with the endpoints it matches in each mode,
 as sign-off's timing audit counts them at the slow corner. A bound and its
 hold exception match the same endpoints. Sign-off counts the 17 lines as 19
-exceptions, and 8,078 excepted endpoints in all on release 2.3. The timed
+exceptions, and 8,078 excepted endpoints in all on releases 2.3 and 2.4. The timed
 columns count the distinct endpoints that the audit times in each mode at the
 slow corner, and they add up to sign-off's own figure of 111,814. The audit lists an endpoint
 once for each kind of path that reaches it, so the 130 to 150 endpoints per
