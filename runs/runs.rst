@@ -360,3 +360,14 @@ settings that the next commit holds.
      - 63.5%, 114,659
      - adccee2
      - *Release 2.3*
+   * - R2.4
+     - release 2.4, the supply bars 5 um apart; sign-off with ``--record``:
+       SIGNOFF PASS
+     - 0.586 (0.539)
+     - 0
+     - 0.064 (0.064)
+     - 4
+     - 0
+     - 63.5%, 114,385
+     - 0c96f2d
+     - *Release 2.4*
