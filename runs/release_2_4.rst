@@ -64,11 +64,12 @@ Layout
 
 Only TopMetal1 and TopMetal2 shapes differ between the grids of release 2.3
 and release 2.4. The placement and clock tree stages, run on both grids,
-give equal DEFs. The global route stage's repair moves cells off the supply
-rails that sag most, from the grid's own drop map, and that map changes
-with the bars. It moves 229 cells in both, to places that differ (HPWL
-5,309,310.8 against 5,309,317.3 um after it), and the routes and the later
-repairs follow from there. The flow's own figures after its ECO stage::
+give equal DEFs. The repair in the global route stage moves cells away from
+the rails with the most static drop, which it takes from the grid itself, so
+the move depends on the bars. It moves 229 cells in both, to places that
+differ (HPWL 5,309,310.8 against 5,309,317.3 um after it), and the routes
+and the later repairs follow from there. The flow's own figures after its
+ECO stage::
 
     slack func_slow setup 0.5861    func_slow hold 0.2347
     slack func_fast setup 2.5159    func_fast hold 0.0761
@@ -145,3 +146,54 @@ the scan input of ``u_sample_reg.samples[814]`` from
 every mode. The drop on VDD falls by 0.02 points. The VDD stubs are 2 um
 shorter and the repair's moves differ, and the two causes were not
 separated.
+
+Release run
+===========
+
+``make signoff`` on a clean clone of commit ``09b8cb0`` with an empty
+``build/`` and ``HOME``, started 03:11 UTC on 26 December with sign-off at 3
+jobs, after the record run had ended: 74 minutes in all, 61 of them in
+sign-off. Its routed DEF, abstract and timing views equal the working
+build's byte for byte, and every figure equals the record run's::
+
+    PASS  rebuilt 4, design 14, size 2, structure 7, placement 3, equiv 6,
+          antenna 1, crossings 11, grid 7, lvs 10, drc 4, rtl 7, coverage 3,
+          macros 7, bench 17, power 5, parasitics 3, electrical 28,
+          corners 15, slack 63, routing 6, gatesim 24, ir 2, exceptions 3,
+          constrained 26, clocks 33, sdc 31, mutants 2, goals 9, record 20
+    N/A   lock         no locked limits beside the clone to compare with
+    SIGNOFF PASS ddma_sep_2_4: 30 passed; not applicable: lock, frozen, levels, faults
+
+Its DRC ran the kit's 590 main rules and the project's TopMetal2 rule, with
+no marker, and left out the extra rules, as at every release of this size.
+Every project check and the abstract comparison passed after it, with the
+record run's figures.
+
+Local CI
+========
+
+``.ci/run`` on a clean clone of commit ``4f81b4a`` with an empty ``HOME``
+and the checkout's own ``build/``, beside the release run and at lower
+priority: every step passed, rc 0, in about 19 minutes. ``make test`` gave
+SIGNOFF PARTIAL with design, bench, coverage and mutants passed (26 of 30
+and 19 of 20, the same survivors), and ``make drc-own-bad`` passed in 3 s.
+
+Bad inputs
+==========
+
+``make check-floorplan-bad`` and ``make abstract-compare-bad`` pass on
+release 2.4 with their cases moved to the new outer bar and VDD pins, and
+``make drc-own-bad`` passes: the rule marks the one gap that breaks TM2.bR
+in its case. Before the cases were moved, both targets stopped at their
+check that the edit had changed the file.
+
+Not run
+=======
+
+* The project's TopMetal2 rule was not run on the GDS of releases 1.0 to
+  2.2. Their bars have the same width and spacing, so they break TM2.bR too.
+* Sign-off's DRC was not run with the project's rule on release 2.3's GDS.
+  The rule was run alone there, in KLayout's batch mode.
+* The kit's other recommended rules (npn13G2.bR, Pad.fR and MIM.gR, on
+  bipolar emitters, bond pads and MIM area) were not run alone. The block
+  has no bipolar device, bond pad or MIM capacitor.

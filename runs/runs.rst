@@ -371,3 +371,15 @@ settings that the next commit holds.
      - 63.5%, 114,385
      - 0c96f2d
      - *Release 2.4*
+   * - R2.4b
+     - release 2.4 from an empty ``build/`` (``make signoff``, 3 jobs): the
+       same DEF, SIGNOFF PASS at the release bars, every project check
+       passed
+     - 0.586 (0.539)
+     - 0
+     - 0.064 (0.064)
+     - 4
+     - 0
+     - 63.5%, 114,385
+     - 09b8cb0
+     - *Release 2.4*
