@@ -55,9 +55,16 @@ the places above::
     polygon: (467.16,19.02;463.16,22.02;1351.16,22.02;1347.16,19.02)
     polygon: (1367.16,19.02;1363.16,22.02;2151.16,22.02;2147.16,19.02)
 
-and none on release 2.4's. Without ``transparent`` the same rule gives no
-marker on release 2.3's GDS, because the edges of each wide part lie on the
-edges of the metal it was taken from.
+and none on release 2.4's. Sign-off's DRC alone (``--only drc``, main
+rules, 957 s) on release 2.3's DEF and GDS, with a configuration that adds
+the rule to release 2.3's and is not committed, fails on it alone::
+
+    FAIL  drc          4 of 5 items passed, 957 s
+            fail own/topmetal2/TM2.bR: 8 of 'Min. space beside a line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at (233.66, 20.52) in ddma_sep, (907.16, 1888.38) in ddma_sep, (1757.16, 1888.38) in ddma_sep and 5 more
+
+Without ``transparent`` the same rule gives no marker on release 2.3's GDS,
+because the edges of each wide part lie on the edges of the metal it was
+taken from.
 
 Layout
 ======
@@ -192,8 +199,6 @@ Not run
 
 * The project's TopMetal2 rule was not run on the GDS of releases 1.0 to
   2.2. Their bars have the same width and spacing, so they break TM2.bR too.
-* Sign-off's DRC was not run with the project's rule on release 2.3's GDS.
-  The rule was run alone there, in KLayout's batch mode.
 * The kit's other recommended rules (npn13G2.bR, Pad.fR and MIM.gR, on
   bipolar emitters, bond pads and MIM area) were not run alone. The block
   has no bipolar device, bond pad or MIM capacitor.
