@@ -184,6 +184,8 @@ and the checkout's own ``build/``, beside the release run and at lower
 priority: every step passed, rc 0, in about 19 minutes. ``make test`` gave
 SIGNOFF PARTIAL with design, bench, coverage and mutants passed (26 of 30
 and 19 of 20, the same survivors), and ``make drc-own-bad`` passed in 3 s.
+A second run on commit ``141e40c``, after the records and the README,
+passed every step too (rc 0, about 21 minutes).
 
 Bad inputs
 ==========
